@@ -235,8 +235,10 @@ block on clock edges. Each must be held low for at least 16 ``clk``
 cycles, with the clocks running. The plan derives this length.
 
 Let A be the first rising edge of ``clk`` that samples ``rst_n`` high. The
-core domain is in reset up to and including edge A+1. Inputs sampled at
-edge A+2 or later are taken: a credit or completion sampled at A+1 or
+top's own registers are in reset up to and including edge A+1, and the
+shards, which register the reset once more, up to and including edge A+2.
+Every pin input passes a top register first, so inputs sampled at edge
+A+2 or later are taken: a credit or completion sampled at A+1 or
 earlier is ignored, and ``ingN_ready`` is low until after edge A+2. For
 ``aresetn`` the same holds on ``aclk`` edges, counted from the first
 ``aclk`` edge that samples it high.

@@ -1,0 +1,259 @@
+Easel-FRD design review
+=======================
+
+The plan was reviewed before any design work, from the specification and
+the plan alone. The review worked concrete cases through the design
+(ordinary operation, limits and mode changes, and the budgets) and
+recomputed its figures. Every fault it could show is listed below with
+its failing case, the fix now in the plan and the test or run that
+covers it. Bench runs are named by their plusargs, and the models are
+the Murphi message model (``model/frd_messages.m``) and pipeline model
+(``model/frd_pipeline.m``), both run by ``make model``, and the queue
+model (``model/queue/frd_queue_model.sv``).
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 28 26
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - O1
+     - The window matched on the CAM index, so a CAM entry lived until
+       its node's last completion. With every request on a different
+       node and a worker latency of 20 cycles, 8 entries carried 8/30 =
+       0.27 operations per cycle per shard (2.1 for the block). A ninth
+       node blocked the FIFO head and then every ingress port.
+     - high
+     - Window entries match on the full node ID. The CAM holds only
+       nodes with queued operations and frees an entry when its queue
+       empties (plan, section Shard).
+     - ``+test=workload`` on 1,024 nodes, ``+test=contention +seed=7``,
+       and the queue model with the CAM and the FIFO-head wait.
+   * - O2
+     - A one-element queue was popped while the next request of its node
+       was appended. R1's admission read the old link of slot s1 while
+       R2 wrote s2 into it, so R2 was never admitted and s2 leaked. A
+       node could also be admitted only every other cycle.
+     - high
+     - The CAM entry keeps head, second and tail. A link read takes a
+       link written in the same or the previous cycle, and an append to
+       a queue that empties in the same cycle writes the CAM entry (plan,
+       section Pipeline).
+     - Pipeline model. ``+test=idle_latency`` with three back-to-back
+       requests to one node, each within 14 cycles, and
+       ``+test=model_traces``.
+   * - O3
+     - A in entry 3 completed on the edge that admitted B, and B's
+       dependency row kept bit 3. A later WRITE C in entry 3 then waited
+       on B while B waited on C.
+     - high
+     - A new row is masked with the entries completing on that edge, and
+       a column clear wins over a row write.
+     - Pipeline model, ``+test=collisions`` and ``+test=model_traces``.
+   * - O4
+     - With ``iss_ready`` registered, a shard issued every other cycle
+       or issued one operation twice.
+     - high
+     - The column arbiter decides from registered state and drives
+       ``iss_ready`` to the shard in the same cycle.
+     - The bench checks in every run that no slot is dispatched twice.
+       ``+test=idle_latency`` dispatches two ready operations of one node
+       on consecutive cycles.
+   * - O5
+     - Admission took nodes in round-robin order, so "oldest ready
+       first" followed admission, not arrival. A2, older than B1, issued
+       after it.
+     - medium
+     - Each request gets a 10-bit arrival stamp. Admission takes the
+       oldest queued head and passes over only a held node, whose
+       operations could not issue anyway. Window age is admission order.
+     - The bench's reference model checks the rule of
+       oldest ready first in every run. ``+test=ordering`` with a full
+       window.
+   * - L1
+     - The same collision as O3, seen in the age matrix. Two entries each
+       saw the other as older, the select picked neither, and the shard
+       stopped.
+     - high
+     - The new age row is masked with the completing entries, like the
+       dependency row. A new entry is younger than every valid entry, so
+       no stamps are compared in the window (see B7).
+     - Pipeline model with the age matrix, ``+test=collisions`` and
+       ``+test=model_traces``.
+   * - L2
+     - A core reset alone. Credits returned during the reset were
+       ignored, the counter restarted at 8, and late credits raised it
+       to 12 for an 8-entry worker buffer. Requests were lost and their
+       entries never freed.
+     - high
+     - The workers' dispatch and completion interfaces share the core
+       reset. A counter restarts at 0 and the worker returns its free
+       entries. A counter saturates at 15, and an excess credit is
+       counted in ``ERR_CREDITN``.
+     - Message model with resets. ``+test=core_reset`` in mid-traffic
+       with credits outstanding, and ``+test=errors`` with excess
+       credits.
+   * - L3
+     - A core reset during an AXI read of a shard register. The read
+       passed to the configuration bus was lost, and ``s_axi_rvalid``
+       never rose.
+     - high
+     - The slave ends every transfer outstanding with the core with
+       SLVERR and zero read data when it sees the core reset. The
+       request and acknowledge levels between the clocks are cleared by
+       their own side's reset.
+     - ``+test=core_reset`` with the reset in each cycle of an AXI read
+       and write to a shard register, ``+test=axi_reset`` and
+       ``+test=both_resets``.
+   * - L4
+     - The control register sat behind a functional clock gate that was
+       closed during reset. ASAP7 scan flops have no reset pin, so its
+       synchronous reset never arrived and it stayed unknown.
+     - high
+     - The clock-gate wrapper opens while its domain's synchronized
+       reset is asserted.
+     - ``+test=both_resets`` from a random start state. The four-state
+       Icarus simulation after reset comes with the project's sign-off
+       scripts.
+   * - L5
+     - Two equal completions in one cycle both passed the issued and tag
+       checks. A slot above the window depth could be truncated onto a
+       valid slot.
+     - medium
+     - Out-of-range slots, free or unissued entries, tag mismatches and
+       repeats in one cycle are dropped and counted (*Easel-FRD interface*, section
+       Completion ports).
+     - ``+test=errors``, each error input directed.
+   * - B1
+     - About 5,800 scan flops (2,122 um2) and 19,000 other cells at
+       0.09 um2 put a 110 um by 92 um shard at 59% before scan, hold and
+       repair growth, and the specification counts cells as placed.
+     - high
+     - Shard of about 118 um by 97.2 um (11,470 um2) and die of about
+       502 um by 254 um. ``WINDOW_DEPTH`` is set from the placed count
+       estimated from the first synthesis and placement.
+     - The first synthesis and placement records in runs/, and the
+       utilization check of ``scripts/check_floorplan`` in CI.
+   * - B2
+     - At about 1.4 W/mm2 with one source point per bump, the top alone
+       read about 2.2 to 2.5% while a shard needs about 0.2%, against a
+       split that gave the shard the larger share. Fabric-bus bands at a
+       60 um period also fell over whole macros in some shards, leaving
+       the densest loads without power vias.
+     - high
+     - 0.5% in a shard and 2.5% in the top. Each bump is a pad-sized
+       area on the M9 straps. One 42.7 um band lies over the middle of
+       each 128 um shard column.
+     - ``signoff run`` ir at both levels with the bump feed, the top's
+       levels check on the shard runs, and the project's script that
+       adds the two levels' drops. These come with the IR analysis of
+       the routed design.
+   * - B3
+     - O1 found again from the budgets. A ninth node waited at the FIFO
+       head while 8 window entries stood free.
+     - high
+     - As O1.
+     - As O1.
+   * - B4
+     - 114 AXI4-Lite pins and 76 test pins needed more than the 78 slots
+       that a 10 um channel offers on M7 at two tracks apart, and a band
+       there would leave none.
+     - medium
+     - Both sets are spread along their edges on M7 outside the bands,
+       over the middle shard columns, with their wires dropping straight
+       to the spine.
+     - ``scripts/check_floorplan`` checks pin sides, layers and that no
+       pin lies in a band. That no top M7 wire lies in a band is checked
+       once the top is routed.
+   * - B5
+     - The page range computed at edge 4 had nowhere to be stored, since
+       the descriptor macros hold exactly the 160 descriptor bits.
+     - low
+     - The range is recomputed from the SRAM read data before edge 7, in
+       about 620 ps of the cycle.
+     - ``+test=ordering`` with ranges at the top of the offset space and
+       with length 0. Its setup at SS comes with the routed shard.
+   * - B6
+     - The dispatch credit count after reset was stated as 8 and as 0. A
+       worker announcing its 8 free entries after a reset to 8 gave the
+       block 15 credits for 8 entries, and overrun entries never
+       completed.
+     - high
+     - One rule, 0 after a core reset, stated once (*Easel-FRD interface*, section
+       Top-level ports).
+     - As L2.
+   * - B7
+     - A WRITE held for 2,000 cycles by its worker while other traffic
+       moved the 10-bit stamps on by more than 512. A new entry looked
+       older than a waiting one, and three entries could each look older
+       than the next, which stopped the select.
+     - high
+     - A new entry is younger than every entry in the window, stamps
+       compare only queue heads, and an arrival waits while its stamp
+       would be 512 or more ahead of the oldest queued head.
+     - Pipeline model with a small stamp width. ``+test=stamp_wrap``,
+       with one worker holding a completion over more than 1,024
+       arrivals, and ``+test=model_traces``.
+   * - B8
+     - The phase of ``aclk`` at the pins was not stated. The outside
+       divider's flop alone makes ``aclk`` 34 to 52 ps late at FF, which
+       turns a ``clk`` to ``aclk`` hold slack of +20 ps into -14 ps.
+     - medium
+     - ``aclk`` rises 0 to 120 ps after ``clk`` at the pins, stated as
+       its source latency in the constraints, and the crossing registers
+       of both trees are balanced.
+     - ``signoff run`` timing, hold at FF on the crossing paths of the
+       top. The flat timing script across the hierarchy comes with the
+       routed design.
+   * - (a)
+     - FUSE sends no reply to FORGET, so a worker might not complete one,
+       and its window entry would never be freed.
+     - taken into the plan
+     - Every dispatched operation, FORGET included, gets exactly one
+       completion, because its entry is held until then.
+     - ``+test=workload`` (FORGET is in the mix, and the bench checks
+       that the window drains at the end) and the message model.
+   * - (b)
+     - A credit returned at completion limits each worker to 8 requests
+       in flight, which at 24 cycles is 4 x 8 / 24 = 1.3 requests per
+       cycle for the block.
+     - taken into the plan
+     - A worker returns a credit when it takes a request out of its
+       buffer.
+     - ``+test=workload`` with the bench's workers, and the message
+       model.
+
+Rows (a) and (b) were taken into the plan without a separate finding.
+
+Notes
+-----
+
+It was also asked whether ``WINDOW_DEPTH`` should follow the cell count.
+It stays the one sizing parameter, as the specification sets it, because
+every legal depth from 12 to 20 carries the bench workload (plan, section
+Bench workload).
+
+The review recomputed and found sound the macro areas, the channel
+widths, the pin counts at the west, east and shard edges, the spine's
+wire count, a spine crossing and the window loop in one cycle at SS, the
+12-cycle latency, the credit loops of the input and column FIFOs, the
+scan chain lengths and the top's cell estimate. The plan, section Sizes
+and margins, carries those figures.
+
+The review did not check three things.
+
+- The SLVT share. The sign-off command does not measure it, so it is
+  counted from the first synthesis in runs/ on, and the project's own
+  script holds it on the final netlists of both levels once the design
+  is routed.
+- The ECO. It changes the ordering rules, so it gets the same review
+  before it is written, and it is signed off under its own configuration
+  variant with the same limits.
+- The scope of the Murphi models. What each model leaves out is written
+  with its results in the plan when ``make model`` has run.

@@ -1,0 +1,691 @@
+Easel-FRD plan
+==============
+
+Easel-FRD is the FUSE request dispatcher of the DPU file-system emulation
+tile. The tile's virtio-fs queue parsers hand it decoded FUSE requests,
+and it issues them to the tile's backend workers in an order that keeps
+the file system consistent. Requests to one file-system node are ordered
+among themselves, while requests to different nodes, and data requests to
+disjoint pages of one node, overtake each other freely. The block runs at
+850 MHz in ASAP7 and sustains three requests per cycle.
+
+The block is built as eight identical shard partitions (``frd_shard``,
+instances ``u_shard0`` to ``u_shard7``) under one top (``frd_top``). A
+request goes to the shard given by a hash of its node ID. Every ordering
+decision for a node is therefore taken inside one shard, and no shard
+needs to know about another. The top holds what the shards share: the four
+ingress ports and a 4x8 crossbar towards the shards, an 8x4 crossbar
+towards the four dispatch ports, the completion routing, the AXI4-Lite
+slave and the configuration bus. Each shard contains three SRAM macros,
+24 in all.
+
+The ports, the descriptor format, the ordering guarantees seen at the
+pins, the registers and the reset timing are fixed in *Easel-FRD
+interface*. This plan does not repeat them. It explains how the block
+meets them, and derives the sizes, budgets and margins the implementation
+is held to.
+
+Ordering
+--------
+
+The descriptor layout and the page range of an operation are given in
+*Easel-FRD interface*, section Descriptor. The conflict rule and the
+guarantees at the pins are in its section Ordering rules. Inside a shard
+they come down to the following rules.
+
+- A metadata operation (any opcode other than READ and WRITE) waits for
+  every older operation of its node, and every younger operation of that
+  node waits for it. Metadata therefore serializes per node.
+- A READ or WRITE waits for an older operation of its node only when
+  their page ranges overlap and at least one of them is a WRITE. READs and
+  WRITEs to disjoint page ranges issue out of order.
+- Two overlapping READs of one node are also ordered in this base
+  revision. The ECO revision adds a control bit that removes that
+  dependency (see ECO provision).
+- Among the operations whose dependencies have all completed, the one
+  admitted to the window first issues first, one per cycle.
+- Operations are admitted to the window by arrival stamp, oldest queued
+  head first, except that a held node is passed over (see Shard).
+
+As an example, take four operations of node 0x9 arriving in this order:
+A (WRITE, pages 0 to 3), B (READ, page 8), C (READ, page 2) and D
+(GETATTR). B does not overlap A and can issue as soon as it is admitted.
+C overlaps A and waits for A's completion. D waits for A, B and C. Once D
+is in the window the node is held. Its later operations stay queued,
+and the window admits other nodes' work in the meantime.
+
+Shard
+-----
+
+Units
+~~~~~
+
+===========================  ==================================================
+Unit                         Function
+===========================  ==================================================
+input FIFO                   Four entries of 160 bits. One credit is returned
+                             to the top's ingress allocator for each entry
+                             read.
+node CAM                     Eight entries, each a 64-bit node ID with the
+                             head, second and tail slots of that node's queue.
+                             It holds only nodes with queued operations.
+descriptor store             ``fakeram_256x128`` and ``fakeram7_256x32``,
+                             addressed alike, giving 256 slots of 160 bits,
+                             with a 256-bit free-slot map.
+link store                   ``fakeram7_256x32``. For each queued slot it holds
+                             the next slot of the same node, with that slot's
+                             10-bit arrival stamp and class (metadata or
+                             data).
+window                       ``WINDOW_DEPTH`` entries. Each holds the
+                             descriptor, its page range and its state (waiting
+                             or issued). Entries match on the full node ID.
+dependency and age matrices  One row and one column per window entry. A row is
+                             written when its entry is admitted, and a column
+                             is cleared when its entry completes.
+issue select                 Picks the oldest ready entry each cycle and loads
+                             it into the shard output register.
+completion unit              Takes up to four completions per cycle, checks
+                             them and frees their entries.
+configuration registers      The shard registers of *Easel-FRD interface*,
+                             section Registers, written and read over the
+                             configuration bus.
+===========================  ==================================================
+
+Admission
+~~~~~~~~~
+
+An arriving request is looked up in the node CAM at the FIFO head. On a
+hit it is appended to its node's queue, and on a miss it takes a free CAM
+entry and starts a new queue. A request whose node misses while all eight
+CAM entries are in use waits at the FIFO head, and the shard's input
+credits then hold the top back. A CAM entry is freed when its queue
+empties. The arriving request also takes a free slot, where its
+descriptor is written, and the next value of the shard's 10-bit arrival
+stamp. It waits at the FIFO head while no slot is free.
+
+Each cycle, admission takes the oldest queued head by arrival stamp into
+the window, provided the window has an entry free for it once the
+admissions still in the pipeline are counted. A node is held, and its
+head is passed over, while either of these is true:
+
+- the window holds a waiting metadata operation of the node, or
+- the node's head is a metadata operation and the window holds any
+  operation of the node.
+
+Held operations could not issue anyway, so passing them over keeps the
+window for work that can issue. A queue slot is freed as soon as its
+descriptor has been read into the window. The 256 slots and the CAM
+therefore hold only operations waiting for admission, and the window
+alone bounds the operations in flight. Since the window matches on the
+full node ID, a node needs no CAM entry once all its operations are in
+the window.
+
+Stamps are compared only among the queue heads in the CAM, not in the
+window. An arrival waits at the FIFO head while its stamp would be 512 or
+more ahead of the oldest queued head. All queued stamps then lie within
+512 of each other, and the modulo-1024 difference of two stamps always
+tells which is older. This matters when one node's head is held for a
+long time (for example, behind a WRITE that its worker keeps for
+thousands of cycles) while other nodes keep arriving.
+
+Window
+~~~~~~
+
+When an entry is admitted it is compared with every valid entry on node
+ID, operation class and page range, and its dependency row marks the
+entries it conflicts with. Its age row marks every valid entry as older,
+and the bit for the new entry is cleared in every other age row. A new
+entry is thus younger than everything already in the window, and window
+age is admission order. An entry is ready when it is valid, waiting, its
+dependency row is all zero and ``CTRL.issue_enable`` is set. The select
+picks the ready entry that has no ready older entry.
+
+A completion that passes its checks clears its entry's column in the
+dependency matrix and frees the entry. Every dispatched operation, FORGET
+included, holds its entry until its completion, which is why every
+dispatch needs exactly one completion.
+
+Window depth
+~~~~~~~~~~~~
+
+``WINDOW_DEPTH`` sits in ``frd_pkg``. It is planned at 16, legal from 12
+to 20, and never overridden at an instance. It is the one sizing parameter
+of the design. Because the specification counts cells as placed, the depth
+is set once, from the cell count of the first synthesis and the growth
+seen at the first placement, to the value that brings the placed shard
+nearest 25,000 cells. One entry costs about 200 to 240 flops (descriptor,
+page range and state) and its 2 x (2 x 16 + 1) matrix bits, before its
+comparators, which is about 1% of the shard's utilization per entry. The
+5-bit slot field of a dispatch covers every legal depth.
+
+Pipeline
+--------
+
+Every transfer between the top and a shard crosses the spine in one
+cycle, from a register to a register. Both crossbars are flow-controlled
+by credits held at their port ends. No handshake has to cross the spine
+and come back within one cycle. A request takes these rising edges
+of ``clk`` from the ingress pins to the dispatch pins on an idle block.
+
+====  =============  ==========================================================
+Edge  Where          Step
+====  =============  ==========================================================
+1     top, west end  The ingress buffer takes the descriptor and stores its
+                     shard hash.
+2     top, west end  The allocator grants at most one request per shard, and
+                     the launch register drives the port bus with the shard
+                     tag.
+3     shard          The shard's input FIFO is written.
+4     shard          The FIFO head is looked up in the node CAM and given a
+                     slot and an arrival stamp.
+5     shard          The descriptor and the ordering link are written to SRAM.
+6     shard          Admission reads the head slot's descriptor and the second
+                     slot's link.
+7     shard          The read data is registered with the page range recomputed
+                     from it.
+8     shard          The window entry is written after matching every entry,
+                     together with its dependency and age rows.
+9     shard          The new entry is selected as the oldest ready entry.
+10    shard          The selected operation is in the shard output register.
+11    top, east end  The column arbiter grants it and the column FIFO is
+                     written.
+12    top, east end  The dispatch allocator loads a dispatch port output
+                     register.
+====  =============  ==========================================================
+
+The worker samples ``dspN_valid`` at the next edge, which gives the 12
+cycles of *Easel-FRD interface*, section Latency. The limit is 14. The
+two spare cycles are kept for one spine register stage on each side, in
+case placement shows that a spine crossing does not fit in one cycle.
+
+A completion takes three edges: the completion port register at the east
+end, the shard completion register, and the window update that frees the
+entry and clears its column. An operation that waited for the
+completion can be selected at the next edge.
+
+Same-edge rules and bypasses
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline has these bypasses and same-edge rules. Anything
+else stalls or waits its turn.
+
+Link bypass
+   A link read of a slot whose link is written in the same cycle, or was
+   written in the previous cycle, takes the written value instead of the
+   macro's data. Without it, popping a one-element queue while the next
+   request of the node is appended would lose the appended request and
+   leak its slot.
+
+Append to an emptying queue
+   When a request is appended to a queue whose last slot is admitted in
+   the same cycle, the new slot is written straight into the CAM entry as
+   its head or second slot, not into the link store.
+
+Completion mask
+   The shard completion register is known one cycle before the window
+   update, so a new entry's dependency and age rows are masked with the
+   entries completing on the edge that writes them. Otherwise a row could
+   keep a bit for an entry that is freed and later reused, and two
+   entries could wait on each other.
+
+Column clear over row write
+   When a column clear and a row write hit the same bit on one edge, the
+   clear wins.
+
+Select on registered rows
+   The select reads the registered matrices, not the rows being written.
+   A new entry can therefore be selected at the edge after it is written
+   (edges 8 and 9). The window loop (match, row write and select) is the
+   shard's critical path and must close in one cycle.
+
+Back-to-back requests of one node
+   Matching reads the registered window. A request admitted in the cycle
+   after another request of the same node is matched against it.
+   Because the CAM entry keeps the second slot, admission reads the
+   head's descriptor and the second slot's link together, and one node
+   can be admitted every cycle.
+
+SRAM turns
+~~~~~~~~~~
+
+The three macros are single-port. An arrival writes both descriptor
+macros at its new slot and the link macro at its node's old tail, while
+an admission reads the descriptor macros at a head slot and the link
+macro at the second slot. The two cannot share a cycle. When both are
+pending they take turns, and the one that waited goes first.
+
+At three requests per cycle over eight shards, each shard sees 0.375
+arrivals and 0.375 admissions per cycle on average. Each macro is then
+busy 0.75 of its cycles, and a quarter stays free. When both sides are
+pending, taking turns gives each at least half the cycles, which is above
+the 0.375 each needs. A turn adds a cycle to a request's latency only
+under load, which the latency limit does not count.
+
+Top
+---
+
+Ingress
+~~~~~~~
+
+Each ingress port has a 4-entry buffer, and ``ingN_ready`` comes from a
+flop. The node hash is computed as a request is taken and stored with it.
+Each port may offer either of its two oldest requests to the allocator,
+but the second only when the two go to different shards. Because requests
+of one node always go to one shard, this keeps the order within a node
+and, as *Easel-FRD interface* requires, within one port and one shard. The
+lookahead lets a port get past a request whose shard is busy, and the
+fourth entry covers the cycle by which a registered ready lags.
+
+The allocator at the west end holds a credit counter for each shard's
+input FIFO, four after a core reset. Each cycle it grants at most one
+request per shard and one per port, only to shards with a credit, with a
+rotating priority between ports so that none starves. The four port
+buses (valid, 3-bit shard tag and the 160-bit descriptor) run east along
+the whole spine. Each shard has a 4:1 tap in the spine that takes the bus
+whose tag names it, and its input register captures the request.
+
+Dispatch
+~~~~~~~~
+
+The upper shard *c* and the lower shard *c* + 4 share column bus *c*
+(*c* = 0 to 3) through a 2:1 arbiter in the spine beside them. The
+arbiter decides from registered state only (its priority and its credit
+count for the column FIFO) and the two shards' ``iss_valid``, and drives
+``iss_ready`` back to the granted shard in the same cycle. A shard can
+then issue every cycle and never issues one operation twice. This is the
+only handshake between a shard and the top, and it spans only the spine's
+width.
+
+The top adds the 3-bit shard number to the 165 bits from the shard, and
+each column bus ends in a 4-entry column FIFO at the east end. The
+arbiter holds four credits for its FIFO and gets one back each time the
+dispatch allocator takes the FIFO's head. The dispatch allocator matches
+column FIFO heads to dispatch ports that hold a worker credit, in
+round-robin order, up to four per cycle, and loads the port output
+registers.
+
+Completions
+~~~~~~~~~~~
+
+Completions are registered at the east end, decoded by their shard
+number and driven to all eight shards as four lanes (slot and tag) with
+one valid for each shard on each lane.
+
+Configuration
+~~~~~~~~~~~~~
+
+The AXI4-Lite slave and its address decode are clocked by ``aclk``. Every
+register lives in the core domain, either in the top's configuration
+block or in a shard behind the configuration bus, so an AXI reset alone
+does not change how requests are dispatched. The slave answers an unmapped
+address itself.
+
+The slave and the configuration block exchange one transfer at a time by
+a four-phase handshake on a request level and a response level.
+
+1. The slave takes an AXI transfer, and raises its request level with the
+   address, data and direction held steady.
+2. The configuration block sees the request at a ``clk`` edge and
+   performs the access. A top register takes one cycle. A shard register
+   is one ``cfg_valid`` pulse to that shard, and ``cfg_ack`` with the
+   read data comes exactly two cycles later. The block then raises its
+   response level with the read data and the response code.
+3. The slave sees the response level, drops the request and gives the
+   AXI response.
+4. The configuration block sees the request low and drops the response
+   level. The slave starts no new transfer while the response level is
+   high.
+
+``aclk`` and ``clk`` are related, so these levels and the data beside
+them are timed as synchronous single-cycle paths and need no
+synchronizer. The slave also samples the core's synchronized reset in
+``aclk``. While it sees the core in reset it ends any transfer
+outstanding with the core with SLVERR and zero read data, and takes no
+new transfer.
+
+Credits and error counters
+--------------------------
+
+Three credit loops pace the block.
+
+================  ==================  =====  ==================================
+Loop              Counters            Reset  A credit returns when
+================  ==================  =====  ==================================
+shard input FIFO  allocator, 8        4      the shard reads an entry
+                                             (``req_credit``)
+column FIFO       column arbiter, 4   4      the dispatch allocator takes the
+                                             FIFO's head
+dispatch port     dispatch alloc., 4  0      the worker takes a request out of
+                                             its buffer (``dspN_credit``)
+================  ==================  =====  ==================================
+
+The input FIFO loop is four cycles round trip (launch, FIFO write, head
+read with the credit register, counter update), so four credits keep a
+shard taking one request per cycle. The column loop is shorter, and four
+credits are enough for the same reason.
+
+A dispatch counter is 0 after a core reset, and the worker then returns
+one credit for each free entry of its input buffer. The counter saturates
+at 15. An excess credit is dropped and counted in ``ERR_CREDITN``. The
+workers' dispatch and completion interfaces share the core reset. A core
+reset therefore cannot leave the counters out of step with the workers'
+buffers.
+
+The error counters are those of *Easel-FRD interface*, sections
+Completion ports and Registers. A completion that is out of range, for a
+free entry or for an entry not yet issued counts in the shard's
+``ERR_SLOT``, a tag mismatch in ``ERR_TAG``, a repeat of another
+completion of the same cycle in ``ERR_DUP``, and a credit beyond 15 in
+the top's ``ERR_CREDITN``.
+
+Clocks and test
+---------------
+
+==========  =================  ========  ======================================
+Clock       Port               Period    Notes
+==========  =================  ========  ======================================
+``clk``     ``clk``            1.176 ns  core clock, 850 MHz
+``aclk``    ``aclk``           2.352 ns  AXI4-Lite clock, divided from ``clk``
+                                         outside the block. It rises 0 to 120
+                                         ps after every second ``clk`` rising
+                                         edge at the pins, stated in the
+                                         constraints as its source latency
+                                         (minimum 0, maximum 0.12 ns).
+scan shift  ``clk``, ``aclk``  10 ns     mode ``shift`` only
+==========  =================  ========  ======================================
+
+The two functional clocks are related and are timed as synchronous, with
+single-cycle paths between them. The block balances its ``clk`` and
+``aclk`` trees where they meet in the configuration block, and hold at
+FF is repaired on the crossing paths. There are two modes, ``func`` and
+``shift``. In ``shift`` both clocks run at 10 ns and no chain crosses
+between them, so their phase does not matter.
+
+The port budgets, from the specification's I/O targets, are set
+relative to the clock of each port.
+
+=================================================  ========  =================
+Ports                                              Clock     Budget outside
+=================================================  ========  =================
+``ingN_valid``, ``ingN_desc``                      ``clk``   input 470 ps
+``ingN_ready``                                     ``clk``   output 470 ps
+``dspN_valid``, ``dspN_req``                       ``clk``   output 590 ps
+``dspN_credit``, ``cplN_valid``, ``cplN_data``     ``clk``   input 530 ps
+``s_axi_*``                                        ``aclk``  input and output
+                                                             1,180 ps
+=================================================  ========  =================
+
+Every flop is a scan flop. Each shard has four chains, and the top has
+four chains of its ``clk`` flops and one of its ``aclk`` flops, 37 in all.
+The mapping of chains to ``scan_in`` and ``scan_out`` bits is given in
+*Easel-FRD interface*, section Top-level ports. A shard chain holds about
+1,450 flops (estimate), and one load takes about 15 us at 10 ns. Clock
+gates are the ASAP7 integrated clock gate behind ``frd_clock_gate``, with
+its test enable on ``scan_en``. ``test_mode`` bypasses the reset
+synchronizers, and the reset pins then reach the registers directly during
+capture.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each
+passes through a two-register synchronizer (``frd_reset_sync``) in its own
+clock. Both assertion and release are therefore synchronous inside the
+block. The ASAP7 scan flops have no reset pin, and every register has a
+synchronous reset. The top's ``clk`` registers use the synchronizer output
+directly, and each shard registers its ``rst_n`` once more. A clock gate
+opens while its domain's reset is asserted, so every synchronous reset
+reaches the registers behind it at the first edge.
+
+A core reset alone drops every queued and in-flight request. The ingress
+ports go not ready, completions and credits are ignored, the input FIFO
+and column FIFO credit counters return to 4 and the dispatch counters to
+0. The node CAM, window and free-slot map are emptied. The SRAM contents
+are not cleared, since a slot is read only after it has been written.
+Registers return to their reset values (``CTRL.issue_enable`` to 1). On
+the AXI side, a transfer outstanding with the core ends with SLVERR and
+zero read data, and a write may or may not have taken effect. An idle
+slave takes no transfer until the core is out of reset.
+
+An AXI reset alone clears the slave and its request level. The core keeps
+dispatching and keeps its configuration. An access already passed to the
+core completes without a response, and a response level already raised
+falls once the configuration block sees the request low. Because the
+slave starts a transfer only while the response level is low, it cannot
+take a response left over from before its reset.
+
+The request and response levels between ``aclk`` and ``clk`` are each
+cleared by the reset of their own side, and the other side follows
+within one cycle of its clock. The exact cycles at which each domain
+leaves reset are given in *Easel-FRD interface*, section Resets.
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Each reset must be held low for at least 16 ``clk`` cycles, with the
+clocks running. It must last until its own domain has reset every
+register and the other domain has followed the cleared levels. The
+table counts the worst case in ``clk`` cycles from the pin falling.
+A sample taken on the falling reset may resolve either way, so we count
+a whole period of phase before the two synchronizer edges.
+
+=================================================  ============  ===========
+Step                                               ``rst_n``     ``aresetn``
+=================================================  ============  ===========
+phase until a sampling edge                        1             2
+two synchronizer registers                         2             4
+edge that resets the top's registers               1             2
+shard's own reset register (beside the next step)  (1)
+other domain sees the cleared level                2 and 120 ps  1
+core sees the slave's request low                  1
+worst case, whole cycles                           8             9
+=================================================  ============  ===========
+
+For a core reset the slave sees the core's cleared level at the next
+``aclk`` edge, which can be two ``clk`` cycles and 120 ps away, and
+drops its request. The core must still be in reset when that request
+falls, or the configuration block would take a stale request. An AXI
+reset needs 8 cycles before the whole ``aclk`` domain is reset, and the
+core sees the request low one cycle later. When both resets are asserted
+together, each domain clears its own levels and the longer case, 9
+cycles, holds. The 16-cycle minimum leaves 7 cycles of margin over it.
+The testbench tests each reset at this length.
+
+Floorplan
+---------
+
+The figures in this section and the next are the plan's estimates. The
+first synthesis and placement will replace them here with measured
+figures, each naming the run in runs/ that made it.
+
+The die is about 502 um by 254 um (1.97 to 1). The eight shards, about
+118 um by 97.2 um each (360 rows of 0.27 um), stand in two rows of four
+with 10 um channels between them. Shards 0 to 3 form the upper row,
+placed R0, and shards 4 to 7 the lower row, placed MX. Every shard's
+south edge then faces the spine. Shard *c* stands above shard *c* + 4. The
+60 um spine between the rows holds the top's logic and all of its
+horizontal wiring, because the shards own M1 to M6 over their area and
+M7 runs vertically.
+
+::
+
+                 north: AXI4-Lite pins on M7
+        +----------+----------+----------+----------+
+        | shard 0  | shard 1  | shard 2  | shard 3  |   R0
+        +----------+----------+----------+----------+
+   west |  ingress buffers, allocator, port buses,  | east
+  ing   |  taps, column arbiters, column FIFOs,     |  dsp, cpl
+        |  dispatch allocator, AXI and config       |
+        +----------+----------+----------+----------+
+        | shard 4  | shard 5  | shard 6  | shard 7  |   MX
+        +----------+----------+----------+----------+
+                 south: test pins on M7
+
+Inside a shard the ``fakeram_256x128`` stands upright at the west side
+with its pins facing east. The two ``fakeram7_256x32`` macros stand
+upright, one above the other, at the east side with their pins facing
+west. All three reach the north edge. The window and its matrices sit
+between them, and the ports, the input FIFO and the issue register sit
+at the south edge between the macros.
+
+================================  =====  ======  =============================
+Pins                              Edge   Layers  Placement
+================================  =====  ======  =============================
+``clk``, ``rst_n``, ingress       west   M4, M6  within the spine
+dispatch, completion              east   M4, M6  within the spine
+AXI4-Lite, ``aclk``, ``aresetn``  north  M7      over the two middle shard
+                                                 columns, outside the bands
+test                              south  M7      as the AXI4-Lite pins
+every shard port                  south  M5      between the shard's macros
+================================  =====  ======  =============================
+
+The AXI and test wires run straight down to the spine on M7, which the
+top owns over the shards. A third of the M7 tracks is reserved for the
+chip's fabric bus as vertical routing blockages over the whole outline.
+It takes one 42.7 um band over the middle of each 128 um shard column (a
+third of the column pitch), so every shard sees the same band and the
+macro columns at its sides stay free for power vias. Top signals and
+power vias stay outside the bands.
+
+Power
+~~~~~
+
+The shard grid has M1 and M2 rails and M5 and M6 straps, with its power
+pins on M6. The SRAM supply pins on M4 connect to the M5 straps. The top
+has the same grid in the spine, and M8 and M9 straps over the whole
+outline. The M8 straps lie over the shards' M6 straps in both
+orientations and reach them through via stacks with M7 landing pads
+outside the reserved bands. The top is fed at its bumps, each modelled as
+a pad-sized area on the M9 straps at a regular bump pitch, not as a
+source on every strap.
+
+The specification's 3% static IR drop per rail is split into 0.5% inside
+a shard and 2.5% in the top, because the thin M9 and the bump feed take
+most of it. For the analysis each ``fakeram_256x128`` draws 5 mW and
+each ``fakeram7_256x32`` 2 mW, which is 9 mW per shard and 72 mW for the
+block on 0.128 mm2. With the logic the block comes to about 1.3 to
+1.5 W/mm2 (estimate).
+
+Sizes and margins
+-----------------
+
+The shard area below rests on estimates until the first synthesis.
+
+==========================  ==========  =======================================
+Item                        Area (um2)  Basis
+==========================  ==========  =======================================
+5,800 scan flops            2,114       0.3645 um2 each (estimate)
+19,200 other cells          1,730       0.09 um2 each, no *xp* sizes (estimate)
+one ``fakeram_256x128``     1,404       16.72 um by 84 um
+two ``fakeram7_256x32``     702         8.36 um by 42 um each
+total                       5,950
+shard outline               11,470      118 um by 97.2 um
+starting utilization        52%         the specification's target
+==========================  ==========  =======================================
+
+The flops come mostly from the window, which is why ``WINDOW_DEPTH``
+moves the size most. The top's 18,000 cells take less than 4,000 um2
+even if a third of them are flops, a small part of the spine's
+30,100 um2, which leaves room for repeaters and the wiring below.
+
+====================================  ==============  ==============  =========
+Quantity                              Plan            Capacity        Margin
+====================================  ==============  ==============  =========
+die aspect                            502 by 254 um   about 2 to 1    1.97
+channels between shards               10 um           12 um           2 um
+wires crossing the spine (east end)   1,376           2,040 tracks    33%
+west pins (M4, M6)                    650             1,090 slots     40%
+east pins (M4, M6)                    780             1,090 slots     29%
+shard pins (M5, between the macros)   498             970 slots       49%
+north and south pins (M7)             114 and 76      1,330 slots     ample
+latency                               12 cycles       14 cycles       2 cycles
+spine crossing at SS                  800 ps          1,141 ps        341 ps
+window loop at SS                     700 ps          1,141 ps        441 ps
+page range from SRAM data at SS       620 ps          1,141 ps        521 ps
+SRAM port use at 3.0 requests/cycle   0.75            1               0.25
+reset length                          9 cycles        16 cycles       7 cycles
+====================================  ==============  ==============  =========
+
+The spine wire count, the slot counts and the timing figures are
+estimates. The wires crossing the spine near its east end are the four
+ingress buses (4 x 164), the three column buses passing the last column
+(3 x 168), the completion lanes (4 x 21 plus 32 valids) and about 100 for
+credits and configuration. The spine has about 34 usable horizontal
+tracks per micron on M2, M4 and M6. The pin counts follow from the port
+lists of *Easel-FRD interface*, and a pin slot is every second track of
+its layer. The timing figures are hand estimates of logic and wire delay
+at SS, set against the 1,176 ps cycle less its 35 ps setup uncertainty.
+
+Budgets
+-------
+
+==========  ===================================================================
+Item        Budget
+==========  ===================================================================
+setup       SS, 0.63 V, 100 C, 5% OCV, 35 ps uncertainty, every mode
+hold        SS and FF, 8 ps uncertainty
+latency     at most 14 cycles from ingress to dispatch without contention, 12
+            planned
+throughput  at least 3.0 requests per cycle on the bench workload
+SLVT        at most 25% of the cells at each level
+IR drop     0.5% in a shard and 2.5% in the top, of the specification's 3%
+cells       25,000 per shard and 18,000 in the top, as placed, 218,000 in all
+            (estimate until the first placement)
+==========  ===================================================================
+
+The sign-off limits set cell ceilings at twice these counts (50,000 for
+a shard and 36,000 for the top's own logic). The cell budget itself is
+met by setting ``WINDOW_DEPTH`` from the first placement.
+
+The throughput figure comes from the testbench's workload run
+(``+test=workload``) and the idle latency from its directed idle run
+(``+test=idle_latency``). Both are goals of the top's
+sign-off configuration.
+
+Bench workload
+--------------
+
+The workload run drives the block as follows.
+
+- All four ingress ports offer a request every cycle.
+- Node IDs are drawn from a pool of 1,024 nodes, 128 for each shard.
+- 45% of requests are READs, 45% WRITEs and 10% metadata operations,
+  spread over GETATTR, SETATTR, LOOKUP, FLUSH, FSYNC and FORGET.
+- Offsets fall in random pages below 1 GiB, and lengths are 1 to 16,384
+  bytes.
+- Each worker has an 8-entry input buffer and announces 8 credits after
+  reset. It takes one request per cycle from its buffer, returning a
+  credit each time, and completes each request 16 to 24 cycles after
+  dispatch.
+
+A window entry is held from edge 8 until its completion has passed the
+shard completion register. That is the worker's latency plus about 8
+cycles. At 0.375 operations per cycle per shard and a worker latency of
+24 cycles, about 0.375 x 32 = 12 entries are in use on average. The 16
+entries leave four for operations waiting on a dependency and for uneven
+hashing. Put the other way, 16 entries carry 0.375 operations per cycle
+up to a worker latency of 34 cycles, and even 12 entries carry it at 24.
+The queue model (``model/queue/frd_queue_model.sv``), with the node CAM
+and the wait at the FIFO head, checks the three requests per cycle
+before the RTL is written. Its figures are added here when it has run.
+
+ECO provision
+-------------
+
+After netlist freeze one functional ECO is planned in the window logic.
+``CTRL`` bit 1, reset 0, allows overlapping READs of one node to pass
+each other, by leaving the READ-READ overlap out of the dependency row.
+It takes one flop and about 60 gates per shard, written over the
+existing configuration bus through the reserved bits of ``CTRL``, which
+needs no new decode path. With the bit at 0 the ECO revision behaves as
+the base revision.
+
+The base floorplan keeps free sites in the window region. The control
+register's clock gate has room for one more sink, where the new flop
+joins an existing clock leaf, and the scan stitch script can insert one flop
+into an existing shard chain. The specification allows at most 2% of a
+partition's cells to be added or moved, and freezes the macros, clock
+tree, pins and power grid. The ECO is applied as a script on the routed
+databases, proved equivalent to the changed RTL and signed off again
+under a configuration variant (``-D variant=eco``) with the same
+limits. Both the base and the ECO revisions are built and delivered.
