@@ -78,4 +78,7 @@ package frd_pkg;
     return end_byte[48:12];
   endfunction
 
+  // Link word of a queue slot: the next slot of the node, with that slot's stamp and class
+  localparam int LINK_BITS = 1 + STAMP_BITS + QUEUE_SLOT_BITS;
+
 endpackage
