@@ -1,0 +1,301 @@
+Easel-FRD verification
+======================
+
+The block is verified at its pins by one self-checking testbench,
+``frd_tb`` in ``tb/frd_tb.sv``. It stands ``frd_top`` once as ``dut``,
+plays the four queue parsers on the ingress ports, the four backend
+workers on the dispatch and completion ports and an AXI4-Lite master, and
+checks every transfer against a reference model of what *Easel-FRD
+interface* promises. The reference model and scoreboard are the class
+``frd_scoreboard`` in ``tb/frd_ref_model.sv``. The bench looks at no
+signal inside the design, so it also runs unchanged on the synthesized
+and final netlists. The shards are tested where they stand, through the
+top.
+
+Everything the bench needs is compiled in. The message traces of the
+model-checked protocol are a table in ``tests/cases/model_traces.svh``.
+The bench reads no file, writes none and uses no DPI.
+
+Clocks and sampling
+-------------------
+
+``clk`` runs at the period given by ``+period_ns`` (1.176 ns). The bench
+divides it by two for ``aclk``, which rises a fixed skew after every
+second ``clk`` rising edge. The skew is 60 ps in most runs. The
+three reset runs also use 0 and 120 ps, and at 0 the two edges fall in
+one simulation step.
+
+All inputs are driven on the falling edge of ``clk``, the AXI inputs on
+the falling edge after each ``aclk`` rising edge. All outputs are sampled
+20 ps before the rising edge that takes them, and every handshake, credit
+and completion is counted at that edge. The resets change a little after
+a rising edge (and after the ``aclk`` edge that follows it), at a random
+offset, and are held low for exactly 16 ``clk`` periods unless a run says
+otherwise. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Workload
+--------
+
+The workload run is the specification's bench workload.
+
+- All four ingress ports offer a request in every cycle.
+- Node IDs come from a pool of 1,024 random 64-bit IDs, 128 for each
+  shard by the node hash.
+- 45% of requests are READs (15), 45% WRITEs (16) and 10% metadata
+  operations, shared evenly by GETATTR (3), SETATTR (4), LOOKUP (1),
+  FLUSH (25), FSYNC (20) and FORGET (2).
+- The offset is a random 4 KiB page below 1 GiB plus a random byte
+  offset, and the length is 1 to 16,384 bytes, so most ranges are
+  disjoint.
+- Each worker has an 8-entry input buffer and returns 8 credits after a
+  core reset. It takes one request out of its buffer per cycle, returning
+  one credit for it, and completes each request 16 to 24 cycles (uniform)
+  after the edge that dispatched it. Completions go out on any free
+  completion port, up to four per cycle.
+- Tags are unique among the requests that have not completed, and the
+  scoreboard identifies requests by them.
+
+The run warms up for 300 cycles and then counts the requests taken at the
+ingress ports over 2,000 cycles. It prints ``FIGURE requests_per_cycle``,
+which must be at least 3.0, and the start and end of that window as
+``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns``, so that the
+power analysis can take its activity from the same window. The sources
+then stop, the block drains and its registers are read.
+
+Reference model
+---------------
+
+The scoreboard keeps every accepted request with its port, cycle of
+acceptance, page range, dispatch and completion. It checks the following
+at every edge.
+
+========================================  ===================================
+Check                                     Source
+========================================  ===================================
+a dispatch names a request that was       ordering rule 1
+accepted, not dispatched before and not
+dropped by a reset
+its descriptor is unchanged and its       ordering rule 1, Descriptor
+shard field is the node hash
+its slot is below ``WINDOW_DEPTH`` and    ordering rule 1
+not held by an outstanding operation of
+that shard
+no conflicting operation of the node is   ordering rule 2
+outstanding, counting the edge that
+samples its completion
+no older conflicting request of the same  ordering rule 3
+ingress port is still undispatched
+no older request of the same port and     ordering rules 4 to 6, see below
+shard was passed while surely admitted
+and ready
+no dispatch while the port's credit       Dispatch ports
+counter is 0, counter saturates at 15
+and counts dropped credits
+every accepted request is dispatched and  ordering rule 1
+completed once the sources stop, within
+a bound
+``ingN_ready`` does not change between    Ingress ports
+the falling and the rising edge
+no ingress ready and no dispatch from     Resets
+the fourth edge after ``rst_n`` is
+sampled low up to edge A+2
+AXI handshakes: one transfer at a time,   AXI4-Lite slave
+the next taken after the last response,
+``awready`` equal to ``wready``, responses
+held until taken, no response without a
+transfer, every transfer answered within
+400 ``aclk`` cycles
+no slave ready and no response from the   Resets
+fourth ``aclk`` edge of an AXI reset up
+to its edge A+2, no transfer taken while
+the core is in reset
+========================================  ===================================
+
+Ordering rule 5 depends on when a request is admitted, which the pins do
+not show, and on the order in which requests of different ports reach a
+shard, which is free. The scoreboard therefore checks it only where the
+outcome is certain. Take X dispatched from shard *s*, and Y an older
+request of the same port and shard that is still undispatched. By rule 4
+Y reached the shard first. If Y is a data operation and its node has no
+metadata operation and no operation conflicting with Y in flight, and the
+node's last completion was sampled at least two cycles before X was
+accepted, then the node was never held, Y was admitted before X, and Y
+was ready when X issued. X going first is then an error. The directed
+runs add cases where the whole order is fixed.
+
+The register model gives every value that the interface fixes on a quiet
+block: ``ID``, ``STATUS`` (0 when quiet), the credit and credit-error
+counters per port, ``ACCEPTED`` and ``DISPATCHED`` since the last core
+reset, and for each shard ``CTRL``, ``STATUS`` (window entries in use are
+the operations dispatched and not completed), the three error counters
+and ``ISSUED``. Error counts that a run causes on purpose are added to the
+model by that run. Unmapped addresses answer SLVERR with zero data. The
+page range, shard hash and operation class are computed by the model
+from the interface's definitions, not with the helpers in ``frd_pkg``.
+
+Runs
+----
+
+Each run is one entry of ``bench.plusargs`` in ``design.json``, starts
+with both resets held for 20 cycles, and ends with ``BENCH PASS`` when the
+scoreboard saw no mismatch. A run stops at 40 mismatches, and a watchdog
+fails it at 40,000 cycles. The review findings (design review table) that
+each run covers are given in parentheses.
+
+========================  =====================================================
+Run                       What it checks
+========================  =====================================================
+``workload``              The bench workload above, with its throughput
+                          figure and a register audit after the drain (O1, B3).
+``idle_latency``          One READ from each ingress port to each shard on an
+                          idle block, with every worker holding credits. Each
+                          latency, counted as in *Easel-FRD interface* section
+                          Latency, must be at most 14, and the worst is
+                          printed as ``FIGURE idle_latency_cycles``.
+``ordering``              At one node: the six metadata opcodes, a READ and a
+                          WRITE in sequence, each dispatched only after the one
+                          before completed; metadata from four ports at once;
+                          WRITE then overlapping READ, READ then overlapping
+                          WRITE and two overlapping READs, each waiting while
+                          the first is held by its worker; a disjoint WRITE
+                          passing a held WRITE and a waiting READ, and a WRITE
+                          passing a held READ; the older of two READs released
+                          together going first although it sits in a higher
+                          slot; ranges at the top of the 48-bit offset space
+                          and past it, and of length 0, each with requests that
+                          must wait and requests that must pass (B5).
+``collisions``            Three back-to-back requests to one node on an idle
+                          block from each port, each within 14 cycles (O2); a
+                          one-element node queue in a full window popped while
+                          the next request of the node arrives, over ten
+                          relative timings (O2); a completion and an
+                          admission of the same node on one edge, over twelve
+                          timings, followed by a WRITE that reuses the freed
+                          entry and two other nodes, which must all drain
+                          (O3, L1); two READs released by one completion
+                          dispatched on consecutive cycles in different slots
+                          (O4); a full window with a held node passing its
+                          queued request over for other nodes, and oldest
+                          ready first in a full window (O5).
+``contention``            Random traffic with ``+seed=7`` on 16 nodes, nine of
+                          them in shard 5 so that its node CAM fills, on eight
+                          pages, with 20% metadata, valid dropped at random,
+                          random worker take-out, credit return and latencies
+                          of 1 to 60 cycles. The scoreboard checks every rule
+                          throughout and the block must drain.
+``errors``                Completions with a slot of 20, 25 and 31, to a free
+                          entry, to each of the 16 slots of a shard whose only
+                          entry waits with ``issue_enable`` at 0, with a wrong
+                          tag, twice in one cycle (two and four ports, and
+                          behind a lower port with a wrong tag), again in a
+                          later cycle, and naming an idle shard; the three
+                          counters of every shard read and cleared; credits
+                          raising every counter to 15 and beyond, with and
+                          without dispatches in the same cycles, read in
+                          ``DSP_CREDITN`` and ``ERR_CREDITN`` and cleared
+                          (L5, L2, B6). Random traffic after each group shows
+                          that the block still works.
+``registers``             Reset values of every register, address bits 1:0
+                          ignored, unmapped reads and writes (SLVERR, zero
+                          data), each shard's ``CTRL`` written alone and read
+                          back with its reserved bits zero, writes with no
+                          strobe, writes to read-only registers; ``CTRL`` at 0
+                          on shard 0 while 30 requests arrive, with the exact
+                          shard ``STATUS`` of a full window, a full node CAM and
+                          8 queued slots and the top ``STATUS`` of a waiting
+                          ingress buffer, then dispatch in arrival order after
+                          ``CTRL`` returns to 1; a column FIFO holding requests
+                          once every worker credit is used; a read and a
+                          write offered together, write address and data
+                          offered three cycles apart each way, and slow
+                          ``rready`` and ``bready``.
+``core_reset``            ``rst_n`` alone in mid-traffic with credits
+                          outstanding and with requests, credits and
+                          completions driven during the reset, twice (L2, B6);
+                          a core reset at each of 24 cycles of an AXI read and
+                          of an AXI write of a shard ``CTRL``, each answered
+                          with SLVERR and zero data or with a correct value
+                          (L3); a request, the workers' credits and an AXI
+                          read offered for the first cycle after the reset
+                          ends.
+``axi_reset``             ``aresetn`` alone in mid-traffic: dispatch goes on,
+                          a shard's ``CTRL`` at 0 survives and its waiting
+                          request leaves once it is set; an AXI reset at each
+                          of 24 cycles of a read and a write, each followed by
+                          a read of ``ID`` offered at edge A+2 that must
+                          return ``ID`` and no response left from before.
+``both_resets``           Both resets together, at the minimum length, after
+                          random traffic of three kinds at ``aclk`` skews of 0,
+                          120 and 60 ps, once with a shard disabled and a
+                          read in flight; then both resets at each of 24
+                          ``clk`` cycles of an AXI transfer, so on both
+                          ``clk`` phases of the ``aclk`` period (L4, B8).
+``stamp_wrap``            One worker holds a WRITE while 1,100 other requests
+                          arrive at its shard, at least 1,024 of which must
+                          issue, and an overlapping READ must wait for it;
+                          then the same with a FLUSH holding the node at the
+                          head of its queue, which stalls arrivals, and
+                          everything must drain in order afterwards (B7).
+``model_traces``          The message traces of ``tests/cases/model_traces.svh``:
+                          credits returned during a core reset ignored, credits
+                          beyond 15 counted, a completion of a request dropped
+                          by a reset sampled at edges A+1 (ignored) and A+2
+                          (``ERR_SLOT``), and one completion on two ports in
+                          one cycle. New counterexamples of the Murphi models
+                          are added there as rows.
+========================  =====================================================
+
+Running
+-------
+
+``make bench`` builds the bench with Verilator (``--binary --timing``)
+into ``build/bench/`` and runs every entry of ``design.json`` with
+``+period_ns=1.176``, one log per run. The fakeram models are copied
+from the kit with their write corrected to a plain write, and the ICG is
+replaced by a behavioural latch and AND gate, because the kit's model is
+built from primitives. ``signoff run signoff/frd_top.toml --only
+design,bench`` runs the same runs with the kit's own cells.
+
+All twelve runs together simulate about 43,000 ``clk`` cycles and take
+about 3.5 s on the RTL.
+
+Checking the checks
+-------------------
+
+Each group of checks was seen to fail on a copy of the RTL with one
+planted fault, built outside the tree.
+
+==============================================  ===============================
+Planted fault                                   Caught by
+==============================================  ===============================
+overlapping READs not ordered                   ``ordering``, ``contention``
+select takes the youngest ready entry           ``ordering``, ``collisions``,
+                                                ``workload``
+page range computed in 48 bits                  ``ordering``
+length 0 covering no page                       ``ordering``
+new dependency row not masked with completions  ``collisions``
+node hash on the wrong bits                     ``idle_latency``
+repeats in one cycle not counted                ``errors``, ``model_traces``
+dispatch credit counter reset to 8              ``core_reset``, ``errors``,
+                                                ``model_traces``
+credit counter wrapping instead of saturating   ``errors``, ``model_traces``
+unmapped addresses answering OKAY               ``registers``
+==============================================  ===============================
+
+The two credit faults also trip assertions in the RTL, so their runs were
+repeated with ``+verilator+noassert`` to see the bench's own checks fail.
+
+What is not checked
+-------------------
+
+- Ordering rule 5 is checked only in the cases described above and in
+  the directed runs, since admission is not visible at the pins.
+- The error and credit-error counters are not driven to their saturation
+  at 0xFFFF, and the wrapping counters do not wrap, since that takes tens
+  of thousands of cycles.
+- Registers are compared only on a quiet block. A read during traffic is
+  free to return any value of its transfer.
+- With a skew above 0 the simulation lets an ``aclk`` register take a
+  value launched at the ``clk`` edge just before it, which the hardware,
+  with hold repaired, does not. The 0 ps runs show the hardware's order.
+- The ECO revision's control bit is not exercised here.

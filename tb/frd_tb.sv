@@ -1,0 +1,1728 @@
+// Self-checking testbench of frd_top
+module frd_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import frd_pkg::*;
+  import frd_ref_model::*;
+
+  localparam longint NEVER = 64'sd1 << 60;
+  localparam logic [7:0] METADATA_OPCODES [6] = '{8'd3, 8'd4, 8'd1, 8'd25, 8'd20, 8'd2};
+
+  // Clocks
+  real period_ns;
+  real aclk_skew_ns;
+  logic clk;
+  logic aclk;
+  longint clk_edges;
+
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    aclk_skew_ns = 0.06;
+    clk = 0;
+    aclk = 0;
+    clk_edges = 0;
+    forever begin
+      #(period_ns / 2.0 * 1ns);
+      clk = 1;
+      clk_edges++;
+      if (aclk_skew_ns == 0.0) aclk = clk_edges[0];
+      #(period_ns / 2.0 * 1ns);
+      clk = 0;
+    end
+  end
+
+  // aclk rises a fixed skew after every odd clk edge and falls after the even ones
+  initial forever begin
+    @(posedge clk);
+    if (aclk_skew_ns > 0.0) begin
+      #(aclk_skew_ns * 1ns);
+      aclk = clk_edges[0];
+    end
+  end
+
+  // Design under test
+  logic rst_n;
+  logic aresetn;
+  logic [36:0] scan_out;
+  logic ing_valid [PORTS];
+  logic ing_ready [PORTS];
+  logic [DESC_BITS-1:0] ing_desc [PORTS];
+  logic dsp_valid [PORTS];
+  logic [DISPATCH_BITS-1:0] dsp_req [PORTS];
+  logic dsp_credit [PORTS];
+  logic cpl_valid [PORTS];
+  logic [COMPLETION_BITS-1:0] cpl_data [PORTS];
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+
+  frd_top dut (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .aclk         (aclk),
+    .aresetn      (aresetn),
+    .scan_en      (1'b0),
+    .test_mode    (1'b0),
+    .scan_in      (37'd0),
+    .scan_out     (scan_out),
+    .ing0_valid   (ing_valid[0]),
+    .ing0_ready   (ing_ready[0]),
+    .ing0_desc    (ing_desc[0]),
+    .ing1_valid   (ing_valid[1]),
+    .ing1_ready   (ing_ready[1]),
+    .ing1_desc    (ing_desc[1]),
+    .ing2_valid   (ing_valid[2]),
+    .ing2_ready   (ing_ready[2]),
+    .ing2_desc    (ing_desc[2]),
+    .ing3_valid   (ing_valid[3]),
+    .ing3_ready   (ing_ready[3]),
+    .ing3_desc    (ing_desc[3]),
+    .dsp0_valid   (dsp_valid[0]),
+    .dsp0_req     (dsp_req[0]),
+    .dsp0_credit  (dsp_credit[0]),
+    .dsp1_valid   (dsp_valid[1]),
+    .dsp1_req     (dsp_req[1]),
+    .dsp1_credit  (dsp_credit[1]),
+    .dsp2_valid   (dsp_valid[2]),
+    .dsp2_req     (dsp_req[2]),
+    .dsp2_credit  (dsp_credit[2]),
+    .dsp3_valid   (dsp_valid[3]),
+    .dsp3_req     (dsp_req[3]),
+    .dsp3_credit  (dsp_credit[3]),
+    .cpl0_valid   (cpl_valid[0]),
+    .cpl0_data    (cpl_data[0]),
+    .cpl1_valid   (cpl_valid[1]),
+    .cpl1_data    (cpl_data[1]),
+    .cpl2_valid   (cpl_valid[2]),
+    .cpl2_data    (cpl_data[2]),
+    .cpl3_valid   (cpl_valid[3]),
+    .cpl3_data    (cpl_data[3]),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr (s_axi_awaddr),
+    .s_axi_awprot (3'd0),
+    .s_axi_wvalid (s_axi_wvalid),
+    .s_axi_wready (s_axi_wready),
+    .s_axi_wdata  (s_axi_wdata),
+    .s_axi_wstrb  (s_axi_wstrb),
+    .s_axi_bvalid (s_axi_bvalid),
+    .s_axi_bready (s_axi_bready),
+    .s_axi_bresp  (s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr (s_axi_araddr),
+    .s_axi_arprot (3'd0),
+    .s_axi_rvalid (s_axi_rvalid),
+    .s_axi_rready (s_axi_rready),
+    .s_axi_rdata  (s_axi_rdata),
+    .s_axi_rresp  (s_axi_rresp)
+  );
+
+  // Scoreboard and run state
+  frd_scoreboard model;
+  string test_name;
+  longint cycle;
+  longint aclk_cycle;
+  longint max_cycles;
+  bit checks_on;
+  event cycle_done;
+
+  // Random numbers
+  longint unsigned random_state;
+
+  function automatic longint unsigned random64();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random64() % longint'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // Reset state, in edges of each clock
+  bit core_reset_active;
+  longint core_fall_edge;
+  longint core_release_edge;
+  bit axi_reset_active;
+  longint axi_fall_edge;
+  longint axi_release_edge;
+  bit reset_probe;
+
+  // Nodes
+  logic [63:0] shard_nodes [SHARDS][$];
+  bit node_taken [logic [63:0]];
+
+  function automatic logic [63:0] new_node(int shard);
+    logic [63:0] node;
+    do node = random64();
+    while (shard_of(node) != shard || node_taken.exists(node));
+    node_taken[node] = 1;
+    return node;
+  endfunction
+
+  function automatic void make_nodes(int per_shard);
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      while (shard_nodes[shard].size() < per_shard) shard_nodes[shard].push_back(new_node(shard));
+    end
+  endfunction
+
+  // Tags, unique among the requests the bench has made and not seen completed
+  bit tag_busy [65536];
+  int unsigned next_tag;
+  int id_of_tag [int];
+
+  function automatic logic [15:0] new_tag();
+    while (tag_busy[next_tag[15:0]]) next_tag++;
+    tag_busy[next_tag[15:0]] = 1;
+    next_tag++;
+    return 16'(next_tag - 1);
+  endfunction
+
+  function automatic logic [DESC_BITS-1:0] make_desc(logic [7:0] opcode, logic [63:0] node,
+                                                     logic [47:0] offset, logic [23:0] length);
+    return {opcode, node, offset, length, new_tag()};
+  endfunction
+
+  // Ingress sources
+  logic [DESC_BITS-1:0] offers [PORTS][$];
+  bit source_random [PORTS];
+  int source_limit;
+  logic [63:0] source_pool [$];
+  int metadata_percent;
+  int page_count;
+  int length_limit;
+  int valid_percent;
+  logic ready_at_drive [PORTS];
+
+  function automatic logic [DESC_BITS-1:0] random_desc();
+    logic [63:0] node = source_pool[random_below(source_pool.size())];
+    logic [7:0] opcode;
+    logic [47:0] offset;
+    if (random_below(100) < metadata_percent) opcode = METADATA_OPCODES[random_below(6)];
+    else opcode = random_below(2) ? OPCODE_READ : OPCODE_WRITE;
+    offset = {18'(random_below(page_count)), 12'(random_below(4096))};
+    return make_desc(opcode, node, offset, 24'(random_range(1, length_limit)));
+  endfunction
+
+  function automatic logic [15:0] send(int port, logic [7:0] opcode, logic [63:0] node,
+                                       logic [47:0] offset, logic [23:0] length);
+    logic [DESC_BITS-1:0] desc = make_desc(opcode, node, offset, length);
+    offers[port].push_back(desc);
+    return desc_tag(desc);
+  endfunction
+
+  function automatic void use_pool_of_shards(int first, int last, int per_shard);
+    source_pool.delete();
+    for (int shard = first; shard <= last; shard++) begin
+      for (int i = 0; i < per_shard; i++) source_pool.push_back(shard_nodes[shard][i]);
+    end
+  endfunction
+
+  function automatic void set_sources(bit enabled);
+    for (int port = 0; port < PORTS; port++) source_random[port] = enabled;
+  endfunction
+
+  // Workers
+  typedef struct {
+    longint due;
+    int id;
+  } completion_t;
+
+  typedef struct {
+    longint at;
+    int port;
+    logic [COMPLETION_BITS-1:0] data;
+    int id;
+  } raw_completion_t;
+
+  int worker_buffer [PORTS][$];
+  int owed_credits [PORTS];
+  int take_percent;
+  int credit_percent;
+  int latency_low;
+  int latency_high;
+  bit random_completion_ports;
+  int completion_rotation;
+  bit hold_request [int];
+  int held [$];
+  completion_t due [$];
+  raw_completion_t raw [$];
+  int completion_id [PORTS];
+
+  function automatic void set_workers(int take, int credit, int low, int high);
+    take_percent = take;
+    credit_percent = credit;
+    latency_low = low;
+    latency_high = high;
+  endfunction
+
+  // AXI master, one read and one write channel
+  bit read_go;
+  logic [11:0] read_address;
+  int read_ready_delay;
+  int read_state;
+  int read_age;
+  bit read_done;
+  bit read_aborted;
+  logic [31:0] read_data;
+  logic [1:0] read_response;
+  bit read_waiting;
+  logic [33:0] read_held;
+  longint read_taken;
+
+  bit write_go;
+  logic [11:0] write_address;
+  logic [31:0] write_data;
+  logic [3:0] write_strobe;
+  int address_delay;
+  int data_delay;
+  int write_ready_delay;
+  int write_state;
+  int write_age;
+  bit write_done;
+  bit write_aborted;
+  logic [1:0] write_response;
+  bit write_waiting;
+  logic [1:0] write_held;
+  longint write_taken;
+  longint last_response_edge;
+
+  // Bench side of a core reset: workers and parsers share it
+  function automatic void reset_core_side();
+    for (int port = 0; port < PORTS; port++) begin
+      offers[port].delete();
+      worker_buffer[port].delete();
+      owed_credits[port] = 8;
+    end
+    held.delete();
+    due.delete();
+    raw.delete();
+    hold_request.delete();
+    model.reset();
+  endfunction
+
+  function automatic void abort_axi();
+    if (read_go || read_state != 0) read_aborted = 1;
+    if (write_go || write_state != 0) write_aborted = 1;
+    read_go = 0;
+    write_go = 0;
+    read_state = 0;
+    write_state = 0;
+    read_waiting = 0;
+    write_waiting = 0;
+  endfunction
+
+  // Drive phase, on the falling edge of clk
+  function automatic void drive_core();
+    bit running = !core_reset_active;
+
+    // Ingress
+    for (int port = 0; port < PORTS; port++) begin
+      ready_at_drive[port] = ing_ready[port];
+      if (running && source_random[port] && offers[port].size() == 0 && source_limit != 0) begin
+        offers[port].push_back(random_desc());
+        if (source_limit > 0) source_limit--;
+      end
+      ing_desc[port] = {random64(), random64(), random64()};
+      ing_valid[port] = 0;
+      if (running && offers[port].size() > 0 && random_below(100) < valid_percent) begin
+        ing_valid[port] = 1;
+        ing_desc[port] = offers[port][0];
+      end
+      else if (!running && reset_probe) begin
+        ing_valid[port] = 1;
+      end
+    end
+
+    // Workers take requests and return credits
+    for (int port = 0; port < PORTS; port++) begin
+      if (running && worker_buffer[port].size() > 0 && random_below(100) < take_percent) begin
+        int id = worker_buffer[port].pop_front();
+        longint when = model.requests[id].dispatched + longint'(random_range(latency_low, latency_high));
+        owed_credits[port]++;
+        if (hold_request.exists(int'(desc_tag(model.requests[id].desc)))) held.push_back(id);
+        else due.push_back('{(when > cycle + 1) ? when : cycle + 1, id});
+      end
+      dsp_credit[port] = 0;
+      if (running && owed_credits[port] > 0 && random_below(100) < credit_percent) begin
+        dsp_credit[port] = 1;
+        owed_credits[port]--;
+      end
+      else if (!running && reset_probe) begin
+        dsp_credit[port] = 1;
+      end
+    end
+
+    // Completions, up to four per cycle on any ports
+    for (int port = 0; port < PORTS; port++) begin
+      cpl_valid[port] = !running && reset_probe;
+      cpl_data[port] = 24'(random64());
+      completion_id[port] = -1;
+    end
+    begin
+      raw_completion_t raw_later [$];
+      foreach (raw[i]) begin
+        if (raw[i].at <= cycle + 1) begin
+          cpl_valid[raw[i].port] = 1;
+          cpl_data[raw[i].port] = raw[i].data;
+          completion_id[raw[i].port] = raw[i].id;
+        end
+        else raw_later.push_back(raw[i]);
+      end
+      raw = raw_later;
+    end
+    if (running) begin
+      completion_t later [$];
+      int port;
+      port = random_completion_ports ? random_below(PORTS) : completion_rotation;
+      completion_rotation = (completion_rotation + 1) % PORTS;
+      foreach (due[i]) begin
+        int free = -1;
+        for (int step = 0; step < PORTS; step++) begin
+          if (free < 0 && !cpl_valid[(port + step) % PORTS]) free = (port + step) % PORTS;
+        end
+        if (due[i].due <= cycle + 1 && free >= 0) begin
+          request_t r = model.requests[due[i].id];
+          cpl_valid[free] = 1;
+          cpl_data[free] = {3'(r.shard), 5'(r.slot), desc_tag(r.desc)};
+          completion_id[free] = due[i].id;
+        end
+        else later.push_back(due[i]);
+      end
+      due = later;
+    end
+  endfunction
+
+  // Sample phase, just before the rising edge of clk
+  function automatic void sample_core();
+    bit taking;
+    bit quiet;
+    cycle = clk_edges + 1;
+    model.cycle = cycle;
+    taking = !core_reset_active;
+    quiet = cycle >= core_fall_edge + 4 && cycle <= core_release_edge + 2;
+
+    // Dispatch ports and their credits
+    for (int port = 0; port < PORTS; port++) begin
+      if (dsp_valid[port] && quiet) model.fail($sformatf("port %0d dispatched while the core is in reset", port));
+      else if (dsp_valid[port] && taking) begin
+        int id = model.dispatch(port, dsp_req[port]);
+        if (id >= 0) worker_buffer[port].push_back(id);
+      end
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      if (taking && !quiet) model.credit_edge(port, dsp_credit[port], dsp_valid[port]);
+      else if (taking) model.credit_edge(port, dsp_credit[port], 1'b0);
+    end
+
+    // Completions
+    for (int port = 0; port < PORTS; port++) begin
+      if (cpl_valid[port] && taking && completion_id[port] >= 0) begin
+        model.complete(completion_id[port]);
+        tag_busy[desc_tag(model.requests[completion_id[port]].desc)] = 0;
+      end
+    end
+
+    // Ingress handshakes
+    for (int port = 0; port < PORTS; port++) begin
+      if (checks_on && ing_ready[port] != ready_at_drive[port])
+        model.fail($sformatf("ing%0d_ready changed in the cycle its valid was driven", port));
+      if (ing_ready[port] && quiet) model.fail($sformatf("ing%0d_ready high while the core is in reset", port));
+      if (ing_valid[port] && ing_ready[port] && taking && !quiet) begin
+        int id = model.accept(port, ing_desc[port]);
+        id_of_tag[int'(desc_tag(ing_desc[port]))] = id;
+        void'(offers[port].pop_front());
+      end
+    end
+
+    if (core_reset_active && cycle == core_release_edge + 1) core_reset_active = 0;
+  endfunction
+
+  function automatic void drive_axi();
+    s_axi_araddr = 12'(random64());
+    s_axi_awaddr = 12'(random64());
+    s_axi_wdata = 32'(random64());
+    s_axi_wstrb = 4'(random64());
+    if (axi_reset_active) begin
+      s_axi_arvalid = 0;
+      s_axi_rready = 0;
+      s_axi_awvalid = 0;
+      s_axi_wvalid = 0;
+      s_axi_bready = 0;
+      return;
+    end
+
+    // Read channel
+    if (read_state == 0 && read_go) begin
+      read_state = 1;
+      read_age = 0;
+    end
+    s_axi_arvalid = read_state == 1;
+    if (read_state == 1) s_axi_araddr = read_address;
+    s_axi_rready = read_state == 2 && read_age >= read_ready_delay;
+
+    // Write channel
+    if (write_state == 0 && write_go) begin
+      write_state = 1;
+      write_age = 0;
+    end
+    s_axi_awvalid = write_state == 1 && write_age >= address_delay;
+    s_axi_wvalid = write_state == 1 && write_age >= data_delay;
+    if (s_axi_awvalid) s_axi_awaddr = write_address;
+    if (s_axi_wvalid) begin
+      s_axi_wdata = write_data;
+      s_axi_wstrb = write_strobe;
+    end
+    s_axi_bready = write_state == 2 && write_age >= write_ready_delay;
+  endfunction
+
+  function automatic void sample_axi();
+    bit read_taken_now;
+    bit write_taken_now;
+    aclk_cycle++;
+
+    // Slave quiet in either reset
+    if (aclk_cycle >= axi_fall_edge + 4 && aclk_cycle <= axi_release_edge + 2) begin
+      if (s_axi_arready || s_axi_awready || s_axi_wready || s_axi_rvalid || s_axi_bvalid)
+        model.fail("AXI slave active while in reset");
+    end
+    if (cycle >= core_fall_edge + 6 && cycle <= core_release_edge) begin
+      if ((s_axi_arready && s_axi_arvalid) || (s_axi_awready && s_axi_awvalid))
+        model.fail("AXI slave took a transfer while the core is in reset");
+    end
+    if (axi_reset_active) begin
+      if (aclk_cycle == axi_release_edge + 1) axi_reset_active = 0;
+      return;
+    end
+
+    // Responses
+    if (s_axi_rvalid) begin
+      if (read_state != 2) model.fail("rvalid without a read outstanding");
+      else begin
+        if (read_waiting && {s_axi_rresp, s_axi_rdata} != read_held) model.fail("R channel changed before rready");
+        if (s_axi_rready) begin
+          read_data = s_axi_rdata;
+          read_response = s_axi_rresp;
+          read_state = 0;
+          read_go = 0;
+          read_done = 1;
+          read_waiting = 0;
+          last_response_edge = aclk_cycle;
+        end
+        else begin
+          read_waiting = 1;
+          read_held = {s_axi_rresp, s_axi_rdata};
+        end
+      end
+    end
+    else if (read_waiting) model.fail("rvalid fell before rready");
+    if (s_axi_bvalid) begin
+      if (write_state != 2) model.fail("bvalid without a write outstanding");
+      else begin
+        if (write_waiting && s_axi_bresp != write_held) model.fail("B channel changed before bready");
+        if (s_axi_bready) begin
+          write_response = s_axi_bresp;
+          write_state = 0;
+          write_go = 0;
+          write_done = 1;
+          write_waiting = 0;
+          last_response_edge = aclk_cycle;
+        end
+        else begin
+          write_waiting = 1;
+          write_held = s_axi_bresp;
+        end
+      end
+    end
+    else if (write_waiting) model.fail("bvalid fell before bready");
+
+    // Address handshakes, one transfer at a time
+    if (s_axi_awready != s_axi_wready) model.fail("awready and wready differ");
+    read_taken_now = s_axi_arvalid && s_axi_arready;
+    write_taken_now = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready;
+    if ((s_axi_awvalid && s_axi_awready && !s_axi_wvalid) || (s_axi_wvalid && s_axi_wready && !s_axi_awvalid))
+      model.fail("write address and data taken apart");
+    if (read_taken_now || write_taken_now) begin
+      if ((read_taken_now && write_taken_now) || read_state == 2 || write_state == 2 || last_response_edge == aclk_cycle)
+        model.fail("AXI slave took a transfer before the last one was answered");
+    end
+    if (read_taken_now) begin
+      read_state = 2;
+      read_age = 0;
+      read_taken = aclk_cycle;
+    end
+    if (write_taken_now) begin
+      write_state = 2;
+      write_age = 0;
+      write_taken = aclk_cycle;
+    end
+    if (read_state != 0) read_age++;
+    if (write_state != 0) write_age++;
+    if (read_age > 400 || write_age > 400) begin
+      model.fail($sformatf("AXI transfer unanswered after 400 aclk cycles (read %0d, write %0d)", read_state, write_state));
+      abort_axi();
+    end
+  endfunction
+
+  // Cycle loop
+  initial begin
+    wait (model != null);
+    forever begin
+      @(negedge clk);
+      drive_core();
+      if (clk_edges[0]) drive_axi();
+      #((period_ns / 2.0 - 0.02) * 1ns);
+      sample_core();
+      if (cycle[0]) sample_axi();
+      if (cycle > max_cycles) begin
+        model.fail($sformatf("watchdog: run still going after %0d cycles", max_cycles));
+        $display("BENCH FAIL %s: %0d mismatches", test_name, model.mismatches);
+        $finish;
+      end
+      if (model.mismatches > 40) begin
+        $display("BENCH FAIL %s: stopped after %0d mismatches", test_name, model.mismatches);
+        $finish;
+      end
+      ->cycle_done;
+    end
+  end
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(cycle_done);
+  endtask
+
+  function automatic int id_of(logic [15:0] tag);
+    return id_of_tag.exists(int'(tag)) ? id_of_tag[int'(tag)] : -1;
+  endfunction
+
+  function automatic longint dispatched_at(logic [15:0] tag);
+    int id = id_of(tag);
+    return (id < 0) ? -1 : model.requests[id].dispatched;
+  endfunction
+
+  function automatic longint completed_at(logic [15:0] tag);
+    int id = id_of(tag);
+    return (id < 0) ? -1 : model.requests[id].completed;
+  endfunction
+
+  task automatic wait_dispatch(logic [15:0] tag, int bound, string what);
+    for (int i = 0; i < bound && dispatched_at(tag) < 0; i++) @(cycle_done);
+    if (dispatched_at(tag) < 0) model.fail($sformatf("%s (tag %h) not dispatched within %0d cycles", what, tag, bound));
+  endtask
+
+  function automatic bit quiet_now();
+    if (model.live_count() != 0 || held.size() != 0 || due.size() != 0) return 0;
+    for (int port = 0; port < PORTS; port++) begin
+      if (offers[port].size() != 0 || worker_buffer[port].size() != 0 || source_random[port]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Every accepted request must be dispatched and completed once the sources stop
+  task automatic drain(int bound);
+    set_sources(0);
+    for (int i = 0; i < bound && !quiet_now(); i++) @(cycle_done);
+    if (!quiet_now()) begin
+      int shown = 0;
+      model.fail($sformatf("not drained after %0d cycles: %0d requests live, %0d held", bound, model.live_count(), held.size()));
+      foreach (model.owner_of_tag[tag]) begin
+        int id = model.owner_of_tag[tag];
+        if (shown < 6) $display("  stuck: %s dispatched %0d", model.describe(id), model.requests[id].dispatched);
+        shown++;
+      end
+    end
+    wait_cycles(8);
+  endtask
+
+  // Held requests
+  function automatic void hold(logic [15:0] tag);
+    hold_request[int'(tag)] = 1;
+  endfunction
+
+  function automatic void release_request(logic [15:0] tag);
+    foreach (held[i]) begin
+      if (desc_tag(model.requests[held[i]].desc) == tag) begin
+        due.push_back('{cycle + 1, held[i]});
+        held.delete(i);
+        return;
+      end
+    end
+    model.fail($sformatf("bench: tag %h is not held", tag));
+  endfunction
+
+  function automatic void release_all();
+    foreach (held[i]) due.push_back('{cycle + 1, held[i]});
+    held.delete();
+    hold_request.delete();
+  endfunction
+
+  task automatic wait_held(int count, int bound);
+    for (int i = 0; i < bound && held.size() < count; i++) @(cycle_done);
+    if (held.size() < count) model.fail($sformatf("only %0d of %0d held requests reached their worker", held.size(), count));
+  endtask
+
+  // A completion as the worker gives it, or altered, on a chosen port and edge
+  function automatic logic [COMPLETION_BITS-1:0] completion_of(logic [15:0] tag);
+    request_t r = model.requests[id_of(tag)];
+    return {3'(r.shard), 5'(r.slot), tag};
+  endfunction
+
+  function automatic void inject(int port, logic [COMPLETION_BITS-1:0] data, int id, int delay);
+    raw.push_back('{cycle + 1 + delay, port, data, id});
+  endfunction
+
+  // AXI transfers
+  task automatic start_read(logic [11:0] address);
+    read_address = address;
+    read_done = 0;
+    read_aborted = 0;
+    read_go = 1;
+  endtask
+
+  task automatic finish_read(output logic [31:0] data, output logic [1:0] response, output bit aborted);
+    wait (read_done || read_aborted);
+    data = read_data;
+    response = read_response;
+    aborted = read_aborted;
+  endtask
+
+  task automatic start_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe);
+    write_address = address;
+    write_data = data;
+    write_strobe = strobe;
+    write_done = 0;
+    write_aborted = 0;
+    write_go = 1;
+  endtask
+
+  task automatic finish_write(output logic [1:0] response, output bit aborted);
+    wait (write_done || write_aborted);
+    response = write_response;
+    aborted = write_aborted;
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+    bit aborted;
+    start_read(address);
+    finish_read(data, response, aborted);
+    @(cycle_done);
+  endtask
+
+  task automatic axi_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response,
+                           input logic [3:0] strobe = 4'hF);
+    bit aborted;
+    start_write(address, data, strobe);
+    finish_write(response, aborted);
+    @(cycle_done);
+  endtask
+
+  task automatic check_read(logic [11:0] address, logic [31:0] expected, logic [1:0] expected_response = 2'd0);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(address, data, response);
+    if (data !== expected || response !== expected_response)
+      model.fail($sformatf("read of %h gave %h response %0d, expected %h response %0d",
+                           address, data, response, expected, expected_response));
+  endtask
+
+  task automatic check_write(logic [11:0] address, logic [31:0] data, logic [1:0] expected_response = 2'd0,
+                             logic [3:0] strobe = 4'hF);
+    logic [1:0] response;
+    axi_write(address, data, response, strobe);
+    if (response !== expected_response)
+      model.fail($sformatf("write of %h to %h gave response %0d, expected %0d", data, address, response, expected_response));
+  endtask
+
+  function automatic logic [11:0] shard_register(int shard, int index);
+    return 12'(12'h100 + 32 * shard + 4 * index);
+  endfunction
+
+  // Registers of a quiet block against the model
+  task automatic audit(bit with_shards);
+    logic [31:0] value;
+    logic [1:0] response;
+    logic [11:0] top [11] = '{12'h000, 12'h008, 12'h010, 12'h014, 12'h018, 12'h01C,
+                              12'h020, 12'h024, 12'h028, 12'h02C, 12'h030};
+    wait_cycles(8);
+    foreach (top[i]) if (model.expected_register(top[i], value, response)) check_read(top[i], value, response);
+    if (model.expected_register(12'h034, value, response)) check_read(12'h034, value, response);
+    if (with_shards) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        for (int index = 0; index < 6; index++) begin
+          if (model.expected_register(shard_register(shard, index), value, response))
+            check_read(shard_register(shard, index), value, response);
+        end
+      end
+    end
+  endtask
+
+  task automatic set_control(int shard, logic [31:0] value);
+    check_write(shard_register(shard, 0), value);
+    model.control[shard] = value[0];
+  endtask
+
+  // Resets change a little after a clk edge, and after the aclk edge that follows it
+  task automatic change_resets(bit core, bit axi, bit level, real offset_ns);
+    @(cycle_done);
+    #((0.03 + aclk_skew_ns + offset_ns) * 1ns);
+    if (core) begin
+      rst_n = level;
+      if (!level) begin
+        core_reset_active = 1;
+        core_fall_edge = cycle + 1;
+        core_release_edge = NEVER;
+        reset_core_side();
+      end
+      else core_release_edge = cycle + 1;
+    end
+    if (axi) begin
+      aresetn = level;
+      if (!level) begin
+        axi_reset_active = 1;
+        axi_fall_edge = aclk_cycle + 1;
+        axi_release_edge = NEVER;
+        abort_axi();
+      end
+      else axi_release_edge = aclk_cycle + 1;
+    end
+  endtask
+
+  // A pulse of the minimum length
+  task automatic pulse_resets(bit core, bit axi, int length);
+    real offset = 0.001 * random_below(250);
+    change_resets(core, axi, 0, offset);
+    wait_cycles(length - 1);
+    change_resets(core, axi, 1, offset);
+  endtask
+
+  task automatic wait_out_of_reset();
+    while (core_reset_active || axi_reset_active) @(cycle_done);
+  endtask
+
+  task automatic power_on();
+    rst_n = 0;
+    aresetn = 0;
+    core_reset_active = 1;
+    axi_reset_active = 1;
+    core_fall_edge = 1;
+    axi_fall_edge = 1;
+    core_release_edge = NEVER;
+    axi_release_edge = NEVER;
+    reset_core_side();
+    wait_cycles(20);
+    change_resets(1, 1, 1, 0.1);
+    wait_out_of_reset();
+    checks_on = 1;
+    wait_cycles(12);
+  endtask
+
+  // A short burst of random traffic, checked and drained
+  task automatic burst(int count);
+    use_pool_of_shards(0, SHARDS - 1, 8);
+    metadata_percent = 10;
+    page_count = 64;
+    length_limit = 16384;
+    source_limit = count;
+    set_sources(1);
+    wait_cycles(count / 3 + 10);
+    drain(400);
+  endtask
+
+  // Workload
+  task automatic test_workload();
+    longint start_count;
+    real rate;
+    make_nodes(128);
+    use_pool_of_shards(0, SHARDS - 1, 128);
+    metadata_percent = 10;
+    page_count = 262144;
+    length_limit = 16384;
+    source_limit = -1;
+    set_sources(1);
+    wait_cycles(300);
+    start_count = model.accepted_count;
+    $display("FIGURE workload_start_ns %0.1f", $realtime);
+    wait_cycles(2000);
+    $display("FIGURE workload_end_ns %0.1f", $realtime);
+    rate = real'(model.accepted_count - start_count) / 2000.0;
+    $display("FIGURE requests_per_cycle %0.3f", rate);
+    if (rate < 3.0) model.fail($sformatf("workload reached %0.3f requests per cycle, below 3.0", rate));
+    drain(500);
+    audit(1);
+  endtask
+
+  // Idle latency on each ingress port to each shard
+  task automatic test_idle_latency();
+    longint worst = 0;
+    set_workers(100, 100, 2, 3);
+    for (int port = 0; port < PORTS; port++) begin
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        logic [15:0] tag = send(port, OPCODE_READ, shard_nodes[shard][port], 48'(random_below(1 << 30)), 24'd4096);
+        longint latency;
+        wait_dispatch(tag, 40, "idle request");
+        latency = dispatched_at(tag) - model.requests[id_of(tag)].accepted;
+        if (latency > 14) model.fail($sformatf("latency %0d from port %0d to shard %0d", latency, port, shard));
+        if (latency > worst) worst = latency;
+        drain(40);
+      end
+    end
+    $display("FIGURE idle_latency_cycles %0d", worst);
+    audit(0);
+  endtask
+
+  // A request must pass another that still holds its worker
+  task automatic expect_pass(logic [15:0] passing, logic [15:0] holder, string what);
+    wait_dispatch(passing, 40, what);
+    if (completed_at(holder) >= 0) model.fail($sformatf("%s: the request it should pass has completed", what));
+  endtask
+
+  task automatic expect_wait(logic [15:0] waiting, int cycles, string what);
+    wait_cycles(cycles);
+    if (dispatched_at(waiting) >= 0) model.fail($sformatf("%s dispatched while it should wait", what));
+  endtask
+
+  task automatic test_ordering();
+    logic [63:0] node = shard_nodes[3][0];
+    logic [15:0] tags [8];
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] third;
+    set_workers(100, 100, 4, 8);
+
+    // Metadata serializes, from one port and from four
+    foreach (METADATA_OPCODES[i]) tags[i] = send(0, METADATA_OPCODES[i], node, 48'h1000, 24'd100);
+    tags[6] = send(0, OPCODE_READ, node, 48'h1000, 24'd100);
+    tags[7] = send(0, OPCODE_WRITE, node, 48'h9000, 24'd100);
+    drain(300);
+    for (int i = 1; i < 7; i++) begin
+      if (dispatched_at(tags[i]) <= completed_at(tags[i - 1]))
+        model.fail($sformatf("metadata sequence step %0d dispatched before step %0d completed", i, i - 1));
+    end
+    for (int port = 0; port < PORTS; port++) void'(send(port, METADATA_OPCODES[port], node, 48'h0, 24'd0));
+    drain(300);
+
+    // WRITE then overlapping READ, READ then overlapping WRITE, READ then overlapping READ
+    for (int pair = 0; pair < 3; pair++) begin
+      logic [7:0] older = (pair == 0) ? OPCODE_WRITE : OPCODE_READ;
+      logic [7:0] younger = (pair == 1) ? OPCODE_WRITE : OPCODE_READ;
+      first = send(pair, older, node, 48'h4000, 24'h2000);
+      hold(first);
+      wait_held(1, 60);
+      second = send((pair + 1) % PORTS, younger, node, 48'h5FFF, 24'd1);
+      expect_wait(second, 40, "overlapping request");
+      release_request(first);
+      wait_dispatch(second, 40, "overlapping request after the completion");
+      drain(200);
+    end
+
+    // Disjoint READ and WRITE pass each other and a waiting request
+    first = send(0, OPCODE_WRITE, node, 48'h0, 24'h1000);
+    hold(first);
+    second = send(0, OPCODE_READ, node, 48'h800, 24'd16);
+    third = send(0, OPCODE_WRITE, node, 48'h32000, 24'h1000);
+    wait_held(1, 60);
+    expect_pass(third, first, "disjoint WRITE");
+    if (dispatched_at(second) >= 0) model.fail("overlapping READ dispatched before its WRITE completed");
+    release_all();
+    drain(200);
+    first = send(1, OPCODE_READ, node, 48'h0, 24'h1000);
+    hold(first);
+    second = send(1, OPCODE_WRITE, node, 48'h7000, 24'h1000);
+    wait_held(1, 60);
+    expect_pass(second, first, "disjoint WRITE after a READ");
+    release_all();
+    drain(200);
+
+    // Oldest ready first: the older waiting READ sits in a higher slot than the younger one
+    begin
+      logic [63:0] other = shard_nodes[3][1];
+      logic [15:0] filler [4];
+      logic [15:0] write_node;
+      logic [15:0] write_other;
+      foreach (filler[i]) begin
+        filler[i] = send(0, OPCODE_WRITE, shard_nodes[3][2 + i], 48'h0, 24'd8);
+        hold(filler[i]);
+      end
+      write_node = send(0, OPCODE_WRITE, node, 48'h0, 24'd8);
+      write_other = send(0, OPCODE_WRITE, other, 48'h0, 24'd8);
+      hold(write_node);
+      hold(write_other);
+      first = send(0, OPCODE_READ, node, 48'h0, 24'd8);
+      wait_held(6, 80);
+      foreach (filler[i]) release_request(filler[i]);
+      wait_cycles(20);
+      second = send(0, OPCODE_READ, other, 48'h0, 24'd8);
+      wait_cycles(30);
+      release_request(write_node);
+      release_request(write_other);
+      drain(200);
+      if (dispatched_at(first) > dispatched_at(second))
+        model.fail("younger ready READ issued before the older one of its shard");
+    end
+
+    // Ranges at the top of the offset space and of length 0
+    first = send(2, OPCODE_WRITE, node, 48'hFFFF_FFFF_F800, 24'h1000);
+    hold(first);
+    tags[0] = send(2, OPCODE_READ, node, 48'hFFFF_FFFF_FFFF, 24'd0);
+    tags[1] = send(2, OPCODE_READ, node, 48'hFFFF_FFFF_FFF0, 24'h20);
+    tags[2] = send(2, OPCODE_READ, node, 48'h0, 24'h800);
+    wait_held(1, 60);
+    expect_pass(tags[2], first, "READ of page 0 beside a range at the top");
+    if (dispatched_at(tags[0]) >= 0 || dispatched_at(tags[1]) >= 0) model.fail("READ overlapping a range at the top did not wait");
+    release_all();
+    drain(200);
+    first = send(2, OPCODE_WRITE, node, 48'hFFFF_FFFF_F000, 24'hFF_FFFF);
+    hold(first);
+    tags[0] = send(2, OPCODE_READ, node, 48'h0, 24'h1000);
+    tags[1] = send(2, OPCODE_READ, node, 48'hFFF000, 24'd1);
+    tags[2] = send(2, OPCODE_READ, node, 48'hFFFF_FFFF_FFFF, 24'd0);
+    wait_held(1, 60);
+    expect_pass(tags[0], first, "READ of page 0 beside a range past the top");
+    expect_pass(tags[1], first, "READ of page 0xFFF beside a range past the top");
+    if (dispatched_at(tags[2]) >= 0) model.fail("READ of the last page did not wait");
+    release_all();
+    drain(200);
+    first = send(3, OPCODE_WRITE, node, 48'h5000, 24'd0);
+    hold(first);
+    tags[0] = send(3, OPCODE_READ, node, 48'h5FFF, 24'd1);
+    tags[1] = send(3, OPCODE_READ, node, 48'h6000, 24'd0);
+    tags[2] = send(3, OPCODE_READ, node, 48'h4FFF, 24'd1);
+    tags[3] = send(3, OPCODE_WRITE, node, 48'h4FFF, 24'd2);
+    wait_held(1, 60);
+    expect_pass(tags[1], first, "READ of the next page beside a length 0 WRITE");
+    expect_pass(tags[2], first, "READ of the page before a length 0 WRITE");
+    if (dispatched_at(tags[0]) >= 0 || dispatched_at(tags[3]) >= 0) model.fail("request overlapping a length 0 WRITE did not wait");
+    release_all();
+    drain(200);
+    audit(1);
+  endtask
+
+  // Directed collisions of the design review
+  task automatic fill_window(int shard, int count, int first_node, ref logic [15:0] tags [$]);
+    for (int i = 0; i < count; i++) begin
+      logic [15:0] tag = send(i % PORTS, OPCODE_WRITE, shard_nodes[shard][first_node + i], 48'h0, 24'd64);
+      hold(tag);
+      tags.push_back(tag);
+    end
+  endtask
+
+  task automatic test_collisions();
+    logic [15:0] tags [$];
+    logic [15:0] first;
+    logic [15:0] second;
+    logic [15:0] third;
+    set_workers(100, 100, 16, 24);
+
+    // Three back-to-back requests to one node on an idle block (O2)
+    for (int port = 0; port < PORTS; port++) begin
+      logic [63:0] node = shard_nodes[2 * port][0];
+      first = send(port, OPCODE_READ, node, 48'h0, 24'd100);
+      second = send(port, OPCODE_WRITE, node, 48'h8000, 24'd100);
+      third = send(port, OPCODE_READ, node, 48'h10000, 24'd100);
+      wait_dispatch(third, 40, "third back-to-back request");
+      for (int i = 0; i < 3; i++) begin
+        logic [15:0] tag = (i == 0) ? first : (i == 1) ? second : third;
+        longint latency = dispatched_at(tag) - model.requests[id_of(tag)].accepted;
+        if (latency > 14) model.fail($sformatf("back-to-back request %0d took %0d cycles", i, latency));
+      end
+      drain(100);
+    end
+
+    // One-element queue popped as the next request of its node is appended, with a full window (O2)
+    make_nodes(128);
+    set_workers(100, 100, 3, 4);
+    tags.delete();
+    fill_window(1, WINDOW_DEPTH, 0, tags);
+    wait_held(WINDOW_DEPTH, 100);
+    for (int offset = -3; offset <= 6; offset++) begin
+      logic [63:0] node = shard_nodes[1][100];
+      first = send(0, OPCODE_READ, node, 48'h0, 24'd64);
+      wait_cycles(20);
+      for (int step = 0; step <= 9; step++) begin
+        if (step == 3 + offset) second = send(0, OPCODE_READ, node, 48'h8000, 24'd64);
+        if (step == 3) release_request(tags.pop_front());
+        @(cycle_done);
+      end
+      wait_dispatch(first, 40, "queued request given a freed entry");
+      wait_cycles(10);
+      release_request(tags.pop_front());
+      wait_dispatch(second, 60, "request appended as its queue emptied");
+      wait_cycles(10);
+      fill_window(1, 2, 20 + 2 * (offset + 3), tags);
+      wait_held(WINDOW_DEPTH, 100);
+    end
+    release_all();
+    drain(200);
+
+    // Completion and admission on one edge, then traffic that deadlocks on a stale bit (O3, L1)
+    set_workers(100, 100, 16, 24);
+    for (int offset = 0; offset < 12; offset++) begin
+      logic [63:0] node = shard_nodes[5][0];
+      first = send(0, OPCODE_WRITE, node, 48'h0, 24'd64);
+      hold(first);
+      wait_held(1, 60);
+      for (int step = 0; step <= 12; step++) begin
+        if (step == 0) second = send(0, OPCODE_READ, node, 48'h0, 24'd64);
+        if (step == 1) third = send(0, OPCODE_WRITE, node, 48'h0, 24'd64);
+        if (step == 2) void'(send(0, OPCODE_READ, shard_nodes[5][1], 48'h0, 24'd64));
+        if (step == 3) void'(send(0, OPCODE_WRITE, shard_nodes[5][2], 48'h0, 24'd64));
+        if (step == offset) release_request(first);
+        @(cycle_done);
+      end
+      drain(200);
+    end
+
+    // Two ready operations of one node on consecutive cycles (O4)
+    begin
+      logic [63:0] node = shard_nodes[6][0];
+      third = send(1, OPCODE_WRITE, node, 48'h0, 24'h2000);
+      hold(third);
+      first = send(1, OPCODE_READ, node, 48'h0, 24'd64);
+      second = send(1, OPCODE_READ, node, 48'h1000, 24'd64);
+      wait_held(1, 60);
+      wait_cycles(20);
+      release_request(third);
+      drain(100);
+      if (dispatched_at(second) != dispatched_at(first) + 1)
+        model.fail($sformatf("READs released together dispatched at %0d and %0d", dispatched_at(first), dispatched_at(second)));
+    end
+
+    // A full window with a held node passes it over (O5)
+    begin
+      logic [63:0] node = shard_nodes[6][1];
+      logic [15:0] write_node;
+      logic [15:0] flush;
+      logic [15:0] later;
+      logic [15:0] others [2];
+      tags.delete();
+      fill_window(6, WINDOW_DEPTH - 2, 10, tags);
+      write_node = send(0, OPCODE_WRITE, node, 48'h0, 24'd64);
+      hold(write_node);
+      wait_held(WINDOW_DEPTH - 1, 100);
+      flush = send(0, 8'd25, node, 48'h0, 24'd0);
+      wait_cycles(20);
+      later = send(0, OPCODE_READ, node, 48'h3000, 24'd64);
+      others[0] = send(0, OPCODE_READ, shard_nodes[6][40], 48'h0, 24'd64);
+      others[1] = send(0, OPCODE_READ, shard_nodes[6][41], 48'h0, 24'd64);
+      hold(others[0]);
+      hold(others[1]);
+      wait_cycles(20);
+      release_request(tags.pop_front());
+      wait_dispatch(others[0], 40, "request behind a held node in a full window");
+      release_request(tags.pop_front());
+      wait_dispatch(others[1], 40, "second request behind a held node in a full window");
+      if (dispatched_at(flush) >= 0 || dispatched_at(later) >= 0) model.fail("held node dispatched before its WRITE completed");
+      release_all();
+      drain(300);
+    end
+
+    // Oldest ready first with a full window (O5)
+    begin
+      logic [15:0] readers [8];
+      tags.delete();
+      fill_window(7, WINDOW_DEPTH, 0, tags);
+      wait_held(WINDOW_DEPTH, 100);
+      foreach (readers[i]) readers[i] = send(0, OPCODE_READ, shard_nodes[7][i], 48'h10, 24'd8);
+      wait_cycles(20);
+      for (int i = 8; i < WINDOW_DEPTH; i++) begin
+        release_request(tags[i]);
+        if (i % 4 == 3) @(cycle_done);
+      end
+      wait_cycles(40);
+      for (int i = 4; i < 8; i++) release_request(tags[i]);
+      @(cycle_done);
+      for (int i = 0; i < 4; i++) release_request(tags[i]);
+      drain(300);
+      for (int i = 1; i < 4; i++) begin
+        if (dispatched_at(readers[i]) <= dispatched_at(readers[i - 1])) model.fail("full window: older ready READ not first");
+      end
+      for (int i = 5; i < 8; i++) begin
+        if (dispatched_at(readers[i]) <= dispatched_at(readers[3])) model.fail("full window: younger READ issued before older ready READs");
+      end
+    end
+    audit(1);
+  endtask
+
+  // Random traffic on a small node pool
+  task automatic test_contention();
+    source_pool.delete();
+    for (int i = 0; i < 9; i++) source_pool.push_back(shard_nodes[5][i]);
+    for (int shard = 0; shard < SHARDS; shard++) if (shard != 5) source_pool.push_back(shard_nodes[shard][0]);
+    metadata_percent = 20;
+    page_count = 8;
+    length_limit = 12288;
+    source_limit = -1;
+    valid_percent = 70;
+    random_completion_ports = 1;
+    set_workers(60, 70, 1, 40);
+    set_sources(1);
+    wait_cycles(1500);
+    set_workers(90, 90, 10, 60);
+    valid_percent = 100;
+    wait_cycles(1500);
+    drain(1500);
+    audit(1);
+  endtask
+
+  // Completion errors and excess credits
+  task automatic test_errors();
+    logic [63:0] node = shard_nodes[1][0];
+    logic [15:0] tag;
+    logic [15:0] other;
+    logic [COMPLETION_BITS-1:0] data;
+    set_workers(100, 100, 16, 24);
+
+    // Slot out of range and entry not valid
+    inject(2, {3'd1, 5'd20, 16'h1234}, -1, 0);
+    inject(0, {3'd1, 5'd31, 16'h1234}, -1, 1);
+    inject(3, {3'd1, 5'd3, 16'h1234}, -1, 2);
+    model.slot_errors[1] += 3;
+    wait_cycles(10);
+
+    // Entry valid but not issued
+    set_control(1, 0);
+    tag = send(0, OPCODE_READ, node, 48'h0, 24'd8);
+    wait_cycles(30);
+    check_read(shard_register(1, 1), 32'h1);
+    for (int slot = 0; slot < WINDOW_DEPTH; slot++) inject(slot % PORTS, {3'd1, 5'(slot), tag}, -1, slot / PORTS);
+    model.slot_errors[1] += WINDOW_DEPTH;
+    wait_cycles(10);
+    if (dispatched_at(tag) >= 0) model.fail("request dispatched while issue is disabled");
+    set_control(1, 1);
+    wait_dispatch(tag, 40, "request after issue is enabled again");
+    drain(100);
+
+    // Wrong tag, then the right one
+    tag = send(0, OPCODE_WRITE, node, 48'h0, 24'd8);
+    hold(tag);
+    wait_held(1, 60);
+    other = send(1, OPCODE_READ, node, 48'h0, 24'd8);
+    inject(1, completion_of(tag) ^ 24'h00_8000, -1, 0);
+    model.tag_errors[1]++;
+    expect_wait(other, 30, "READ behind a WRITE whose completion had a wrong tag");
+    release_all();
+    drain(100);
+
+    // Equal completions in one cycle, with and without a failing lower port
+    for (int round = 0; round < 3; round++) begin
+      tag = send(round, OPCODE_WRITE, node, 48'h0, 24'd8);
+      hold(tag);
+      wait_held(1, 60);
+      data = completion_of(tag);
+      void'(held.pop_front());
+      if (round == 0) begin
+        inject(1, data, id_of(tag), 0);
+        inject(3, data, -1, 0);
+        model.duplicate_errors[1] += 1;
+      end
+      else if (round == 1) begin
+        inject(0, data ^ 24'h00_0001, -1, 0);
+        inject(2, data, id_of(tag), 0);
+        model.tag_errors[1] += 1;
+      end
+      else begin
+        inject(0, data, id_of(tag), 0);
+        for (int port = 1; port < PORTS; port++) inject(port, data, -1, 0);
+        model.duplicate_errors[1] += 3;
+      end
+      wait_cycles(5);
+
+      // The same completion again in a later cycle
+      inject(round, data, -1, 0);
+      model.slot_errors[1]++;
+      wait_cycles(5);
+    end
+    inject(1, {3'd1, 5'd25, 16'h0}, -1, 0);
+    inject(2, {3'd1, 5'd25, 16'h0}, -1, 0);
+    model.slot_errors[1] += 2;
+
+    // A completion naming an idle shard
+    inject(0, {3'd4, 5'd0, 16'h0}, -1, 2);
+    model.slot_errors[4]++;
+    wait_cycles(10);
+    audit(1);
+    for (int index = 2; index <= 4; index++) begin
+      check_write(shard_register(1, index), 32'hDEAD_BEEF);
+      check_write(shard_register(4, index), 32'h0);
+    end
+    model.slot_errors[1] = 0;
+    model.tag_errors[1] = 0;
+    model.duplicate_errors[1] = 0;
+    model.slot_errors[4] = 0;
+    audit(1);
+    burst(60);
+
+    // Excess credits, with and without a dispatch in the same cycle
+    for (int port = 0; port < PORTS; port++) owed_credits[port] += 7;
+    wait_cycles(12);
+    audit(0);
+    for (int port = 0; port < PORTS; port++) owed_credits[port] += 10;
+    for (int i = 0; i < 4; i++) void'(send(i, OPCODE_READ, shard_nodes[i][0], 48'h0, 24'd8));
+    wait_cycles(12);
+    drain(100);
+    audit(0);
+    for (int port = 0; port < PORTS; port++) begin
+      check_write(12'h020 + 12'(4 * port), 32'h1);
+      model.credit_errors[port] = 0;
+    end
+    audit(0);
+    burst(60);
+    audit(1);
+  endtask
+
+  // Register map, access rules and issue_enable
+  task automatic test_registers();
+    logic [11:0] unmapped [10] = '{12'h004, 12'h00C, 12'h038, 12'h03C, 12'h040, 12'h0FC,
+                                   12'h200, 12'h204, 12'h7FC, 12'hFFC};
+    logic [11:0] read_only [9] = '{12'h000, 12'h008, 12'h010, 12'h01C, 12'h030, 12'h034,
+                                   12'h164, 12'h174, 12'h1FC};
+    logic [15:0] tags [$];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+
+    // Reset values and address decode
+    check_read(12'h001, 32'h4652_4401);
+    check_read(12'h003, 32'h4652_4401);
+    audit(1);
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      check_read(shard_register(shard, 6), 32'h0);
+      check_read(shard_register(shard, 7), 32'h0);
+    end
+    foreach (unmapped[i]) begin
+      check_read(unmapped[i], 32'h0, 2'd2);
+      check_write(unmapped[i], 32'hFFFF_FFFF, 2'd2);
+    end
+
+    // Each shard's control register alone, reserved bits zero, strobes
+    for (int shard = 0; shard < SHARDS; shard++) set_control(shard, shard[0] ? 32'hFFFF_FFFE : 32'hFFFF_FFFF);
+    for (int shard = 0; shard < SHARDS; shard++) check_read(shard_register(shard, 0), shard[0] ? 32'h0 : 32'h1);
+    check_write(shard_register(2, 0), 32'h0, 2'd0, 4'h0);
+    check_read(shard_register(2, 0), 32'h1);
+    check_write(shard_register(3, 0), 32'h1, 2'd0, 4'h0);
+    check_read(shard_register(3, 0), 32'h0);
+    check_write(shard_register(3, 0), 32'h1, 2'd0, 4'h1);
+    for (int shard = 0; shard < SHARDS; shard++) set_control(shard, 32'h1);
+
+    // Read-only registers keep their values
+    burst(40);
+    foreach (read_only[i]) check_write(read_only[i], 32'hFFFF_FFFF);
+    audit(1);
+
+    // issue_enable stops and restarts one shard, and the window, CAM and queue fill in order
+    set_control(0, 0);
+    for (int i = 0; i < WINDOW_DEPTH + CAM_ENTRIES + 5; i++) tags.push_back(send(3, OPCODE_READ, shard_nodes[0][i], 48'h0, 24'd8));
+    tags.push_back(send(3, OPCODE_READ, shard_nodes[0][0], 48'h1000, 24'd8));
+    tags.push_back(send(2, OPCODE_WRITE, shard_nodes[1][0], 48'h0, 24'd8));
+    wait_dispatch(tags[tags.size() - 1], 80, "request to an enabled shard");
+    wait_cycles(60);
+    check_read(12'h008, 32'h0000_0008);
+    check_read(shard_register(0, 1), 32'(CAM_ENTRIES << 16 | CAM_ENTRIES << 8 | WINDOW_DEPTH));
+    set_control(0, 1);
+    drain(400);
+    for (int i = 1; i < tags.size() - 1; i++) begin
+      if (dispatched_at(tags[i]) <= dispatched_at(tags[i - 1])) model.fail($sformatf("shard 0 dispatched request %0d out of order after issue was enabled", i));
+    end
+
+    // A column FIFO that holds requests once every dispatch credit is used
+    tags.delete();
+    begin
+      int busy [6] = '{1, 2, 3, 5, 6, 7};
+      set_workers(0, 100, 16, 24);
+      for (int i = 0; i < 4 * 8; i++) tags.push_back(send(i % PORTS, OPCODE_READ, shard_nodes[busy[i % 6]][i / 6], 48'h0, 24'd8));
+      wait_dispatch(tags[tags.size() - 1], 80, "request using the last dispatch credit");
+      for (int i = 0; i < 3; i++) void'(send(i, OPCODE_READ, shard_nodes[0][i], 48'h0, 24'd8));
+      wait_cycles(40);
+    end
+    check_read(12'h008, 32'h0000_0010);
+    set_workers(100, 100, 16, 24);
+    drain(300);
+    audit(1);
+
+    // A read and a write offered together, split write channels and slow response ready
+    start_read(12'h000);
+    start_write(shard_register(5, 2), 32'h0, 4'hF);
+    finish_read(data, response, aborted);
+    if (data != 32'h4652_4401 || response != 0) model.fail("read offered with a write gave a wrong answer");
+    finish_write(response, aborted);
+    if (response != 0) model.fail("write offered with a read failed");
+    address_delay = 3;
+    check_write(shard_register(5, 0), 32'h0);
+    address_delay = 0;
+    data_delay = 3;
+    check_write(shard_register(6, 0), 32'h0);
+    data_delay = 0;
+    read_ready_delay = 5;
+    write_ready_delay = 4;
+    check_read(shard_register(5, 0), 32'h0);
+    check_write(shard_register(5, 0), 32'h1);
+    check_write(shard_register(6, 0), 32'h1);
+    check_read(shard_register(6, 0), 32'h1);
+    read_ready_delay = 0;
+    write_ready_delay = 0;
+    model.control[5] = 1;
+    model.control[6] = 1;
+    audit(1);
+  endtask
+
+  // An AXI transfer with a reset arriving a given number of clk cycles after it starts
+  task automatic transfer_with_reset(bit write, bit core, bit axi, int delay, logic [11:0] address,
+                                     logic [31:0] earlier, logic [31:0] later);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    if (write) start_write(address, later, 4'hF);
+    else start_read(address);
+    wait_cycles(delay);
+    pulse_resets(core, axi, 16);
+    if (write) finish_write(response, aborted);
+    else finish_read(data, response, aborted);
+    if (axi) begin
+      if (!aborted && !(response == 0 && (write || data == earlier))) model.fail($sformatf("transfer before an AXI reset ended with %0d, %h", response, data));
+    end
+    else if (aborted) model.fail("transfer aborted by a core reset");
+    else if (response == 2 && !write && data != 0) model.fail("SLVERR read after a core reset returned data");
+    else if (response == 0 && !write && data != earlier && data != later) model.fail($sformatf("read across a core reset gave %h", data));
+    else if (response != 0 && response != 2) model.fail($sformatf("transfer across a core reset gave response %0d", response));
+    wait_out_of_reset();
+    if (axi) check_read(12'h000, 32'h4652_4401);
+  endtask
+
+  task automatic test_core_reset();
+    logic [15:0] tag;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+
+    // In mid-traffic with credits outstanding, with inputs driven during the reset
+    make_nodes(128);
+    for (int round = 0; round < 2; round++) begin
+      use_pool_of_shards(0, SHARDS - 1, 128);
+      metadata_percent = 10;
+      page_count = 262144;
+      length_limit = 16384;
+      source_limit = -1;
+      set_sources(1);
+      wait_cycles(150 + random_below(100));
+      reset_probe = 1;
+      pulse_resets(1, 0, 16);
+      reset_probe = 0;
+      wait_cycles(150);
+      drain(500);
+      audit(1);
+    end
+
+    // In each cycle of an AXI read and write of a shard register
+    for (int delay = 0; delay < 24; delay++) begin
+      aclk_skew_ns = 0.06 * (delay % 3);
+      set_control(5, 0);
+      transfer_with_reset(0, 1, 0, delay, shard_register(5, 0), 32'h0, 32'h1);
+      set_control(5, 0);
+      transfer_with_reset(1, 1, 0, delay, shard_register(5, 0), 32'h0, 32'h1);
+      model.control[5] = 1;
+      check_read(shard_register(5, 0), 32'h1);
+    end
+    aclk_skew_ns = 0.06;
+
+    // A request, a credit and AXI accesses in the first cycle after the reset ends
+    set_control(3, 0);
+    start_read(shard_register(3, 0));
+    change_resets(1, 0, 0, 0.05);
+    wait_cycles(16);
+    tag = send(1, OPCODE_WRITE, shard_nodes[3][0], 48'h0, 24'd8);
+    change_resets(1, 0, 1, 0.05);
+    finish_read(data, response, aborted);
+    if (response == 0 && data != 0 && data != 1) model.fail("read across a core reset gave a wrong value");
+    while (cycle < core_release_edge + 1) @(cycle_done);
+    start_read(shard_register(3, 0));
+    finish_read(data, response, aborted);
+    if (data != 1 || response != 0) model.fail($sformatf("first read after a core reset gave %h response %0d", data, response));
+    wait_dispatch(tag, 40, "request offered in the first cycle after a core reset");
+    drain(100);
+    audit(1);
+  endtask
+
+  task automatic test_axi_reset();
+    logic [15:0] held_back;
+    longint dispatched_before;
+
+    // In mid-traffic, the core keeps dispatching and keeps its configuration
+    make_nodes(128);
+    set_control(6, 0);
+    held_back = send(0, OPCODE_READ, shard_nodes[6][0], 48'h0, 24'd8);
+    use_pool_of_shards(0, 5, 128);
+    metadata_percent = 10;
+    page_count = 262144;
+    length_limit = 16384;
+    source_limit = -1;
+    set_sources(1);
+    wait_cycles(200);
+    dispatched_before = model.dispatched_count;
+    pulse_resets(0, 1, 16);
+    if (model.dispatched_count - dispatched_before < 16) model.fail("dispatch slowed during an AXI reset");
+    wait_out_of_reset();
+    check_read(shard_register(6, 0), 32'h0);
+    set_control(6, 1);
+    wait_dispatch(held_back, 40, "request of a shard enabled after an AXI reset");
+    drain(500);
+    audit(1);
+
+    // In each cycle of an AXI read and write, then an access in the first cycle after it
+    for (int delay = 0; delay < 24; delay++) begin
+      aclk_skew_ns = 0.06 * ((delay + 1) % 3);
+      transfer_with_reset(0, 0, 1, delay, shard_register(3, 5), model.issued[3], 32'h0);
+      transfer_with_reset(1, 0, 1, delay, shard_register(3, 0), 32'h1, 32'h1);
+    end
+    aclk_skew_ns = 0.06;
+    audit(1);
+  endtask
+
+  task automatic test_both_resets();
+    real skews [3] = '{0.0, 0.12, 0.06};
+    make_nodes(128);
+
+    // From a random state, at random cycles and clock skews
+    foreach (skews[i]) begin
+      aclk_skew_ns = skews[i];
+      use_pool_of_shards(0, SHARDS - 1, 16 << i);
+      metadata_percent = 10 + 10 * i;
+      page_count = 4 << (4 * i);
+      length_limit = 16384;
+      source_limit = -1;
+      valid_percent = 60 + 20 * i;
+      set_workers(70 + 15 * i, 80, 2, 30);
+      set_sources(1);
+      if (i == 1) begin
+        set_control(4, 0);
+        start_read(shard_register(2, 5));
+      end
+      wait_cycles(100 + random_below(200));
+      reset_probe = i[0];
+      pulse_resets(1, 1, 16);
+      reset_probe = 0;
+      valid_percent = 100;
+      set_workers(100, 100, 16, 24);
+      wait_cycles(100);
+      drain(500);
+      audit(1);
+    end
+
+    // In each cycle of a transfer between the clocks, on both clk phases
+    aclk_skew_ns = 0.06;
+    for (int delay = 0; delay < 24; delay++) begin
+      transfer_with_reset(delay[0], 1, 1, delay, shard_register(7, 0), 32'h1, 32'h1);
+    end
+    burst(100);
+    audit(1);
+  endtask
+
+  // One worker keeps a WRITE past 1,024 arrivals at its shard
+  task automatic test_stamp_wrap();
+    logic [63:0] node;
+    logic [15:0] write_tag;
+    logic [15:0] read_tag;
+    logic [15:0] flush_tag;
+    longint start_dispatches;
+    int start_issued;
+    make_nodes(128);
+    node = shard_nodes[2][127];
+    write_tag = send(0, OPCODE_WRITE, node, 48'h0, 24'd4096);
+    hold(write_tag);
+    read_tag = send(0, OPCODE_READ, node, 48'h800, 24'd8);
+    wait_held(1, 60);
+    start_issued = model.issued[2];
+    use_pool_of_shards(2, 2, 120);
+    metadata_percent = 10;
+    page_count = 262144;
+    length_limit = 16384;
+    source_limit = 1100;
+    set_sources(1);
+    while (source_limit != 0) @(cycle_done);
+    wait_cycles(60);
+    if (dispatched_at(read_tag) >= 0) model.fail("READ passed the held WRITE it overlaps");
+    if (model.issued[2] - start_issued < 1024) model.fail($sformatf("only %0d requests of the shard issued while one WRITE was held", model.issued[2] - start_issued));
+    release_request(write_tag);
+    wait_dispatch(read_tag, 40, "READ after the long WRITE");
+    drain(500);
+
+    // The same with the node held at its queue head, which stalls arrivals at 512
+    write_tag = send(1, OPCODE_WRITE, node, 48'h0, 24'd4096);
+    hold(write_tag);
+    wait_held(1, 60);
+    flush_tag = send(1, 8'd25, node, 48'h0, 24'd0);
+    wait_cycles(20);
+    read_tag = send(1, OPCODE_READ, node, 48'h800, 24'd8);
+    source_limit = 600;
+    set_sources(1);
+    wait_cycles(900);
+    release_request(write_tag);
+    wait_dispatch(flush_tag, 60, "FLUSH after the long WRITE");
+    while (source_limit != 0) @(cycle_done);
+    drain(800);
+    if (dispatched_at(read_tag) <= completed_at(flush_tag)) model.fail("READ did not wait for the FLUSH");
+    audit(1);
+  endtask
+
+  // Traces of the message model
+  typedef enum int {
+    TRACE_SEND, TRACE_HOLD, TRACE_WORKERS, TRACE_CREDIT, TRACE_RESET, TRACE_RELEASE,
+    TRACE_STALE, TRACE_TWICE, TRACE_EXPECT, TRACE_CLEAR, TRACE_DRAIN, TRACE_END
+  } trace_action_t;
+
+  typedef struct packed {
+    int trace;
+    int delay;
+    trace_action_t action;
+    int port;
+    int a;
+    int b;
+    int c;
+  } trace_row_t;
+
+  `include "tests/cases/model_traces.svh"
+
+  task automatic test_model_traces();
+    logic [15:0] sent [TRACE_ROWS];
+    logic [7:0] kinds [3] = '{OPCODE_READ, OPCODE_WRITE, 8'd25};
+    bit hold_next = 0;
+    foreach (TRACES[row]) begin
+      trace_row_t step = TRACES[row];
+      wait_cycles(step.delay);
+      case (step.action)
+        TRACE_SEND: begin
+          sent[row] = send(step.port, kinds[step.a], shard_nodes[2][step.b], 48'(step.c) << 12, 24'd64);
+          if (hold_next) hold(sent[row]);
+          hold_next = 0;
+        end
+        TRACE_HOLD: hold_next = 1;
+        TRACE_WORKERS: take_percent = step.a ? 100 : 0;
+        TRACE_CREDIT: owed_credits[step.port] += step.a;
+        TRACE_RESET: begin
+          reset_probe = step.a[0];
+          change_resets(1, 0, 0, 0.02);
+        end
+        TRACE_RELEASE: begin
+          change_resets(1, 0, 1, 0.02);
+          reset_probe = 0;
+        end
+        TRACE_STALE: inject(step.port, completion_of(sent[step.a]), -1, 0);
+        TRACE_TWICE: begin
+          logic [COMPLETION_BITS-1:0] data = completion_of(sent[step.a]);
+          void'(held.pop_front());
+          inject(step.port, data, id_of(sent[step.a]), 0);
+          inject(step.port + 1, data, -1, 0);
+        end
+        TRACE_EXPECT: check_read(12'(step.a), 32'(step.b));
+        TRACE_CLEAR: begin
+          check_write(12'(step.a), 32'h0);
+          if (step.a >= 12'h020 && step.a < 12'h030) model.credit_errors[(step.a - 12'h020) / 4] = 0;
+        end
+        TRACE_DRAIN: drain(200);
+        default: ;
+      endcase
+    end
+    model.slot_errors[2] = 1;
+    model.duplicate_errors[2] = 1;
+    burst(60);
+    audit(1);
+  endtask
+
+  // Run
+  initial begin
+    int seed = 1;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    void'($value$plusargs("seed=%d", seed));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
+    max_cycles = 40000;
+    checks_on = 0;
+    reset_probe = 0;
+    next_tag = 0;
+    foreach (tag_busy[i]) tag_busy[i] = 0;
+    cycle = 0;
+    aclk_cycle = 0;
+    last_response_edge = -1;
+    valid_percent = 100;
+    source_limit = -1;
+    random_completion_ports = 0;
+    completion_rotation = 0;
+    set_workers(100, 100, 16, 24);
+    read_go = 0;
+    write_go = 0;
+    read_state = 0;
+    write_state = 0;
+    read_ready_delay = 0;
+    write_ready_delay = 0;
+    address_delay = 0;
+    data_delay = 0;
+    read_waiting = 0;
+    write_waiting = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      source_random[port] = 0;
+      ing_valid[port] = 0;
+      ing_desc[port] = '0;
+      dsp_credit[port] = 0;
+      cpl_valid[port] = 0;
+      cpl_data[port] = '0;
+      completion_id[port] = -1;
+      ready_at_drive[port] = 0;
+    end
+    s_axi_arvalid = 0;
+    s_axi_awvalid = 0;
+    s_axi_wvalid = 0;
+    s_axi_rready = 0;
+    s_axi_bready = 0;
+    s_axi_araddr = '0;
+    s_axi_awaddr = '0;
+    s_axi_wdata = '0;
+    s_axi_wstrb = '0;
+    make_nodes(48);
+    model = new();
+    power_on();
+
+    case (test_name)
+      "workload": test_workload();
+      "idle_latency": test_idle_latency();
+      "ordering": test_ordering();
+      "collisions": test_collisions();
+      "contention": test_contention();
+      "errors": test_errors();
+      "registers": test_registers();
+      "core_reset": test_core_reset();
+      "axi_reset": test_axi_reset();
+      "both_resets": test_both_resets();
+      "stamp_wrap": test_stamp_wrap();
+      "model_traces": test_model_traces();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("cycles %0d, accepted %0d, dispatched %0d", cycle, model.accepted_count, model.dispatched_count);
+    if (model.mismatches == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %s: %0d mismatches", test_name, model.mismatches);
+    $finish;
+  end
+
+endmodule
