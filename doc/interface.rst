@@ -79,7 +79,9 @@ The block guarantees the following.
 5. Inside a shard, among operations whose conflicts have all completed,
    the one admitted to the window first issues first, one per cycle.
    Operations are admitted in arrival order at the shard, except that a
-   node that is held is passed over (see the plan, section Shard).
+   node that is held is passed over, and so is a queue head whose
+   descriptor is still waiting for its SRAM write (see the plan, section
+   Shard).
 6. Operations of one shard leave the dispatch ports in the order the
    shard issued them.
 
@@ -141,9 +143,10 @@ Port               Dir   Width  Function
 Each port holds a credit counter. It is 0 after a core reset, goes up by
 one for each cycle with ``dspN_credit`` high and down by one for each
 cycle with ``dspN_valid`` high. A port dispatches only while its counter
-is above zero. The counter saturates at 15, and a credit that arrives
-while it is 15 with no dispatch in the same cycle is dropped and counted
-in ``ERR_CREDITN``. A worker returns one credit when it takes a request
+is above zero. A credit sampled at edge k is counted at edge k+1,
+together with a dispatch launched at that edge. The counter saturates at
+15, and a credit that is counted while it is 15 with no dispatch at the
+same edge is dropped and counted in ``ERR_CREDITN``. A worker returns one credit when it takes a request
 out of its input buffer, and after a core reset one for each free entry
 of that buffer.
 
@@ -213,17 +216,20 @@ Port                 Dir   Width  Function
 The slave handles one transfer at a time. It takes a write when both
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are high, raising ``s_axi_awready``
 and ``s_axi_wready`` together for one cycle, and a read when
-``s_axi_arvalid`` is high. When a read and a write are offered in the same
+``s_axi_arvalid`` is high. The ready rises one ``aclk`` cycle after the
+slave sees the valid. When a read and a write are offered in the same
 cycle, which goes first is free. The next transfer is taken after the
 response handshake. Address bits 1:0 are ignored. Byte strobes are not
 supported: a write with any strobe set writes the whole register, and a
 write with no strobe set changes nothing and answers OKAY. Writes to
 read-only registers are ignored and answer OKAY. Unmapped addresses answer
-SLVERR with zero read data.
+SLVERR with zero read data, for writes with no strobe set too. Offsets
+0x004, 0x00C and 0x038 to 0x0FC are unmapped.
 
 Every register lives in the core domain, so each transfer crosses to
-``clk`` and back. A transfer takes about ten ``clk`` cycles and a shard
-register a few more. The response order of transfers is the order they
+``clk`` and back. From the handshake edge to the first edge that samples
+``s_axi_rvalid`` or ``s_axi_bvalid`` high takes 6 ``clk`` cycles for a top
+register and 8 for a shard register. The response order of transfers is the order they
 were taken.
 
 Resets
@@ -241,7 +247,9 @@ Every pin input passes a top register first, so inputs sampled at edge
 A+2 or later are taken: a credit or completion sampled at A+1 or
 earlier is ignored, and ``ingN_ready`` is low until after edge A+2. For
 ``aresetn`` the same holds on ``aclk`` edges, counted from the first
-``aclk`` edge that samples it high.
+``aclk`` edge that samples it high. Outputs are quiet (no ready, no
+valid) from the fourth edge of their clock after the reset pin is sampled
+low. ``dspN_req`` is unknown until the port's first dispatch.
 
 ================================  =============================================
 Event                             Outcome
