@@ -1,0 +1,243 @@
+Physical design
+===============
+
+The dispatcher is built at two levels. ``frd_shard`` is hardened once and
+placed eight times, and ``frd_top`` places the eight copies beside a central
+spine that holds its own logic. Both levels are synthesized by ORFS and then
+taken through our own OpenROAD stages (``flow/``), each of which saves a
+database under ``build/flow/LEVEL/`` and is redone only when the content of
+its inputs changes. Figures below name the run that produced them (see
+``runs/``). All placement figures rest on ideal clocks and on the
+typical-only fakeram views, so they are estimates until the clock tree is
+built and the design is extracted.
+
+Shard floorplan
+---------------
+
+Outline
+~~~~~~~
+
+The outline comes from the first synthesis. The synthesized cells come to
+4,668 um2 once every flop is counted as its scan twin (``SDFHx1`` at
+0.3645 um2), and the three macros to 2,107 um2. At the specification's
+starting utilization of 52%, the core needs 13,034 um2. We keep the plan's
+proportions (118 to 97.2) and snap the width to 0.432 um (the site of
+0.054 um and the M3 and M5 pitches) and the height to 2.16 um (the row of
+0.27 um and the M4 pitch, so that the macro pins sit on M4 tracks).
+
+===============================  =====================  ==================
+Item                             Plan                   First synthesis
+===============================  =====================  ==================
+cells in the shard               25,000                 30,138
+registers                        about 5,800            6,203
+cell area with scan flops        3,850 um2              4,668 um2
+core                             118 x 97.2 um          125.712 x 103.680 um
+die                                                     126.576 x 104.760 um
+===============================  =====================  ==================
+
+The die adds 0.432 um at the sides and 0.54 um (two rows) at the bottom and
+top, because the M1 and M2 rails on the core's edge otherwise have no room
+for their vias and the bottom VSS rail is left unconnected (run
+``shard-pdn-1``). The shard is 20% over the plan's cell count, so the
+outline and the die of the top grow with it. ``WINDOW_DEPTH`` is the
+architecture's sizing parameter and is not changed here.
+
+Macros
+~~~~~~
+
+The macros are found by master and by hierarchy (``u_desc_store`` and
+``u_link_store``), not by a fixed name.
+
+==========================  ===================  ======  =========================================
+Instance                    Macro                Orient  Place
+==========================  ===================  ======  =========================================
+``u_desc_store/u_low/u_ram``   ``fakeram_256x128``  MY      west edge, top at the core's north edge
+``u_desc_store/u_high/u_ram``  ``fakeram7_256x32``  R0      east edge, top at the core's north edge
+``u_link_store/u_ram/u_ram``   ``fakeram7_256x32``  R0      east edge, below the 256x32 descriptor macro
+==========================  ===================  ======  =========================================
+
+The fakeram pins are all on the left edge on M4, so the west macro is
+mirrored (MY) to face its pins east into the window, and the east macros stay
+upright with their pins facing west. Each macro's y is rounded down to the
+M4 pitch (0.048 um), so that its pins sit on tracks. Rows are cut 2 um
+around every macro (the keep-out), and the pins' hold buffers are placed just
+outside it.
+
+Pins and power
+~~~~~~~~~~~~~~
+
+All 500 signal pins stand on the south edge between the two keep-outs, from
+x = 35.9 to 115.8 um, two tracks apart at least. They are on M5, because M4
+and M6 run horizontally in ASAP7 and a pin on the south edge must be on a
+vertical layer; the spine's buses reach them from M4 and M6 through M5. The
+pins are first placed at the floorplan and placed again after a global
+placement that skips them, so that their order follows the logic.
+
+The grid has M1 and M2 rails every row pair, M5 straps (0.12 um) and M6
+straps (0.288 um), both on a 5.4 um pitch. The M6 straps are the shard's
+supply pins. The SRAM supply pins on M4 connect to the M5 straps that cross
+the macros. Taps stand every 25 um in every row.
+
+Top floorplan
+-------------
+
+The die follows from the shard. Columns repeat on the shard's 0.432 um grid
+with a channel of 9.936 um, the spine is at least 60 um and ends on the
+2.16 um grid, and the die keeps the same edge margins as the shard.
+
+=========================  ===========================
+Item                       Size
+=========================  ===========================
+shard                      126.576 x 104.760 um
+channel between columns    9.936 um
+column pitch               136.512 um
+spine                      61.020 um
+die                        536.976 x 271.620 um (1.98 to 1)
+fabric bus band on M7      45.504 um, a third of the column pitch
+=========================  ===========================
+
+Shard *c* of the upper row (``u_shard0`` to ``u_shard3``, R0) and shard
+*c* + 4 of the lower row (``u_shard4`` to ``u_shard7``, MX) form column *c*,
+west to east. Both rows turn their south edge, and so every shard pin, to
+the spine. Each band is a routing blockage on M7 over the middle of its
+column for the whole height of the die.
+
+==========================================  ======  ==========  ==============================
+Ports                                       Edge    Layers      Span
+==========================================  ======  ==========  ==============================
+``clk``, ``rst_n``, ``ing0_`` to ``ing3_``  west    M4, M6      the spine
+``dsp0_`` to ``dsp3_``, ``cpl0_`` to        east    M4, M6      the spine
+``cpl3_``
+``aclk``, ``aresetn``, ``s_axi_``           north   M7          between the bands of columns 1 and 2
+``scan_en``, ``test_mode``, ``scan_in``,    south   M7          between the bands of columns 1 and 2
+``scan_out``
+==========================================  ======  ==========  ==============================
+
+The top's grid repeats the shard's M1, M2, M5 and M6 in the spine and the
+channels. M7 straps (0.544 um, 10.88 um pitch) run vertically over the whole
+outline outside the bands and land on the shards' M6 straps, M8 straps
+(1.6 um, 10.8 um pitch) cross them, and M9 straps (1.6 um, 21.6 um pitch)
+carry the bump feed. The M6 to M7 vias use a cut pitch of 0.078 um and the
+M8 to M9 vias 0.114 um, to keep the deck's via spacing. The top's M9 straps
+are its supply pins.
+
+Clocks and constraints
+----------------------
+
+Each level has one SDC for each mode, in ``constraints/``. Times are in ps
+and loads in fF.
+
+======  ===================  =============  ==============================================
+Clock   Mode ``func``        Mode ``shift``  Notes
+======  ===================  =============  ==============================================
+clk     1,176 ps             10,000 ps      both levels
+aclk    2,352 ps             10,000 ps      top only, source latency 0 to 120 ps after clk
+======  ===================  =============  ==============================================
+
+Both clocks have 35 ps of setup and 8 ps of hold uncertainty, and every cell
+and net is derated by 5% early and late. The fakeram views are typical only,
+so the macros get 10%. ``aclk`` and ``clk`` are timed as synchronous clocks.
+In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` low, and in
+``shift`` high. Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load
+4 fF. Every port delay counts from the mean clock arrival at the registers
+(``at_mean_arrival``), which is the clock edge itself until the tree is
+built. The flow sources the SDC again after the tree with
+``clock_tree_built`` set.
+
+The only exceptions are on the two asynchronous resets of the top: ``rst_n``
+and ``aresetn`` reach only the first stage of their synchronizers in
+``func``, so each has a one-period ``set_max_delay -ignore_clock_latency``
+and no hold check. In ``shift`` they drive their domains through the
+test-mode bypass and are timed as data.
+
+Port budgets
+------------
+
+The top's budgets are the specification's, against the ``clk`` or ``aclk``
+edge at the mean register arrival.
+
+============================================  =========  =========  =====
+Ports                                         Direction  Budget     Clock
+============================================  =========  =========  =====
+``ingN_valid``, ``ingN_desc``                 input      470 ps     clk
+``ingN_ready``                                output     470 ps     clk
+``dspN_valid``, ``dspN_req``                  output     590 ps     clk
+``dspN_credit``, ``cplN_valid``, ``cplN_data``  input    530 ps     clk
+``s_axi_*``                                   both       1,180 ps   aclk
+``scan_in``, ``scan_out``                     both       588 ps     clk (chain 36 on aclk)
+============================================  =========  =========  =====
+
+The shard's budgets split each crossing of the spine. Every transfer between
+the top and a shard goes from a register to a register in one cycle, which
+leaves 1,176 - 35 = 1,141 ps for the two levels together. Inside the shard
+an input only passes its port buffer and a few microns of wire to a
+register at the south edge, and an output leaves a register there. We give
+the shard 261 ps of each crossing and the top 880 ps, which is more than the
+roughly 800 ps that the longest spine crossing (west end to column 3) needs
+at SS.
+
+``iss_ready`` is the one handshake that turns around in the spine. The
+shard's ``iss_valid`` goes to the column arbiter beside it, and the grant
+comes back in the same cycle to load the shard's output register. We give
+the shard 200 ps to drive ``iss_valid`` (output budget 940 ps), the arbiter
+and its two short wires 260 ps, and the shard the rest after ``iss_ready``
+arrives at 460 ps.
+
+=========================================================  =========  =========  ===============
+Shard ports                                                Direction  Budget     Left inside
+=========================================================  =========  =========  ===============
+``rst_n``, ``req_*``, ``cpl_*``, ``cfg_*`` inputs,         input      880 ps     261 ps
+``scan_in``
+``req_credit``, ``iss_req``, ``cfg_ack``, ``cfg_rdata``,   output     880 ps     261 ps
+``scan_out``
+``iss_valid``                                              output     940 ps     201 ps
+``iss_ready``                                              input      460 ps     681 ps
+=========================================================  =========  =========  ===============
+
+The placed shard's timing model (run ``shard-place-1``, ideal clock, SS)
+shows how much of this it uses: at most 119 ps of setup on a data input
+(``req_valid``), 327 ps after ``iss_ready``, and about 190 ps from the clock
+to ``iss_valid`` at 4 fF. Minimum delays are 0 ps throughout, so hold is
+checked against a launch with no delay at all.
+
+Flow and margins
+----------------
+
+========================  =================================================================
+Stage                     What it does
+========================  =================================================================
+synthesis (ORFS)          slow corner, LVT for flops; ABC chooses among LVT, RVT and SLVT in
+                          the shard and LVT and RVT in the top; stock adder map off;
+                          hierarchy kept; ``DFFHQx4`` barred
+floorplan                 outline, macros or shards, pins, bands
+pdn                       taps, grid, ``check_power_grid``
+scan                      every ``DFFHQN`` rebuilt as ``SDFH`` under its own name, port buffers
+global_place              timing-driven and routability-driven placement, pins placed again
+place                     ``repair_design``, setup repair, hold repair with a 10 ps margin at
+                          SS and FF, legalization, congestion estimate
+views (shard)             abstract LEF and a timing model for each corner, one corner a session
+========================  =================================================================
+
+The shard's placement density is 0.62 against a 52% start, which leaves the
+room for the hold buffers in front of the fakeram inputs (each needs about
+50 ps of hold). Until the chains are stitched after global placement, each
+scan flop's SI is tied to its own QN, which puts the load of one chain link
+on every QN. ``scan_en`` is held constant by both modes, which hides its
+net of some 6,000 pins from ``repair_design``, so the place stage frees it
+for that one step.
+
+Results at placement
+--------------------
+
+========================  ==============  ==============
+Figure (SS, ideal clock)  frd_shard       frd_top
+========================  ==============  ==============
+run                       shard-place-1   top-place-1
+setup WNS                 +3.7 ps         see run
+setup TNS                 0 ps            see run
+hold WNS (SS and FF)      +10.0 ps        see run
+global route overflow     0               see run
+cells                     30,669          see run
+registers                 6,203           7,232
+SLVT share                19.7%           see run
+========================  ==============  ==============

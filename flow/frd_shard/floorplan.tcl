@@ -1,0 +1,97 @@
+# frd_shard floorplan: outline, macros and pins
+source flow/common.tcl
+read_views {slow}
+read_verilog $::env(FRD_NETLIST)
+link_design frd_shard
+read_constraints func
+
+set block [ord::get_db_block]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+# Cell area with every flop counted as its scan twin, plus the macros
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set area [expr {[um [$twin getWidth]] * [um [$twin getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# Outline at the starting utilization, in the plan's proportions
+# Width snaps to 0.432 um (site 0.054, M3 0.036, M5 0.048) and height to 2.16 um (row 0.27, M4 0.048).
+set utilization 0.52
+set aspect [expr {118.0 / 97.2}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set width [expr {round(sqrt($core_area * $aspect) / 0.432) * 0.432}]
+set height [expr {round($core_area / $width / 2.16) * 2.16}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %.3f x %.3f um, utilization %.1f%%" \
+    $cell_area $macro_area $width $height [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+# The rails at the core's edges need their vias inside the die, so the die adds a margin of
+# two sites' worth of tracks (0.432 um) at the sides and two rows at the bottom and top.
+set margin_x 0.432
+set margin_y 0.54
+set core_x1 [expr {$margin_x + $width}]
+set core_y1 [expr {$margin_y + $height}]
+initialize_floorplan -site asap7sc7p5t \
+    -die_area "0 0 [expr {$core_x1 + $margin_x}] [expr {$core_y1 + $margin_y}]" \
+    -core_area "$margin_x $margin_y $core_x1 $core_y1"
+source $platform/openRoad/make_tracks.tcl
+
+# Macros
+# The 256x128 descriptor macro stands at the west edge, mirrored so that its pins (left edge, M4) face east.
+# The 256x32 descriptor and link macros stand at the east edge with their pins facing west, link below.
+# All three reach the core's north edge, each y rounded down to the M4 pitch so that the pins sit on tracks.
+proc only {insts what} {
+    if {[llength $insts] != 1} { error "floorplan: expected one $what, found [llength $insts]" }
+    return [lindex $insts 0]
+}
+set rams128 {}
+set desc32 {}
+set link32 {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    switch [[$inst getMaster] getName] {
+        fakeram_256x128 { lappend rams128 $inst }
+        fakeram7_256x32 {
+            if {[string match *link* $name]} { lappend link32 $inst } else { lappend desc32 $inst }
+        }
+    }
+}
+set desc_wide [only $rams128 "256x128 descriptor macro"]
+set desc_narrow [only $desc32 "256x32 descriptor macro"]
+set link [only $link32 "256x32 link macro"]
+
+set wide_height [um [[$desc_wide getMaster] getHeight]]
+set narrow_width [um [[$link getMaster] getWidth]]
+set narrow_height [um [[$link getMaster] getHeight]]
+set east_x [expr {$margin_x + floor(($width - $narrow_width) / 0.054) * 0.054}]
+proc below_north {core_y1 size} { return [expr {floor(($core_y1 - $size) / 0.048 + 1e-6) * 0.048}] }
+
+place_macro -macro_name [$desc_wide getName] -location "$margin_x [below_north $core_y1 $wide_height]" -orientation MY -exact
+place_macro -macro_name [$desc_narrow getName] -location "$east_x [below_north $core_y1 $narrow_height]" -orientation R0 -exact
+place_macro -macro_name [$link getName] -location "$east_x [below_north $core_y1 [expr {2 * $narrow_height}]]" -orientation R0 -exact
+foreach inst [list $desc_wide $desc_narrow $link] {
+    $inst setPlacementStatus FIRM
+}
+
+# Pins on the south edge between the macros and their 2 um keep-outs
+set keep_out 2.0
+set west_end [expr {[um [[$desc_wide getBBox] xMax]] + $keep_out}]
+set east_end [expr {$east_x - $keep_out}]
+set_io_pin_constraint -pin_names [get_ports *] -region "bottom:$west_end-$east_end"
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# The synthesized area goes with the database, for the floorplan check
+odb::dbDoubleProperty_create $block start_area [expr {$cell_area + $macro_area}]
+
+count_cells synthesis
+write_db $out/floorplan.odb

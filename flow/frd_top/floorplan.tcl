@@ -1,0 +1,78 @@
+# frd_top floorplan: shards in two rows beside the spine, pins by side, the fabric bus bands on M7
+source flow/common.tcl
+read_views {slow}
+read_verilog $::env(FRD_NETLIST)
+link_design frd_top
+read_constraints func
+
+set block [ord::get_db_block]
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+# Sizes
+# Columns repeat on the 0.432 um grid of the shard (site, M3 and M5 tracks), with a channel of about 10 um.
+# The spine is at least 60 um, ending on the 2.16 um grid of rows and M4 tracks.
+set shard [[ord::get_db] findMaster frd_shard]
+set shard_width [um [$shard getWidth]]
+set shard_height [um [$shard getHeight]]
+set channel [expr {ceil(9.9 / 0.432) * 0.432}]
+set pitch [expr {$shard_width + $channel}]
+set margin_x 0.432
+set margin_y 0.54
+set spine_y0 [expr {$margin_y + $shard_height}]
+set spine_y1 [expr {ceil(($spine_y0 + 60.0) / 2.16) * 2.16}]
+set die_width [expr {2 * $margin_x + 4 * $shard_width + 3 * $channel}]
+set die_height [expr {$spine_y1 + $shard_height + $margin_y}]
+puts [format "floorplan: shard %.3f x %.3f um, column pitch %.3f um, channel %.3f um, spine %.3f um, die %.3f x %.3f um" \
+    $shard_width $shard_height $pitch $channel [expr {$spine_y1 - $spine_y0}] $die_width $die_height]
+
+initialize_floorplan -site asap7sc7p5t \
+    -die_area "0 0 $die_width $die_height" \
+    -core_area "$margin_x $margin_y [expr {$die_width - $margin_x}] [expr {$die_height - $margin_y}]"
+source $platform/openRoad/make_tracks.tcl
+
+# Shards
+# Column c holds shard c in the upper row (R0) and shard c+4 in the lower row (MX), so every
+# shard's south edge, where all its pins are, faces the spine.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "frd_shard"} continue
+    if {![regexp {u_shard(\d)$} [$inst getName] -> index]} { error "floorplan: unexpected shard instance [$inst getName]" }
+    set column [expr {$index % 4}]
+    set x [expr {$margin_x + $column * $pitch}]
+    if {$index < 4} {
+        place_macro -macro_name [$inst getName] -location "$x $spine_y1" -orientation R0 -exact
+    } else {
+        place_macro -macro_name [$inst getName] -location "$x $margin_y" -orientation MX -exact
+    }
+    $inst setPlacementStatus FIRM
+}
+
+# Fabric bus bands
+# A third of the M7 tracks belongs to the chip: one band of a third of the column pitch over the
+# middle of each shard column, the whole height of the die.
+set band [expr {$pitch / 3.0}]
+set m7 [[ord::get_db_tech] findLayer M7]
+set bands {}
+for {set column 0} {$column < 4} {incr column} {
+    set middle [expr {$margin_x + $column * $pitch + $shard_width / 2.0}]
+    set x0 [expr {$middle - $band / 2.0}]
+    set x1 [expr {$middle + $band / 2.0}]
+    lappend bands [list $x0 $x1]
+    odb::dbObstruction_create $block $m7 [ord::microns_to_dbu $x0] 0 [ord::microns_to_dbu $x1] [ord::microns_to_dbu $die_height]
+}
+
+# Pins by side
+place_top_pins
+
+# The spine's and channels' starting utilization, for the record
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+}
+set free_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) - 8 * $shard_width * $shard_height}]
+puts [format "floorplan: top cells %.0f um2 on %.0f um2 outside the shards (%.1f%%)" $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
+
+count_cells synthesis
+write_db $out/floorplan.odb

@@ -1,0 +1,34 @@
+# frd_top repair and detailed placement at the slow corner, hold at both
+source flow/common.tcl
+read_views {slow fast}
+read_db $out/global_place.odb
+read_constraints func
+estimate_parasitics -placement
+
+# Electrical repair
+# Both modes hold scan_en constant, which hides its net of several thousand pins from repair_design. It is
+# freed for this step only, with the shift budget of half a period.
+unset_case_analysis [get_ports scan_en]
+set_input_delay -clock clk 588 [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+# Buffers for the north and south pins start over the shards, where there are no rows, and
+# the nearest row can be 60 um away
+set displacement {3000 600}
+detailed_placement -max_displacement $displacement
+estimate_parasitics -placement
+
+# Setup, then hold
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement -max_displacement $displacement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_stage place
+count_cells place
+write_db $out/place.odb
+
+# Congestion estimate, not kept
+global_route -allow_congestion -verbose -congestion_report_file $out/reports/place.congestion.rpt

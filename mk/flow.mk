@@ -1,0 +1,81 @@
+# Physical flow: ORFS synthesis, then our own OpenROAD stages for each level
+
+FLOW_THREADS ?= 6
+ORFS = make -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
+# DFFHQx4 has no scan twin, and the platform's own list is replaced here, so it is repeated
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
+STAGE = FRD_THREADS=$(FLOW_THREADS) scripts/run_stage.sh
+
+SHARD = $(BUILD)/flow/frd_shard
+TOP = $(BUILD)/flow/frd_top
+SHARD_NETLIST = $(SHARD)/orfs/results/asap7/frd_shard/base/1_2_yosys.v
+TOP_NETLIST = $(TOP)/orfs/results/asap7/frd_top/base/1_2_yosys.v
+COMMON = flow/common.tcl
+
+.PHONY: synth-shard floorplan-shard pdn-shard scan-shard global-place-shard place-shard views-shard
+.PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top
+.PHONY: ci-flow ci-early ci-floorplan
+
+# Shard
+SYNTH = ORFS="$(ORFS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" scripts/run_synth.sh
+
+synth-shard:
+	$(SYNTH) frd_shard synth
+
+floorplan-shard: synth-shard
+	FRD_NETLIST=$(SHARD_NETLIST) $(STAGE) frd_shard floorplan $(SHARD_NETLIST) $(COMMON) \
+	    flow/frd_shard/floorplan.tcl constraints/frd_shard_func.sdc
+
+pdn-shard: floorplan-shard
+	$(STAGE) frd_shard pdn $(SHARD)/floorplan.stamp $(COMMON) flow/frd_shard/pdn.tcl
+
+scan-shard: pdn-shard
+	FRD_SCRIPT=flow/scan.tcl $(STAGE) frd_shard scan $(SHARD)/pdn.stamp $(COMMON) flow/scan.tcl
+
+global-place-shard: scan-shard
+	$(STAGE) frd_shard global_place $(SHARD)/scan.stamp $(COMMON) flow/frd_shard/global_place.tcl
+
+place-shard: global-place-shard
+	$(STAGE) frd_shard place $(SHARD)/global_place.stamp $(COMMON) flow/frd_shard/place.tcl
+
+# Timing models one corner a session, so that the fast view keeps its own clock-to-output
+views-shard: place-shard
+	FRD_CORNER=slow FRD_SCRIPT=flow/frd_shard/views.tcl FRD_PRODUCT=$(SHARD)/views/frd_shard_slow.lib \
+	    $(STAGE) frd_shard views_slow $(SHARD)/place.stamp $(COMMON) flow/frd_shard/views.tcl constraints/frd_shard_func.sdc
+	FRD_CORNER=fast FRD_SCRIPT=flow/frd_shard/views.tcl FRD_PRODUCT=$(SHARD)/views/frd_shard_fast.lib \
+	    $(STAGE) frd_shard views_fast $(SHARD)/place.stamp $(COMMON) flow/frd_shard/views.tcl constraints/frd_shard_func.sdc
+
+# Top, with the shard's views from its placed database
+synth-top:
+	$(SYNTH) frd_top $(abspath $(TOP_NETLIST))
+
+floorplan-top: synth-top views-shard
+	FRD_NETLIST=$(TOP_NETLIST) $(STAGE) frd_top floorplan $(TOP_NETLIST) $(SHARD)/views_slow.stamp $(SHARD)/views_fast.stamp $(COMMON) \
+	    flow/frd_top/floorplan.tcl constraints/frd_top_func.sdc
+
+pdn-top: floorplan-top
+	$(STAGE) frd_top pdn $(TOP)/floorplan.stamp $(COMMON) flow/frd_top/pdn.tcl
+
+scan-top: pdn-top
+	FRD_SCRIPT=flow/scan.tcl $(STAGE) frd_top scan $(TOP)/pdn.stamp $(COMMON) flow/scan.tcl
+
+global-place-top: scan-top
+	$(STAGE) frd_top global_place $(TOP)/scan.stamp $(COMMON) flow/frd_top/global_place.tcl
+
+place-top: global-place-top
+	$(STAGE) frd_top place $(TOP)/global_place.stamp $(COMMON) flow/frd_top/place.tcl
+
+# CI: the shard through global placement, judged by the tools' own checks
+ci-flow: global-place-shard
+	set -o pipefail; for mode in func shift; do \
+	    FRD_LEVEL=frd_shard FRD_MODE=$$mode FRD_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit \
+	        scripts/ci_flow_checks.tcl 2>&1 | tee $(SHARD)/ci_flow_$$mode.log || exit 1; \
+	done
+
+ci-early: global-place-shard synth-top
+	signoff run signoff/frd_shard.toml --early $(SHARD)/global_place.odb
+	signoff run signoff/frd_top.toml --early $(TOP_NETLIST)
+
+ci-floorplan: global-place-shard
+	set -o pipefail; FRD_LEVEL=frd_shard FRD_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit \
+	    scripts/check_floorplan.tcl 2>&1 | tee $(SHARD)/check_floorplan.log

@@ -1,0 +1,29 @@
+floorplan-check-bad: the floorplan check on a bad database
+==========================================================
+
+``scripts/check_floorplan.tcl`` passes on the shard's global placement and on
+its placed database::
+
+    utilization: 52.0% at the start
+    FLOORPLAN PASS: build/flow/frd_shard/place.odb: macros, keep-outs, utilization, pins, 6203 scan flops, layers
+
+To see it fail, a copy of ``place.odb`` was made in a scratch OpenROAD
+session with the 256x128 macro turned to R0 (``$inst setOrient R0`` on
+``u_desc_store/u_low/u_ram``) and written to
+``build/flow/frd_shard/bad/place.odb``. The check then exits with 1::
+
+    FRD_DB=build/flow/frd_shard/bad/place.odb FRD_LEVEL=frd_shard FRD_THREADS=1 \
+        openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+    FLOORPLAN FAIL: u_desc_store/u_low/u_ram: orientation R0, pins must face east (MY)
+    FLOORPLAN FAIL: u_desc_store/u_low/u_ram: not at the core's north-west corner
+    FLOORPLAN FAIL: u_desc_store/u_low/u_ram: 4641 rows or cells inside its 2 um keep-out (ROW_66_2)
+    FLOORPLAN FAIL: cfg_wdata[10]: pin on M5 at (31.728, 0.0), not on M5 at the south edge between 35.872 and 115.774 um
+    FLOORPLAN FAIL: ... 147 more
+
+Turning the macro about its origin also moved it, so the keep-out and pin
+items fail with it. The same scratch session tried to overwrite the stored
+starting area, which odb refused silently, so the utilization item was not
+seen to fail. The check reads the flow's routing layers from the database
+after ``read_constraints``, so a changed top layer in ``flow/common.tcl``
+fails it too; that case was not tried.

@@ -1,0 +1,30 @@
+#!/bin/bash
+# Run one OpenROAD stage of a level when the content of its inputs has changed.
+# Usage: run_stage.sh LEVEL STAGE INPUT...   (inputs include the previous stage's stamp)
+set -euo pipefail
+level=$1
+stage=$2
+shift 2
+
+out=build/flow/$level
+mkdir -p "$out"
+stamp=$out/$stage.stamp
+product=${FRD_PRODUCT:-$out/$stage.odb}
+script=${FRD_SCRIPT:-flow/$level/$stage.tcl}
+hash=$( (sha256sum "$@"; echo "threads ${FRD_THREADS:-6}") | sha256sum | cut -d' ' -f1)
+
+if [[ -f $product && -f $stamp && $(cat "$stamp") == "$hash" ]]; then
+    echo "$level $stage: inputs unchanged, keeping $product"
+    exit 0
+fi
+
+rm -f "$stamp"
+echo "$level $stage: running, log in $out/$stage.log"
+export FRD_LEVEL=$level FRD_THREADS=${FRD_THREADS:-6}
+if ! ${FRD_PIN:-} openroad -no_init -no_splash -exit -threads "$FRD_THREADS" \
+    "$script" > "$out/$stage.log" 2>&1; then
+    tail -n 20 "$out/$stage.log"
+    echo "$level $stage: failed"
+    exit 1
+fi
+echo "$hash" > "$stamp"

@@ -1,0 +1,37 @@
+# Top: crossbars, AXI4-Lite slave, configuration bus and the eight shards
+include = "signoff/frd_top.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "aclk"]]
+
+[files]
+synth = "build/flow/frd_top/orfs/results/asap7/frd_top/base/1_2_yosys.v"
+odb = "build/flow/frd_top/final.odb"
+gds = "build/flow/frd_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/frd_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/frd_top_shift.sdc"]
+
+# The shards are hardened from their own configuration; their views come from the placed shard
+[[macro]]
+name = "frd_shard"
+lef = "build/flow/frd_shard/views/frd_shard.lef"
+gds = "build/flow/frd_shard/final.gds"
+lib = { slow = "build/flow/frd_shard/views/frd_shard_slow.lib", fast = "build/flow/frd_shard/views/frd_shard_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# Scan flops replace the plain ones after synthesis; the chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added in the layout flow, and the RTL ties scan_out low"
