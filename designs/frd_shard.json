@@ -21,9 +21,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176}
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "frd_tb",
     "files": [
@@ -45,13 +53,40 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "instance": "dut.u_shard0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=idle_latency",
+      "+test=ordering",
+      "+test=collisions",
+      "+test=contention +seed=7",
+      "+test=errors",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=both_resets",
+      "+test=stamp_wrap",
+      "+test=model_traces"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/frd_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/frd_shard/config.mk", "sdc": ["constraints/frd_shard_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/frd_shard/config.mk",
+    "sdc": [
+      "constraints/frd_shard_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
