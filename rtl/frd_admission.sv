@@ -12,7 +12,7 @@ module frd_admission
 
   // Input FIFO
   input  logic                       lookup_valid,
-  input  logic [DESC_BITS-1:0]       lookup_desc,
+  input  logic [7:0]                 lookup_opcode,
   output logic                       lookup_take,
   output logic                       release_take,
 
@@ -29,6 +29,7 @@ module frd_admission
   input  logic [QUEUE_SLOT_BITS-1:0] second_slot [CAM_ENTRIES],
   input  logic [QUEUE_SLOT_BITS-1:0] tail_slot [CAM_ENTRIES],
   output logic [CAM_ENTRIES-1:0]     linked,
+  output logic                       append_ready,
   output logic                       append,
   output logic [STAMP_BITS-1:0]      append_stamp,
   output logic                       append_meta,
@@ -66,7 +67,7 @@ module frd_admission
   output logic                       new_write
 );
 
-  localparam int DEPTH_BITS = $clog2(WINDOW_DEPTH + 3);
+  localparam int COUNT_LEAVES = 1 << $clog2(WINDOW_DEPTH);
   localparam int CAM_BITS = $clog2(CAM_ENTRIES);
 
   // Arrival stage
@@ -101,7 +102,8 @@ module frd_admission
   logic [CAM_ENTRIES-1:0]     eligible;
   logic [CAM_ENTRIES-1:0]     older [CAM_ENTRIES];
   logic [CAM_ENTRIES-1:0]     oldest;
-  logic [DEPTH_BITS-1:0]      entries_in_use;
+  logic [1:0]                 free_count [1:2*COUNT_LEAVES-1];
+  logic [1:0]                 in_flight;
   logic                       room;
   logic                       read_request;
   logic                       grant_read;
@@ -173,14 +175,21 @@ module frd_admission
   end
 
   // Window room, counting the two admissions in flight
+  // There is room when more entries are free than admissions are in flight. At most two are, so the
+  // free entries are counted only up to three, in a tree of saturating adders.
   always_comb begin
-    entries_in_use = DEPTH_BITS'(read_stage_valid) + DEPTH_BITS'(new_valid);
-    for (int w = 0; w < WINDOW_DEPTH; w++) begin
-      entries_in_use = entries_in_use + DEPTH_BITS'(window_occupied[w]);
+    for (int n = 0; n < COUNT_LEAVES; n++) begin
+      free_count[COUNT_LEAVES + n] = (n < WINDOW_DEPTH) ? {1'b0, ~window_occupied[n % WINDOW_DEPTH]} : 2'd0;
+    end
+    for (int n = COUNT_LEAVES - 1; n >= 1; n--) begin
+      logic [2:0] sum;
+      sum = {1'b0, free_count[2*n]} + {1'b0, free_count[2*n+1]};
+      free_count[n] = sum[2] ? 2'd3 : sum[1:0];
     end
   end
 
-  assign room = entries_in_use < DEPTH_BITS'(WINDOW_DEPTH);
+  assign in_flight = {read_stage_valid & new_valid, read_stage_valid ^ new_valid};
+  assign room = free_count[1] > in_flight;
 
   // Port turns
   assign read_request = room & (|eligible);
@@ -216,15 +225,17 @@ module frd_admission
 
   // Arrival
   // A lookup loads only an empty stage, which keeps the port grant out of the lookup path. Each
-  // request needs two port cycles, so this costs no throughput.
+  // request needs two port cycles, so this costs no throughput. Everything but the CAM result comes
+  // from registers and is merged with it last.
   assign stage_free = ~stage_valid;
-  assign lookup_commit = lookup_valid & stage_free & lookup_ok & free_any & stamp_ok;
+  assign append_ready = lookup_valid & stage_free & free_any & stamp_ok;
+  assign lookup_commit = append_ready & lookup_ok;
   assign reallocate = lookup_commit & lookup_miss;
 
   assign lookup_take = lookup_commit;
   assign append = lookup_commit;
   assign append_stamp = stamp_counter;
-  assign append_meta = is_metadata(desc_opcode(lookup_desc));
+  assign append_meta = is_metadata(lookup_opcode);
   assign release_take = grant_write;
 
   always_ff @(posedge clk) begin

@@ -2,7 +2,8 @@
 // An entry is selected when it is ready and no older entry is ready, so the select is one AND-OR level
 // over the age matrix. The selected index waits in the select register until the output register can
 // take its descriptor. iss_ready only enables those two registers, the issued bits and the output
-// clock gate, to keep it off the select path.
+// clock gate, to keep it off the select path. The iss_valid register drives only the pin, and an
+// inverted copy of it drives the handshake inside.
 module frd_issue_select
   import frd_pkg::*;
 (
@@ -30,6 +31,7 @@ module frd_issue_select
   logic [WINDOW_DEPTH-1:0] hold_select;
   logic [SLOT_BITS-1:0]    hold_index;
   logic [DESC_BITS-1:0]    hold_desc;
+  logic                    output_empty;
   logic                    output_free;
   logic                    hold_free;
   logic                    output_clk;
@@ -51,7 +53,7 @@ module frd_issue_select
   end
 
   // Handshake
-  assign output_free = ~iss_valid | iss_ready;
+  assign output_free = output_empty | iss_ready;
   assign hold_free = ~hold_valid | output_free;
   assign issue_grant = select & {WINDOW_DEPTH{hold_free}};
 
@@ -59,6 +61,7 @@ module frd_issue_select
     if (rst) begin
       hold_valid <= 1'b0;
       iss_valid <= 1'b0;
+      output_empty <= 1'b1;
       issue_pulse <= 1'b0;
     end else begin
       issue_pulse <= |issue_grant;
@@ -67,6 +70,7 @@ module frd_issue_select
       end
       if (output_free) begin
         iss_valid <= hold_valid;
+        output_empty <= ~hold_valid;
       end
     end
   end

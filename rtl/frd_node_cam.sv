@@ -2,7 +2,8 @@
 // its node's queue in the link store. Keeping the second slot lets admission read the head's
 // descriptor and the second slot's link together. After such a pop the new second arrives from the
 // link store in the next cycle, and reads as the second until it is captured. An entry whose queue is
-// empty keeps its node ID and may be taken for another node on a miss.
+// empty keeps its node ID and may be taken for another node on a miss. The arrival's readiness comes
+// from registers, so the hit is merged with it only at the entry that is written.
 module frd_node_cam
   import frd_pkg::*;
 (
@@ -17,8 +18,8 @@ module frd_node_cam
   output logic                       lookup_miss,
   output logic [CAM_ENTRIES-1:0]     lookup_target,
 
-  // Append to the lookup target
-  input  logic                       append,
+  // Append to the lookup target, taken when the arrival is ready and lookup_ok
+  input  logic                       append_ready,
   input  logic [QUEUE_SLOT_BITS-1:0] append_slot,
   input  logic [STAMP_BITS-1:0]      append_stamp,
   input  logic                       append_meta,
@@ -76,9 +77,10 @@ module frd_node_cam
     end
   end
 
+  // A lookup with no hit and no spare entry has no target, so the target alone gates the append
   assign lookup_miss = ~|hit;
   assign lookup_ok = (|hit) | (|spare);
-  assign lookup_target = lookup_miss ? allocate_select : hit;
+  assign lookup_target = hit | (allocate_select & {CAM_ENTRIES{lookup_miss}});
 
   // Entries
   for (genvar c = 0; c < CAM_ENTRIES; c++) begin : g_entry
@@ -101,8 +103,10 @@ module frd_node_cam
     logic [QUEUE_SLOT_BITS-1:0] next_second_slot;
     logic [STAMP_BITS-1:0]      next_second_stamp;
     logic                       next_second_meta;
+    logic [QUEUE_SLOT_BITS:0]   count_up;
+    logic [QUEUE_SLOT_BITS:0]   count_down;
 
-    assign entry_append = append & lookup_target[c];
+    assign entry_append = append_ready & lookup_target[c];
     assign entry_allocate = entry_append & lookup_miss;
     assign entry_pop = pop & pop_select[c];
 
@@ -184,7 +188,10 @@ module frd_node_cam
     assign second_meta_q[c] = second_meta_entry;
     assign tail_slot[c] = tail_slot_q;
 
-    // Control state
+    // Control state, with the count steps ready before the late append and pop
+    assign count_up = count[c] + (QUEUE_SLOT_BITS+1)'(1);
+    assign count_down = count[c] - (QUEUE_SLOT_BITS+1)'(1);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         named[c] <= 1'b0;
@@ -194,7 +201,11 @@ module frd_node_cam
         if (entry_allocate) begin
           named[c] <= 1'b1;
         end
-        count[c] <= count[c] + (QUEUE_SLOT_BITS+1)'(entry_append) - (QUEUE_SLOT_BITS+1)'(entry_pop);
+        if (entry_append & ~entry_pop) begin
+          count[c] <= count_up;
+        end else if (entry_pop & ~entry_append) begin
+          count[c] <= count_down;
+        end
         loading[c] <= entry_pop & deep[c];
       end
     end
@@ -208,6 +219,6 @@ module frd_node_cam
   // One entry per node
   assert property (@(posedge clk) disable iff (rst) (hit & (hit - CAM_ENTRIES'(1))) == '0);
   assert property (@(posedge clk) disable iff (rst) (pop_select & (pop_select - CAM_ENTRIES'(1))) == '0);
-  assert property (@(posedge clk) disable iff (rst) ~append | lookup_ok);
+  assert property (@(posedge clk) disable iff (rst) (lookup_target == '0) | lookup_ok);
 
 endmodule

@@ -45,23 +45,25 @@ module frd_shard
 
   // Input FIFO
   logic                 lookup_valid;
-  logic [DESC_BITS-1:0] lookup_desc;
+  logic [63:0]          lookup_node;
+  logic [7:0]           lookup_opcode;
   logic                 lookup_take;
   logic [DESC_BITS-1:0] release_desc;
   logic                 release_take;
 
   frd_shard_fifo u_fifo (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .req_valid   (req_valid),
-    .req_desc    (req_desc),
-    .req_credit  (req_credit),
-    .lookup_valid(lookup_valid),
-    .lookup_desc (lookup_desc),
-    .lookup_take (lookup_take),
-    .release_desc(release_desc),
-    .release_take(release_take)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .req_valid    (req_valid),
+    .req_desc     (req_desc),
+    .req_credit   (req_credit),
+    .lookup_valid (lookup_valid),
+    .lookup_node  (lookup_node),
+    .lookup_opcode(lookup_opcode),
+    .lookup_take  (lookup_take),
+    .release_desc (release_desc),
+    .release_take (release_take)
   );
 
   // Node CAM
@@ -69,6 +71,7 @@ module frd_shard
   logic                       lookup_miss;
   logic [CAM_ENTRIES-1:0]     lookup_target;
   logic [CAM_ENTRIES-1:0]     linked;
+  logic                       append_ready;
   logic                       append;
   logic [STAMP_BITS-1:0]      append_stamp;
   logic                       append_meta;
@@ -90,12 +93,12 @@ module frd_shard
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
-    .lookup_node  (desc_node(lookup_desc)),
+    .lookup_node  (lookup_node),
     .linked       (linked),
     .lookup_ok    (lookup_ok),
     .lookup_miss  (lookup_miss),
     .lookup_target(lookup_target),
-    .append       (append),
+    .append_ready (append_ready),
     .append_slot  (free_slot),
     .append_stamp (append_stamp),
     .append_meta  (append_meta),
@@ -181,7 +184,7 @@ module frd_shard
     .rst                (rst),
     .scan_en            (scan_en),
     .lookup_valid       (lookup_valid),
-    .lookup_desc        (lookup_desc),
+    .lookup_opcode      (lookup_opcode),
     .lookup_take        (lookup_take),
     .release_take       (release_take),
     .lookup_ok          (lookup_ok),
@@ -196,6 +199,7 @@ module frd_shard
     .second_slot        (second_slot),
     .tail_slot          (tail_slot),
     .linked             (linked),
+    .append_ready       (append_ready),
     .append             (append),
     .append_stamp       (append_stamp),
     .append_meta        (append_meta),

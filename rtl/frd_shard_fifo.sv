@@ -2,7 +2,8 @@
 // req_desc and req_valid go straight to registers, so the entry at the capture pointer takes req_desc
 // at every edge where it is free, and the registered req_valid decides afterwards whether that capture
 // counts. An entry is looked up in the node CAM first and released, with a credit, when its descriptor
-// is written to the descriptor store.
+// is written to the descriptor store. The lookup reads a copy of the head's node ID and opcode, which
+// is loaded together with the entry that becomes the head, so the CAM compare starts at a register.
 module frd_shard_fifo
   import frd_pkg::*;
 (
@@ -15,7 +16,8 @@ module frd_shard_fifo
   output logic                 req_credit,
 
   output logic                 lookup_valid,
-  output logic [DESC_BITS-1:0] lookup_desc,
+  output logic [63:0]          lookup_node,
+  output logic [7:0]           lookup_opcode,
   input  logic                 lookup_take,
 
   output logic [DESC_BITS-1:0] release_desc,
@@ -23,6 +25,7 @@ module frd_shard_fifo
 );
 
   localparam int ENTRIES = 4;
+  localparam int HEAD_BITS = NODE_MSB - NODE_LSB + 1 + OPCODE_MSB - OPCODE_LSB + 1;
 
   logic                 req_valid_q;
   logic [ENTRIES-1:0]   capture_pointer;
@@ -34,6 +37,12 @@ module frd_shard_fifo
   logic [ENTRIES-1:0]   occupied;
   logic [ENTRIES-1:0]   capture_enable;
   logic [DESC_BITS-1:0] entry_desc [ENTRIES];
+  logic [ENTRIES-1:0]   behind_pointer;
+  logic [HEAD_BITS-1:0] entry_head [ENTRIES];
+  logic [HEAD_BITS-1:0] request_head;
+  logic [HEAD_BITS-1:0] behind_head;
+  logic [HEAD_BITS-1:0] head_q;
+  logic                 head_load_request;
 
   // Input register
   always_ff @(posedge clk) begin
@@ -93,21 +102,58 @@ module frd_shard_fifo
     assign entry_desc[i] = desc_q;
   end
 
-  // Head multiplexers
+  // Release multiplexer
   always_comb begin
-    lookup_desc = '0;
     release_desc = '0;
     for (int i = 0; i < ENTRIES; i++) begin
-      lookup_desc = lookup_desc | (entry_desc[i] & {DESC_BITS{lookup_pointer[i]}});
       release_desc = release_desc | (entry_desc[i] & {DESC_BITS{release_pointer[i]}});
     end
   end
 
+  // Lookup head copy
+  // It follows the entry under the lookup pointer after each edge: the entry behind the head on a take,
+  // and req_desc when that entry captures at the same edge, as in an empty FIFO. Only one multiplexer
+  // level lies between req_desc and the copy, to keep the input path short.
+  assign behind_pointer = rotate(lookup_pointer);
+  assign request_head = {desc_node(req_desc), desc_opcode(req_desc)};
+
+  always_comb begin
+    behind_head = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      entry_head[i] = {desc_node(entry_desc[i]), desc_opcode(entry_desc[i])};
+      behind_head = behind_head | (entry_head[i] & {HEAD_BITS{behind_pointer[i]}});
+    end
+  end
+
+  assign head_load_request = lookup_take ? |(capture_enable & behind_pointer) : |(capture_enable & lookup_pointer);
+
+  always_ff @(posedge clk) begin
+    if (head_load_request) begin
+      head_q <= request_head;
+    end else if (lookup_take) begin
+      head_q <= behind_head;
+    end
+  end
+
+  assign lookup_node = head_q[HEAD_BITS-1:8];
+  assign lookup_opcode = head_q[7:0];
   assign lookup_valid = |(lookup_pointer & occupied & ~looked_up);
 
   // Invariants
   assert property (@(posedge clk) disable iff (rst) ~lookup_take | lookup_valid);
   assert property (@(posedge clk) disable iff (rst) ~release_take | (|(release_pointer & occupied & looked_up)));
   assert property (@(posedge clk) disable iff (rst) ~req_valid_q | ~|(held & capture_pointer));
+
+  // The copy matches the entry under the lookup pointer
+  logic [HEAD_BITS-1:0] pointed_head;
+
+  always_comb begin
+    pointed_head = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      pointed_head = pointed_head | (entry_head[i] & {HEAD_BITS{lookup_pointer[i]}});
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (rst) ~lookup_valid | (head_q == pointed_head));
 
 endmodule

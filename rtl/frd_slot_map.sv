@@ -64,7 +64,11 @@ module frd_slot_map
       queued_slots <= '0;
     end else begin
       free_map <= (free_map & ~allocate_mask) | release_mask;
-      queued_slots <= queued_slots + (QUEUE_SLOT_BITS+1)'(allocate) - (QUEUE_SLOT_BITS+1)'(release_valid);
+      if (allocate & ~release_valid) begin
+        queued_slots <= queued_slots + (QUEUE_SLOT_BITS+1)'(1);
+      end else if (release_valid & ~allocate) begin
+        queued_slots <= queued_slots - (QUEUE_SLOT_BITS+1)'(1);
+      end
     end
   end
 

@@ -1,8 +1,10 @@
 // Window of admitted operations with their dependency and age matrices.
 // A new entry is compared with every entry on node ID, class and page range, and its dependency row
-// is written in the same cycle, masked with the entries that complete at that edge. A completion
-// clears its entry's column. Ages are kept as one bit per pair of entries, rewritten whenever either
-// entry is written, so a new entry is younger than every other and no pair can disagree.
+// is written in the same cycle. A completion clears its entry's column. The row is written without
+// the completions of its edge, which keeps the late completion result out of the compare, and the
+// column bits of those completions are masked for one cycle and cleared at the next edge. Ages are
+// kept as one bit per pair of entries, rewritten whenever either entry is written, so a new entry is
+// younger than every other and no pair can disagree.
 module frd_window
   import frd_pkg::*;
 (
@@ -47,6 +49,7 @@ module frd_window
   logic [WINDOW_DEPTH-1:0] overlap;
   logic [WINDOW_DEPTH-1:0] conflict;
   logic [WINDOW_DEPTH-1:0] new_row;
+  logic [WINDOW_DEPTH-1:0] completed;
 
   // Bit of pair i < j, set when j is older than i
   function automatic int pair_index(input int i, input int j);
@@ -70,7 +73,7 @@ module frd_window
       same_node[w] = desc_node(new_desc) == desc_node(entry_desc[w]);
       overlap[w] = (first_page(new_desc) <= last_page_q[w]) & (first_page(entry_desc[w]) <= new_last_page);
       conflict[w] = same_node[w] & (new_meta | meta[w] | (overlap[w] & (new_write | write[w] | READ_PAIR_CONFLICT)));
-      new_row[w] = valid[w] & conflict[w] & ~completing[w];
+      new_row[w] = valid[w] & conflict[w];
     end
   end
 
@@ -104,17 +107,25 @@ module frd_window
   end
 
   // Entry state
+  // A waiting metadata entry is kept as its own register for the held check in admission. A
+  // completing entry is already issued, so completions do not enter it.
   always_ff @(posedge clk) begin
     if (rst) begin
       valid <= '0;
       issued <= '0;
+      waiting_meta <= '0;
+      completed <= '0;
     end else begin
       valid <= (valid | write_select) & ~completing;
       issued <= (issued | issue_grant) & ~write_select;
+      waiting_meta <= (write_select & {WINDOW_DEPTH{new_meta}}) | (waiting_meta & ~issue_grant & ~write_select);
+      completed <= completing;
     end
   end
 
-  // Dependency rows, where a column clear wins over a row write
+  // Dependency rows
+  // A column clear wins over a row write. Bits of a row written at the edge where their entry
+  // completed are cleared at the next edge and masked until then.
   always_ff @(posedge clk) begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
       for (int j = 0; j < WINDOW_DEPTH; j++) begin
@@ -123,7 +134,7 @@ module frd_window
         end else if (write_select[i]) begin
           dependency[i][j] <= new_row[j];
         end else begin
-          dependency[i][j] <= dependency[i][j] & ~completing[j];
+          dependency[i][j] <= dependency[i][j] & ~completing[j] & ~completed[j];
         end
       end
     end
@@ -154,11 +165,10 @@ module frd_window
 
   // Outputs to admission and issue
   assign occupied = valid | reserved;
-  assign waiting_meta = valid & ~issued & meta;
 
   always_comb begin
     for (int i = 0; i < WINDOW_DEPTH; i++) begin
-      ready[i] = valid[i] & ~issued[i] & ~|dependency[i];
+      ready[i] = valid[i] & ~issued[i] & ~|(dependency[i] & ~completed);
     end
   end
 
@@ -167,5 +177,6 @@ module frd_window
   assert property (@(posedge clk) disable iff (rst) (issue_grant & ~ready) == '0);
   assert property (@(posedge clk) disable iff (rst) (completing & ~(valid & issued)) == '0);
   assert property (@(posedge clk) disable iff (rst) ~new_valid | (|write_select));
+  assert property (@(posedge clk) disable iff (rst) waiting_meta == (valid & ~issued & meta));
 
 endmodule
