@@ -222,11 +222,17 @@ Append to an emptying queue
    its head or second slot, not into the link store.
 
 Completion mask
-   The shard completion register is known one cycle before the window
-   update, so a new entry's dependency and age rows are masked with the
-   entries completing on the edge that writes them. Otherwise a row could
-   keep a bit for an entry that is freed and later reused, and two
-   entries could wait on each other.
+   A new entry's dependency row must not keep a bit for an entry that
+   completes on the edge that writes the row. Otherwise the bit would
+   survive the column clear, the freed entry could be reused, and two
+   entries could wait on each other. The row is written unmasked, to keep
+   the completion decode out of the window loop, and the entries that
+   completed on that edge are held in a registered vector for one cycle.
+   That vector masks the rows in the ready logic and clears the stale bits
+   at the next edge, so the effective rows equal masked rows in every
+   cycle. Ages need no mask, because a new entry is younger than every
+   other and each pair's age bit is rewritten whenever either entry is
+   written.
 
 Column clear over row write
    When a column clear and a row write hit the same bit on one edge, the
