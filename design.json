@@ -60,7 +60,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "tb/frd_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32"],
+  "macros": ["fakeram_256x128", "fakeram7_256x32", "frd_shard"],
   "platform": "asap7",
   "flow": {"config": "flow/frd_top/config.mk", "sdc": ["constraints/frd_top_func.sdc"]},
   "goal": {"figure": "bench_requests_per_cycle", "claimed": null},
