@@ -27,3 +27,33 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout flow, and the RTL ties scan_out low"
+
+# Partition port budgets, derived in Physical design, section Port budgets.
+# The spine's registers take the rest of each cycle, so the shard keeps only what lies between
+# its pins and its own registers.
+[[timing.port]]
+name = "iss_ready"
+modes = ["func"]
+input_ns = [0.0, 0.46]                 # the column arbiter's grant, decided in the spine in the same cycle
+
+[[timing.port]]
+name = "iss_valid"
+modes = ["func"]
+output_ns = [0.0, 0.94]                # also read by the column arbiter in the same cycle
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.88]
+output_ns = [0.0, 0.88]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
