@@ -16,6 +16,20 @@ sdc = ["constraints/frd_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/frd_top_shift.sdc"]
 
+# Test ports: static in functional mode, and timed by the tester at half the shift period in
+# shift mode, as the shift SDC writes them
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.588]
+output_ns = [0.0, 0.588]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
 # The shards are hardened from their own configuration; their views come from the placed shard
 [[macro]]
 name = "frd_shard"
