@@ -249,7 +249,9 @@ earlier is ignored, and ``ingN_ready`` is low until after edge A+2. For
 ``aresetn`` the same holds on ``aclk`` edges, counted from the first
 ``aclk`` edge that samples it high. Outputs are quiet (no ready, no
 valid) from the fourth edge of their clock after the reset pin is sampled
-low. ``dspN_req`` is unknown until the port's first dispatch.
+low. ``dspN_req`` is unknown until the port's first dispatch. With
+``test_mode`` high the synchronizers are bypassed, so each domain is in
+reset at every edge of its clock that samples its reset pin low.
 
 ================================  =============================================
 Event                             Outcome

@@ -113,7 +113,17 @@ head is passed over, while either of these is true:
   operation of the node.
 
 Held operations could not issue anyway, so passing them over keeps the
-window for work that can issue. A queue slot is freed as soon as its
+window for work that can issue. The shard finds a node's window entries
+through the node's CAM entry, which keeps its node ID after its queue
+empties and is reused for another node only when no free entry is left.
+Once it is reused, the node's earlier window entries no longer count for
+the hold, so a later metadata head of that node can enter the window and
+wait there. This costs window room, never order, because the dependency
+rows still order it.
+
+A queue head whose descriptor is still waiting for its SRAM write is
+passed over as well, so a younger head of another node can be admitted
+first. A queue slot is freed as soon as its
 descriptor has been read into the window. The 256 slots and the CAM
 therefore hold only operations waiting for admission, and the window
 alone bounds the operations in flight. Since the window matches on the

@@ -31,7 +31,8 @@ the falling edge after each ``aclk`` rising edge. All outputs are sampled
 and completion is counted at that edge. The resets change a little after
 a rising edge (and after the ``aclk`` edge that follows it), at a random
 offset, and are held low for exactly 16 ``clk`` periods unless a run says
-otherwise. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+otherwise. ``scan_en`` and ``scan_in`` are held at 0, and so is
+``test_mode`` except in one part of the ``axi_reset`` run.
 
 Workload
 --------
@@ -101,15 +102,23 @@ the fourth edge after ``rst_n`` is
 sampled low up to edge A+2
 AXI handshakes: one transfer at a time,   AXI4-Lite slave
 the next taken after the last response,
-``awready`` equal to ``wready``, responses
-held until taken, no response without a
-transfer, every transfer answered within
-400 ``aclk`` cycles
+``awready`` equal to ``wready``,
+responses held until taken, no response
+without a transfer, every transfer
+answered within 400 ``aclk`` cycles
 no slave ready and no response from the   Resets
 fourth ``aclk`` edge of an AXI reset up
 to its edge A+2, no transfer taken while
 the core is in reset
+with ``test_mode`` high, both quiet       Top-level ports (``test_mode``)
+windows above start two edges earlier
+and end at edge A
 ========================================  ===================================
+
+With ``test_mode`` high the reset pins bypass the two synchronizer
+registers, so we take the two edges out of each window. The interface
+gives no edges for this mode, and the bench checks only that the outputs
+are quiet by then, not when they come back.
 
 Ordering rule 5 depends on when a request is admitted, which the pins do
 not show, and on the order in which requests of different ports reach a
@@ -122,6 +131,28 @@ node's last completion was sampled at least two cycles before X was
 accepted, then the node was never held, Y was admitted before X, and Y
 was ready when X issued. X going first is then an error. The directed
 runs add cases where the whole order is fixed.
+
+The largest of these is the queue order test of the ``stamp_wrap`` run.
+Each shard gets 272 requests from one port with ``issue_enable`` at 0, so
+the first 16 fill the window and the other 256 every queue slot. Seven
+nodes share the queued ones in a random interleaved order, with weights
+that give one node about 80 requests and another about 7, and an eighth
+node sends the last request into the window and the last one of all. All
+are READs and WRITEs to disjoint pages, so none is held or waits on
+another. The shard ``STATUS`` must then read 16 window entries, 8 CAM
+entries and 256 queued slots. After ``issue_enable`` returns to 1 with
+workers that complete in 1 to 4 cycles, the window refills from the
+queues one entry at a time, and every shard must dispatch its 272
+requests in the order they were accepted (ordering rules 4 to 6). This
+reaches the arrival stamps of every CAM entry, the free-slot map in all
+256 slots, every link address and, with the last arrival starting a new
+queue, the link bypass while deep queues pop.
+
+A node that is held is not visible at the pins, but its effect is. The
+window only takes a held node's operation once it is no longer held, so
+the shard ``STATUS`` of a quiet block counts exactly the operations that
+the plan admits, and operations of other nodes that arrive later get the
+free entries.
 
 The register model gives every value that the interface fixes on a quiet
 block: ``ID``, ``STATUS`` (0 when quiet), the credit and credit-error
@@ -163,7 +194,25 @@ Run                       What it checks
                           together going first although it sits in a higher
                           slot; ranges at the top of the 48-bit offset space
                           and past it, and of length 0, each with requests that
-                          must wait and requests that must pass (B5).
+                          must wait and requests that must pass (B5). In every
+                          shard, 15 held WRITEs of one node on consecutive pages
+                          from 0xF_FFFF_FF00, one in each of window entries 0 to
+                          14, with READs of the page just below and just above
+                          them that must pass and one inside that must wait.
+                          In every shard, for each distance d from 1 to 15,
+                          16 WRITEs of one node in window entries 0 to 15 that
+                          form chains of entries d apart, each overlapping only
+                          the one before it (two pages, sharing one), so every
+                          dependency row has one bit. The chain heads are held
+                          at their workers, nothing behind them may leave, and
+                          the chains drain in order once they are released.
+                          Ingress lookahead: with shard 6 unable to take a
+                          request (window and CAM full, a new node at its FIFO
+                          head and its FIFO full), port 0's second request goes
+                          to shard 1 and must be dispatched while the first
+                          waits in the port's buffer (top ``STATUS`` 0x1). Two
+                          more requests of port 0 to shard 6 queue behind it,
+                          and all three leave in order once shard 6 is enabled.
 ``collisions``            Three back-to-back requests to one node on an idle
                           block from each port, each within 14 cycles (O2); a
                           one-element node queue in a full window popped while
@@ -176,12 +225,30 @@ Run                       What it checks
                           dispatched on consecutive cycles in different slots
                           (O4); a full window with a held node passing its
                           queued request over for other nodes, and oldest
-                          ready first in a full window (O5).
+                          ready first in a full window (O5). Held nodes in
+                          every shard (O5): nodes with a WRITE at its worker
+                          and a GETATTR queued behind it, whose ``STATUS`` must
+                          show only the WRITEs in the window, in three rounds
+                          that put the WRITEs in window entries 0 to 7, 4 to
+                          10 and 9 to 14 (the first with two READs behind each
+                          GETATTR, so every CAM entry holds a queue of three);
+                          a ninth node whose GETATTR takes the CAM entry of a
+                          node with eight WRITEs in the window and must be
+                          dispatched while they are held; an FSYNC at its
+                          worker with a GETATTR of its node queued, while the
+                          other 15 window entries take READs of 15 other nodes
+                          that arrive later.
 ``contention``            Random traffic with ``+seed=7`` on 16 nodes, nine of
-                          them in shard 5 so that its node CAM fills, on eight
-                          pages, with 20% metadata, valid dropped at random,
-                          random worker take-out, credit return and latencies
-                          of 1 to 60 cycles. The scoreboard checks every rule
+                          them in shard 5 so that its node CAM fills, with 20%
+                          metadata, valid dropped at random, random worker
+                          take-out, credit return and latencies of 1 to 60
+                          cycles. Offsets fall in eight pages: 0, 1 and 2, the
+                          last page of the offset space, a random page P
+                          anywhere in the space and P + 1, and the page Q that
+                          differs from P only in one of page bits 16 to 35,
+                          and Q - 1. With lengths up to 12,288 bytes, ranges
+                          overlap, run past the top and nearly collide on high
+                          page bits. The scoreboard checks every rule
                           throughout and the block must drain.
 ``errors``                Completions with a slot of 20, 25 and 31, to a free
                           entry, to each of the 16 slots of a shard whose only
@@ -204,8 +271,10 @@ Run                       What it checks
                           shard ``STATUS`` of a full window, a full node CAM and
                           8 queued slots and the top ``STATUS`` of a waiting
                           ingress buffer, then dispatch in arrival order after
-                          ``CTRL`` returns to 1; a column FIFO holding requests
-                          once every worker credit is used; a read and a
+                          ``CTRL`` returns to 1; column FIFO 0 and then all four
+                          holding requests once every worker credit is used
+                          (top ``STATUS`` 0x10 and 0xF0), and none after the
+                          workers take them (0); a read and a
                           write offered together, write address and data
                           offered three cycles apart each way, and slow
                           ``rready`` and ``bready``.
@@ -224,6 +293,9 @@ Run                       What it checks
                           of 24 cycles of a read and a write, each followed by
                           a read of ``ID`` offered at edge A+2 that must
                           return ``ID`` and no response left from before.
+                          With ``test_mode`` high, an AXI reset while a read
+                          response waits for ``rready`` and a core reset on an
+                          idle block, each quiet from the second edge.
 ``both_resets``           Both resets together, at the minimum length, after
                           random traffic of three kinds at ``aclk`` skews of 0,
                           120 and 60 ps, once with a shard disabled and a
@@ -236,6 +308,8 @@ Run                       What it checks
                           then the same with a FLUSH holding the node at the
                           head of its queue, which stalls arrivals, and
                           everything must drain in order afterwards (B7).
+                          Then the queue order test above in all eight
+                          shards at once, 2,176 requests.
 ``model_traces``          The message traces of ``tests/cases/model_traces.svh``:
                           credits returned during a core reset ignored, credits
                           beyond 15 counted, a completion of a request dropped
@@ -256,8 +330,8 @@ replaced by a behavioural latch and AND gate, because the kit's model is
 built from primitives. ``signoff run signoff/frd_top.toml --only
 design,bench`` runs the same runs with the kit's own cells.
 
-All twelve runs together simulate about 43,000 ``clk`` cycles and take
-about 3.5 s on the RTL.
+All twelve runs together simulate about 50,000 ``clk`` cycles and take
+about 4 s on the RTL.
 
 Checking the checks
 -------------------
@@ -285,11 +359,65 @@ unmapped addresses answering OKAY               ``registers``
 The two credit faults also trip assertions in the RTL, so their runs were
 repeated with ``+verilator+noassert`` to see the bench's own checks fail.
 
+The checks added for the surviving mutants of ``signoff run --only
+mutants`` were seen to fail on those mutants, each repeated with the
+sign-off tool's mutant build, and on four more planted faults.
+
+=================================================  ============================
+Fault                                              Failing check
+=================================================  ============================
+head stamp bit stuck after a pop or an append,     queue order (``stamp_wrap``)
+second stamp not taken on an append to a
+one-slot queue, second stamp read from the wrong
+source (four CAM entries of shards 1, 3 and 7)
+queue never deep in one CAM entry                  queue order, unknown tag
+link macro address bit 3 stuck at 0                queue order, unknown tag
+link bypass taken without a pending write          queue order, unknown tag
+free-slot map losing a slot                        queue order ``STATUS`` (255
+                                                   queued slots)
+window entry 13 not counted for CAM entry 5 in     held nodes ``STATUS``
+the held check                                     (``collisions``)
+head class of a CAM entry wrong after an append    held nodes ``STATUS``
+window entry 5 still linked after its CAM entry    ninth node GETATTR not
+is taken for another node                          dispatched
+held check without the metadata-head rule          held nodes ``STATUS``, FSYNC
+(planted)                                          case
+first page of window entry 9 with bit 27 at 0      high pages (``ordering``)
+dependency bit of entry 10 on entry 7 cleared one  WRITE chains 3 entries apart
+cycle after it is written                          (``ordering``)
+overlap missing a range that starts on the last    high pages, READ inside
+page of the new one (planted)
+no second request offered by the ingress           lookahead (``ordering``)
+allocator (planted)
+port 0's second request to shard 6 taken before    lookahead order
+its first (planted)
+count of column FIFO 3 held at 0                   top ``STATUS`` 0xF0
+                                                   (``registers``)
+``test_mode`` not bypassing the AXI reset          quiet from the second edge
+synchronizer                                       (``axi_reset``)
+=================================================  ============================
+
 What is not checked
 -------------------
 
 - Ordering rule 5 is checked only in the cases described above and in
   the directed runs, since admission is not visible at the pins.
+- The held rule is checked only while the held node keeps its CAM entry.
+  The RTL finds a node's window entries through the CAM entry that queued
+  them, and drops that link when the entry is taken for another node. A
+  node whose metadata head arrives after its CAM entry was taken is then
+  not held and its head enters the window, where it waits on its
+  dependencies. Ordering is kept, but the plan's rule is not, so the
+  bench leaves the case out until the plan or the RTL changes.
+- The ingress allocator is checked to offer a port's second request past
+  a stalled shard, not to grant as many requests per cycle as it could.
+  The documents fix no such figure beyond the workload's throughput, so a
+  mutant that only holds back port 0's second request while another port
+  offers its own second survives.
+- A mutant that skips the link write of an append to a one-slot queue,
+  when another queue pops in the same cycle, survives because it changes
+  no output. That link belongs to the queue's head, and only the second
+  slot's link is ever read, which a head never becomes.
 - The error and credit-error counters are not driven to their saturation
   at 0xFFFF, and the wrapping counters do not wrap, since that takes tens
   of thousands of cycles.

@@ -46,6 +46,7 @@ module frd_tb;
   // Design under test
   logic rst_n;
   logic aresetn;
+  logic test_mode;
   logic [36:0] scan_out;
   logic ing_valid [PORTS];
   logic ing_ready [PORTS];
@@ -79,7 +80,7 @@ module frd_tb;
     .aclk         (aclk),
     .aresetn      (aresetn),
     .scan_en      (1'b0),
-    .test_mode    (1'b0),
+    .test_mode    (test_mode),
     .scan_in      (37'd0),
     .scan_out     (scan_out),
     .ing0_valid   (ing_valid[0]),
@@ -171,6 +172,11 @@ module frd_tb;
   longint axi_release_edge;
   bit reset_probe;
 
+  // test_mode takes the two synchronizer edges out of every reset
+  function automatic int reset_lag(int edges);
+    return test_mode ? edges - 2 : edges;
+  endfunction
+
   // Nodes
   logic [63:0] shard_nodes [SHARDS][$];
   bit node_taken [logic [63:0]];
@@ -213,6 +219,7 @@ module frd_tb;
   logic [63:0] source_pool [$];
   int metadata_percent;
   int page_count;
+  logic [35:0] page_set [$];
   int length_limit;
   int valid_percent;
   logic ready_at_drive [PORTS];
@@ -223,7 +230,8 @@ module frd_tb;
     logic [47:0] offset;
     if (random_below(100) < metadata_percent) opcode = METADATA_OPCODES[random_below(6)];
     else opcode = random_below(2) ? OPCODE_READ : OPCODE_WRITE;
-    offset = {18'(random_below(page_count)), 12'(random_below(4096))};
+    if (page_set.size() > 0) offset = {page_set[random_below(page_set.size())], 12'(random_below(4096))};
+    else offset = {18'(random_below(page_count)), 12'(random_below(4096))};
     return make_desc(opcode, node, offset, 24'(random_range(1, length_limit)));
   endfunction
 
@@ -423,7 +431,7 @@ module frd_tb;
     cycle = clk_edges + 1;
     model.cycle = cycle;
     taking = !core_reset_active;
-    quiet = cycle >= core_fall_edge + 4 && cycle <= core_release_edge + 2;
+    quiet = cycle >= core_fall_edge + reset_lag(4) && cycle <= core_release_edge + reset_lag(2);
 
     // Dispatch ports and their credits
     for (int port = 0; port < PORTS; port++) begin
@@ -505,7 +513,7 @@ module frd_tb;
     aclk_cycle++;
 
     // Slave quiet in either reset
-    if (aclk_cycle >= axi_fall_edge + 4 && aclk_cycle <= axi_release_edge + 2) begin
+    if (aclk_cycle >= axi_fall_edge + reset_lag(4) && aclk_cycle <= axi_release_edge + reset_lag(2)) begin
       if (s_axi_arready || s_axi_awready || s_axi_wready || s_axi_rvalid || s_axi_bvalid)
         model.fail("AXI slave active while in reset");
     end
@@ -641,6 +649,16 @@ module frd_tb;
     end
     return 1;
   endfunction
+
+  task automatic wait_offers(int bound, string what);
+    for (int i = 0; i < bound; i++) begin
+      int left = 0;
+      for (int port = 0; port < PORTS; port++) left += offers[port].size();
+      if (left == 0) return;
+      @(cycle_done);
+    end
+    model.fail($sformatf("%s: requests still offered after %0d cycles", what, bound));
+  endtask
 
   // Every accepted request must be dispatched and completed once the sources stop
   task automatic drain(int bound);
@@ -1018,6 +1036,84 @@ module frd_tb;
     if (dispatched_at(tags[0]) >= 0 || dispatched_at(tags[3]) >= 0) model.fail("request overlapping a length 0 WRITE did not wait");
     release_all();
     drain(200);
+
+    // Held WRITEs of one page each, high in the offset space, in fifteen window entries of every
+    // shard. A READ of the page just below or just above them must pass, one in between must wait.
+    begin
+      logic [35:0] base = 36'hF_FFFF_FF00;
+      logic [15:0] writes [SHARDS];
+      logic [15:0] below [SHARDS];
+      logic [15:0] above [SHARDS];
+      logic [15:0] between [SHARDS];
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        for (int w = 0; w < WINDOW_DEPTH - 1; w++) begin
+          writes[shard] = send(shard % PORTS, OPCODE_WRITE, shard_nodes[shard][4], {base + 36'(w), 12'h0}, 24'h1000);
+          hold(writes[shard]);
+        end
+      end
+      wait_held(SHARDS * (WINDOW_DEPTH - 1), 200);
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        below[shard] = send(shard % PORTS, OPCODE_READ, shard_nodes[shard][4], {base - 36'd1, 12'hFFF}, 24'd1);
+        above[shard] = send(shard % PORTS, OPCODE_READ, shard_nodes[shard][4], {base + 36'(WINDOW_DEPTH - 1), 12'h0}, 24'd1);
+        between[shard] = send(shard % PORTS, OPCODE_READ, shard_nodes[shard][4], {base + 36'd7, 12'h800}, 24'd1);
+      end
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        expect_pass(below[shard], writes[shard], $sformatf("READ of the page below fifteen held WRITEs in shard %0d", shard));
+        expect_pass(above[shard], writes[shard], $sformatf("READ of the page above fifteen held WRITEs in shard %0d", shard));
+      end
+      wait_cycles(20);
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        if (dispatched_at(between[shard]) >= 0) model.fail($sformatf("READ inside fifteen held WRITEs of shard %0d did not wait", shard));
+      end
+      release_all();
+      drain(300);
+    end
+
+    // Chains of WRITEs d window entries apart in every shard, for d = 1 to 15. Each WRITE overlaps only
+    // the one before it in its chain, so its dependency row holds one bit. The chain heads are held
+    // at their workers, and nothing behind them may leave until they complete.
+    for (int distance = 1; distance < WINDOW_DEPTH; distance++) begin
+      logic [15:0] behind [$];
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        for (int i = 0; i < WINDOW_DEPTH; i++) begin
+          logic [35:0] page = 36'h100 * 36'(i % distance + 1) + 36'(i / distance);
+          logic [15:0] tag = send(shard % PORTS, OPCODE_WRITE, shard_nodes[shard][5], {page, 12'h0}, 24'h2000);
+          if (i < distance) hold(tag);
+          else behind.push_back(tag);
+        end
+      end
+      wait_held(SHARDS * distance, 200);
+      wait_cycles(20);
+      foreach (behind[i]) begin
+        if (dispatched_at(behind[i]) >= 0) model.fail($sformatf("WRITE in a chain %0d entries apart dispatched while its head is held", distance));
+      end
+      release_all();
+      drain(400);
+    end
+
+    // Ingress lookahead: shard 6 takes no request while its node CAM is full and a new node waits at
+    // its FIFO head, so port 0's second request passes its first when it goes to another shard, and
+    // never when both go to shard 6
+    begin
+      logic [15:0] stalled [$];
+      logic [15:0] passing;
+      set_control(6, 0);
+      for (int i = 0; i < WINDOW_DEPTH + CAM_ENTRIES + 4; i++) void'(send(1, OPCODE_READ, shard_nodes[6][10 + i], 48'h0, 24'd8));
+      wait_offers(200, "shard 6 fill");
+      wait_cycles(30);
+      stalled.push_back(send(0, OPCODE_READ, shard_nodes[6][40], 48'h0, 24'd8));
+      passing = send(0, OPCODE_READ, shard_nodes[1][10], 48'h0, 24'd8);
+      wait_dispatch(passing, 40, "second request of port 0 beside a stalled shard");
+      stalled.push_back(send(0, OPCODE_WRITE, shard_nodes[6][40], 48'h1000, 24'd8));
+      stalled.push_back(send(0, OPCODE_READ, shard_nodes[6][41], 48'h0, 24'd8));
+      wait_cycles(20);
+      check_read(12'h008, 32'h0000_0001);
+      set_control(6, 1);
+      drain(300);
+      for (int i = 1; i < stalled.size(); i++) begin
+        if (dispatched_at(stalled[i]) <= dispatched_at(stalled[i - 1])) model.fail("port 0 requests to shard 6 dispatched out of order");
+      end
+    end
     audit(1);
   endtask
 
@@ -1164,7 +1260,89 @@ module frd_tb;
         if (dispatched_at(readers[i]) <= dispatched_at(readers[3])) model.fail("full window: younger READ issued before older ready READs");
       end
     end
+    held_nodes();
     audit(1);
+  endtask
+
+  // Held nodes in every shard (O5)
+  task automatic held_nodes();
+    logic [15:0] queued [$];
+    logic [15:0] first [SHARDS];
+    logic [15:0] later [SHARDS];
+    logic [15:0] others [SHARDS][$];
+
+    // Nodes each with a WRITE at its worker and a GETATTR queued behind it, so only the WRITEs are in
+    // the window. The first round has eight nodes with two READs behind each GETATTR. The later ones
+    // put the held nodes' WRITEs in middle and high window entries, behind WRITEs of one other node.
+    for (int round = 0; round < 3; round++) begin
+      int fillers = (round == 0) ? 0 : (round == 1) ? 4 : 9;
+      int count = (round == 0) ? CAM_ENTRIES : WINDOW_DEPTH - 1 - fillers;
+      int depth = (round == 0) ? 3 : 1;
+      if (count > CAM_ENTRIES - 1 && round > 0) count = CAM_ENTRIES - 1;
+      queued.delete();
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        for (int i = 0; i < fillers; i++) hold(send(shard % PORTS, OPCODE_WRITE, shard_nodes[shard][59], 48'(i) << 12, 24'd64));
+        for (int i = 0; i < count; i++) hold(send(shard % PORTS, OPCODE_WRITE, shard_nodes[shard][60 + i], 48'h0, 24'd64));
+      end
+      wait_held(SHARDS * (fillers + count), 200);
+      for (int step = 0; step < depth; step++) begin
+        for (int shard = 0; shard < SHARDS; shard++) begin
+          for (int i = 0; i < count; i++) begin
+            logic [7:0] opcode = (step == 0) ? 8'd3 : OPCODE_READ;
+            queued.push_back(send(shard % PORTS, opcode, shard_nodes[shard][60 + i], 48'(step) << 16, 24'd64));
+          end
+        end
+      end
+      wait_offers(200, "queues behind held nodes");
+      wait_cycles(40);
+      for (int shard = 0; shard < SHARDS; shard++) begin
+        check_read(shard_register(shard, 1), 32'((depth * count) << 16 | count << 8 | (fillers + count)));
+      end
+      foreach (queued[i]) begin
+        if (dispatched_at(queued[i]) >= 0) model.fail("operation queued behind a held node dispatched before its WRITE completed");
+      end
+      release_all();
+      drain(300);
+    end
+
+    // A ninth node takes the CAM entry of the first node, whose eight WRITEs in the window still name
+    // it, and its GETATTR must not be held by them
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      for (int i = 0; i < 2 * CAM_ENTRIES - 1; i++) begin
+        int node = (i < CAM_ENTRIES) ? 0 : i - CAM_ENTRIES + 1;
+        first[shard] = send(shard % PORTS, OPCODE_WRITE, shard_nodes[shard][70 + node], 48'(i) << 12, 24'd64);
+        hold(first[shard]);
+      end
+    end
+    wait_held(SHARDS * (2 * CAM_ENTRIES - 1), 200);
+    for (int shard = 0; shard < SHARDS; shard++) later[shard] = send(shard % PORTS, 8'd3, shard_nodes[shard][70 + CAM_ENTRIES], 48'h0, 24'd0);
+    for (int shard = 0; shard < SHARDS; shard++) expect_pass(later[shard], first[shard], $sformatf("GETATTR of a ninth node in shard %0d", shard));
+    release_all();
+    drain(300);
+
+    // An FSYNC at its worker holds a GETATTR of its node out of the window, so every other entry
+    // takes a later operation of another node
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      first[shard] = send(shard % PORTS, 8'd20, shard_nodes[shard][80], 48'h0, 24'd0);
+      hold(first[shard]);
+    end
+    wait_held(SHARDS, 100);
+    for (int shard = 0; shard < SHARDS; shard++) later[shard] = send(shard % PORTS, 8'd3, shard_nodes[shard][80], 48'h0, 24'd0);
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      for (int i = 1; i < WINDOW_DEPTH; i++) begin
+        logic [15:0] tag = send(shard % PORTS, OPCODE_READ, shard_nodes[shard][80 + i], 48'h0, 24'd64);
+        hold(tag);
+        others[shard].push_back(tag);
+      end
+    end
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      foreach (others[shard][i]) begin
+        expect_pass(others[shard][i], first[shard], $sformatf("READ %0d of another node beside a held node in shard %0d", i, shard));
+      end
+      if (dispatched_at(later[shard]) >= 0) model.fail($sformatf("GETATTR in shard %0d dispatched while its node's FSYNC is held", shard));
+    end
+    release_all();
+    drain(300);
   endtask
 
   // Random traffic on a small node pool
@@ -1173,8 +1351,15 @@ module frd_tb;
     for (int i = 0; i < 9; i++) source_pool.push_back(shard_nodes[5][i]);
     for (int shard = 0; shard < SHARDS; shard++) if (shard != 5) source_pool.push_back(shard_nodes[shard][0]);
     metadata_percent = 20;
-    page_count = 8;
     length_limit = 12288;
+
+    // Three low pages, the last page, and two adjacent pairs anywhere in the offset space that differ
+    // from each other in one high page bit, so that ranges nearly collide there
+    begin
+      logic [35:0] high = 36'(random64());
+      logic [35:0] flipped = high ^ (36'd1 << random_range(16, 35));
+      page_set = '{36'h0, 36'h1, 36'h2, 36'hF_FFFF_FFFF, high, high + 36'd1, flipped, flipped - 36'd1};
+    end
     source_limit = -1;
     valid_percent = 70;
     random_completion_ports = 1;
@@ -1185,6 +1370,7 @@ module frd_tb;
     valid_percent = 100;
     wait_cycles(1500);
     drain(1500);
+    page_set.delete();
     audit(1);
   endtask
 
@@ -1359,8 +1545,14 @@ module frd_tb;
       wait_cycles(40);
     end
     check_read(12'h008, 32'h0000_0010);
+
+    // Every column FIFO holds requests, and none once the workers take them
+    for (int column = 1; column < 4; column++) void'(send(column, OPCODE_READ, shard_nodes[column + 4 * (column % 2)][10], 48'h0, 24'd8));
+    wait_cycles(40);
+    check_read(12'h008, 32'h0000_00F0);
     set_workers(100, 100, 16, 24);
     drain(300);
+    check_read(12'h008, 32'h0);
     audit(1);
 
     // A read and a write offered together, split write channels and slow response ready
@@ -1499,6 +1691,21 @@ module frd_tb;
     end
     aclk_skew_ns = 0.06;
     audit(1);
+
+    // test_mode: the reset pins reach the registers without the synchronizers
+    test_mode = 1;
+    read_ready_delay = 30;
+    start_read(12'h000);
+    wait (read_waiting);
+    pulse_resets(0, 1, 16);
+    wait_out_of_reset();
+    read_ready_delay = 0;
+    check_read(12'h000, 32'h4652_4401);
+    pulse_resets(1, 0, 16);
+    wait_out_of_reset();
+    test_mode = 0;
+    burst(40);
+    audit(1);
   endtask
 
   task automatic test_both_resets();
@@ -1585,6 +1792,71 @@ module frd_tb;
     drain(800);
     if (dispatched_at(read_tag) <= completed_at(flush_tag)) model.fail("READ did not wait for the FLUSH");
     audit(1);
+    queue_order();
+    audit(1);
+  endtask
+
+  // Node of the i-th request of a shard in queue_order: the first 16 fill the window and the other
+  // 256 every queue slot. Node 7 sends the last request into the window and the last of all, so
+  // the last arrival starts a queue whose CAM entry names a slot that a deep queue now holds.
+  function automatic int queue_order_node(int i);
+    int weights [7] = '{3, 1, 2, 4, 6, 8, 12};
+    int pick;
+    if (i < 7) return i;
+    if (i < WINDOW_DEPTH - 1) return random_below(7);
+    if (i == WINDOW_DEPTH - 1 || i == WINDOW_DEPTH + QUEUE_SLOTS - 1) return 7;
+    if (i < WINDOW_DEPTH + 6) return 0;
+    pick = random_below(36);
+    foreach (weights[k]) begin
+      if (pick < weights[k]) return k;
+      pick -= weights[k];
+    end
+    return 6;
+  endfunction
+
+  // Every shard with its window and all 256 slots full while issue is disabled, seven nodes
+  // interleaved in deep queues, then released with prompt workers: the operations are all ready
+  // and of one port, so each shard dispatches them in arrival order
+  task automatic queue_order();
+    logic [63:0] nodes [SHARDS][8];
+    int pages [SHARDS][8];
+    logic [15:0] order [SHARDS][$];
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      set_control(shard, 0);
+      for (int k = 0; k < 8; k++) begin
+        nodes[shard][k] = new_node(shard);
+        pages[shard][k] = 0;
+      end
+    end
+    for (int i = 0; i < WINDOW_DEPTH + QUEUE_SLOTS; i++) begin
+      for (int half = 0; half < 2; half++) begin
+        for (int port = 0; port < PORTS; port++) begin
+          int shard = port + PORTS * half;
+          int k = queue_order_node(i);
+          logic [7:0] opcode = random_below(2) ? OPCODE_READ : OPCODE_WRITE;
+          order[shard].push_back(send(port, opcode, nodes[shard][k], {36'(pages[shard][k]), 12'h0}, 24'(random_range(1, 4096))));
+          pages[shard][k]++;
+        end
+      end
+    end
+    wait_offers(2000, "queue fill");
+    wait_cycles(40);
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      check_read(shard_register(shard, 1), 32'(QUEUE_SLOTS << 16 | CAM_ENTRIES << 8 | WINDOW_DEPTH));
+    end
+    set_workers(100, 100, 1, 4);
+    for (int shard = 0; shard < SHARDS; shard++) set_control(shard, 1);
+    drain(2000);
+    for (int shard = 0; shard < SHARDS; shard++) begin
+      for (int i = 1; i < order[shard].size(); i++) begin
+        if (dispatched_at(order[shard][i]) <= dispatched_at(order[shard][i - 1])) begin
+          model.fail($sformatf("shard %0d dispatched its request %0d of arrival order at %0d, not after request %0d at %0d",
+                               shard, i, dispatched_at(order[shard][i]), i - 1, dispatched_at(order[shard][i - 1])));
+          break;
+        end
+      end
+    end
+    set_workers(100, 100, 16, 24);
   endtask
 
   // Traces of the message model
@@ -1680,6 +1952,7 @@ module frd_tb;
     data_delay = 0;
     read_waiting = 0;
     write_waiting = 0;
+    test_mode = 0;
     for (int port = 0; port < PORTS; port++) begin
       source_random[port] = 0;
       ing_valid[port] = 0;
