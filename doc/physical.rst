@@ -17,28 +17,29 @@ Shard floorplan
 Outline
 ~~~~~~~
 
-The outline comes from the first synthesis. The synthesized cells come to
-4,668 um2 once every flop is counted as its scan twin (``SDFHx1`` at
-0.3645 um2), and the three macros to 2,107 um2. At the specification's
-starting utilization of 52%, the core needs 13,034 um2. We keep the plan's
+The outline comes from synthesis. The synthesized cells come to 4,779 um2
+once every flop is counted as its scan twin (``SDFHx1`` at 0.3645 um2), and
+the three macros to 2,107 um2 (run ``shard-synth-2``). At the
+specification's starting utilization of 52%, the core needs 13,242 um2. We keep the plan's
 proportions (118 to 97.2) and snap the width to 0.432 um (the site of
 0.054 um and the M3 and M5 pitches) and the height to 2.16 um (the row of
 0.27 um and the M4 pitch, so that the macro pins sit on M4 tracks).
 
-===============================  =====================  ==================
-Item                             Plan                   First synthesis
-===============================  =====================  ==================
-cells in the shard               25,000                 30,138
-registers                        about 5,800            6,203
-cell area with scan flops        3,850 um2              4,668 um2
-core                             118 x 97.2 um          125.712 x 103.680 um
-die                                                     126.576 x 104.760 um
-===============================  =====================  ==================
+===========================  ===============  ====================  ====================
+Item                         Plan             First synthesis       Current RTL
+===========================  ===============  ====================  ====================
+cells in the shard           25,000           30,138                31,076
+registers                    about 5,800      6,203                 6,308
+cell area with scan flops    3,850 um2        4,668 um2             4,779 um2
+core                         118 x 97.2 um    125.712 x 103.680 um  126.576 x 103.680 um
+die                                                                 127.440 x 104.760 um
+===========================  ===============  ====================  ====================
 
 The die adds 0.432 um at the sides and 0.54 um (two rows) at the bottom and
 top, because the M1 and M2 rails on the core's edge otherwise have no room
 for their vias and the bottom VSS rail is left unconnected (run
-``shard-pdn-1``). The shard is 20% over the plan's cell count, so the
+``shard-pdn-1``). The rounding of the width leaves the start at 52.5%. The
+shard is 24% over the plan's cell count, so the
 outline and the die of the top grow with it. ``WINDOW_DEPTH`` is the
 architecture's sizing parameter and is not changed here.
 
@@ -67,9 +68,9 @@ Pins and power
 ~~~~~~~~~~~~~~
 
 All 500 signal pins stand on the south edge between the two keep-outs, from
-x = 35.9 to 115.8 um, two tracks apart at least. They are on M5, because M4
+x = 19.2 to 116.6 um, two tracks apart at least. They are on M5, because M4
 and M6 run horizontally in ASAP7 and a pin on the south edge must be on a
-vertical layer; the spine's buses reach them from M4 and M6 through M5. The
+vertical layer. The spine's buses reach them from M4 and M6 through M5. The
 pins are first placed at the floorplan and placed again after a global
 placement that skips them, so that their order follows the logic.
 
@@ -88,12 +89,12 @@ with a channel of 9.936 um, the spine is at least 60 um and ends on the
 =========================  ===========================
 Item                       Size
 =========================  ===========================
-shard                      126.576 x 104.760 um
+shard                      127.440 x 104.760 um
 channel between columns    9.936 um
-column pitch               136.512 um
+column pitch               137.376 um
 spine                      61.020 um
-die                        536.976 x 271.620 um (1.98 to 1)
-fabric bus band on M7      45.504 um, a third of the column pitch
+die                        540.432 x 271.620 um (1.99 to 1)
+fabric bus band on M7      45.792 um, a third of the column pitch
 =========================  ===========================
 
 Shard *c* of the upper row (``u_shard0`` to ``u_shard3``, R0) and shard
@@ -101,6 +102,20 @@ Shard *c* of the upper row (``u_shard0`` to ``u_shard3``, R0) and shard
 west to east. Both rows turn their south edge, and so every shard pin, to
 the spine. Each band is a routing blockage on M7 over the middle of its
 column for the whole height of the die.
+
+The top's cells stand only in the spine. The channels beside the shards
+are placement blockages outside the spine, because over the shards the top
+has only M7, which runs vertically: a cell in a channel under the north pins
+left the AXI4-Lite wires no way to turn towards it (run ``top-place-1``,
+4,696 overflows, all on AXI nets). The floorplan therefore keeps rows only in the
+spine, and a north or south pin's wire drops straight down on M7 and turns in
+the spine. The pin placer still packed the 114 AXI4-Lite pins into a few
+microns, which overflowed the M7 columns above them (run ``top-place-3``), so
+the north and south pins are then spread evenly over the gap between the
+bands of columns 1 and 2, in the placer's order, one every 0.79 um (north)
+and 1.18 um (south). The top's
+cells fill 13.0% of the spine at synthesis, so the spine's height is set by
+its wiring, as the plan says, and not by its cells.
 
 ==========================================  ======  ==========  ==============================
 Ports                                       Edge    Layers      Span
@@ -164,7 +179,7 @@ Ports                                         Direction  Budget     Clock
 ``dspN_valid``, ``dspN_req``                  output     590 ps     clk
 ``dspN_credit``, ``cplN_valid``, ``cplN_data``  input    530 ps     clk
 ``s_axi_*``                                   both       1,180 ps   aclk
-``scan_in``, ``scan_out``                     both       588 ps     clk (chain 36 on aclk)
+``scan_in``, ``scan_out``                     both       588 ps     clk
 ============================================  =========  =========  =====
 
 The shard's budgets split each crossing of the spine. Every transfer between
@@ -194,10 +209,10 @@ Shard ports                                                Direction  Budget    
 ``iss_ready``                                              input      460 ps     681 ps
 =========================================================  =========  =========  ===============
 
-The placed shard's timing model (run ``shard-place-1``, ideal clock, SS)
-shows how much of this it uses: at most 119 ps of setup on a data input
-(``req_valid``), 327 ps after ``iss_ready``, and about 190 ps from the clock
-to ``iss_valid`` at 4 fF. Minimum delays are 0 ps throughout, so hold is
+The placed shard (run ``shard-place-2``, ideal clock, SS) uses 185 ps of
+its 261 ps on ``req_desc``, whose head register takes the input directly when
+the FIFO is empty, 133 ps of its 201 ps to drive ``iss_valid``, and leaves
+243 ps after ``iss_ready``. Minimum delays are 0 ps throughout, so hold is
 checked against a launch with no delay at all.
 
 Flow and margins
@@ -206,16 +221,16 @@ Flow and margins
 ========================  =================================================================
 Stage                     What it does
 ========================  =================================================================
-synthesis (ORFS)          slow corner, LVT for flops; ABC chooses among LVT, RVT and SLVT in
-                          the shard and LVT and RVT in the top; stock adder map off;
-                          hierarchy kept; ``DFFHQx4`` barred
+synthesis (ORFS)          slow corner, LVT for flops, ABC choosing among LVT, RVT and SLVT
+                          in the shard and LVT and RVT in the top, no stock adder map,
+                          hierarchy kept, ``DFFHQx4`` barred
 floorplan                 outline, macros or shards, pins, bands
 pdn                       taps, grid, ``check_power_grid``
 scan                      every ``DFFHQN`` rebuilt as ``SDFH`` under its own name, port buffers
 global_place              timing-driven and routability-driven placement, pins placed again
 place                     ``repair_design``, setup repair, hold repair with a 10 ps margin at
                           SS and FF, legalization, congestion estimate
-views (shard)             abstract LEF and a timing model for each corner, one corner a session
+views (shard)             abstract LEF and timing models at SS, TT and FF, one corner a session
 ========================  =================================================================
 
 The shard's placement density is 0.62 against a 52% start, which leaves the
@@ -226,18 +241,53 @@ on every QN. ``scan_en`` is held constant by both modes, which hides its
 net of some 6,000 pins from ``repair_design``, so the place stage frees it
 for that one step.
 
+Make targets and CI
+-------------------
+
+``make synth-shard``, ``floorplan-shard``, ``place-shard`` and
+``views-shard`` run the shard's stages, and the same names with ``-top`` the
+top's (``place-top`` builds the shard's views first). Each stage keeps a
+stamp of its inputs' content under ``build/flow/LEVEL/``, and synthesis is
+cleaned and run again when its configuration, SDC or RTL changes. Runs use
+six threads (``FLOW_THREADS``).
+
+CI runs three targets. ``ci-flow`` takes the shard through global placement
+and reads both modes' SDC in OpenROAD: every SDC name must match, no endpoint
+may be unconstrained (in shift mode, registers behind clock gates are counted
+apart, because OpenSTA passes no edge through an ICG whose SE is held high),
+legalization and ``check_placement`` must pass, and ``check_power_grid``
+must find both supplies connected. ``ci-early`` runs ``signoff run --early``
+on the shard's global placement and on the top's synthesized netlist.
+``ci-floorplan`` runs ``scripts/check_floorplan.tcl``, which holds the
+placed shard to the floorplan: the macros' places and orientations, the 2 um
+keep-outs, the 52% start, the pins' edge and layer, scan flops with SE and
+SI connected, and M6 as the top routing layer.
+
 Results at placement
 --------------------
 
+All figures are at SS (0.63 V, 100 C) with ideal clocks, scan flops, clock
+gates, 5% derates and 35 ps of setup uncertainty, and hold at SS and FF with
+8 ps. The top is timed with the shard's early views.
+
 ========================  ==============  ==============
-Figure (SS, ideal clock)  frd_shard       frd_top
+Figure                    frd_shard       frd_top
 ========================  ==============  ==============
-run                       shard-place-1   top-place-1
-setup WNS                 +3.7 ps         see run
-setup TNS                 0 ps            see run
-hold WNS (SS and FF)      +10.0 ps        see run
-global route overflow     0               see run
-cells                     30,669          see run
-registers                 6,203           7,232
-SLVT share                19.7%           see run
+run                       shard-place-2   top-place-4
+setup WNS                 +46.8 ps        +89.2 ps
+setup TNS                 0 ps            0 ps
+hold WNS (SS and FF)      +9.8 ps         +10.1 ps
+hold buffers              419             1,591
+global route overflow     0               0
+cells (taps excluded)     30,970          33,092
+registers                 6,308           7,232
+SLVT share                19.9%           0.0%
+utilization               52.5% start     13.0% of the spine at start
 ========================  ==============  ==============
+
+The shard's worst path is the ``req_desc`` input into the FIFO's head
+register (185 ps of the 261 ps the budget leaves inside), and its worst
+register path the arrival lookup from the FIFO through admission into the
+CAM (+115 ps). The top's worst path is the handshake between the column
+FIFOs and the dispatch allocator at the east end (+89 ps), which the placer
+stretches because each column FIFO is drawn towards its column.

@@ -8,7 +8,7 @@ set_thread_count $::env(FRD_THREADS)
 
 proc library_files {corner} {
     global platform
-    set tag [dict get {slow SS fast FF} $corner]
+    set tag [dict get {slow SS typical TT fast FF} $corner]
     set files {}
     foreach vt {L R SL} {
         lappend files $platform/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${tag}_nldm_211120.lib.gz
@@ -108,27 +108,4 @@ proc place_shard_pins {} {
     }
     set_io_pin_constraint -pin_names [get_ports *] -region "bottom:[expr {$west + 2.0}]-[expr {$east - 2.0}]"
     place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-}
-
-# The top's pins by side: ingress, clock and reset west and dispatch and completion east, within the
-# spine on M4 and M6; AXI4-Lite north and test south on M7, between the fabric bus bands of the two
-# middle columns
-proc place_top_pins {} {
-    set block [ord::get_db_block]
-    foreach index {0 1 2 4} {
-        set box($index) [[$block findInst u_shard$index] getBBox]
-    }
-    set width [ord::dbu_to_microns [$box(0) getDX]]
-    set pitch [ord::dbu_to_microns [expr {[$box(1) xMin] - [$box(0) xMin]}]]
-    set band [expr {$pitch / 3.0}]
-    set middle_1 [expr {[ord::dbu_to_microns [$box(0) xMin]] + $pitch + $width / 2.0}]
-    set middle_2 [expr {$middle_1 + $pitch}]
-    set gap "[expr {$middle_1 + $band / 2.0 + 0.5}]-[expr {$middle_2 - $band / 2.0 - 0.5}]"
-    set spine "[expr {[ord::dbu_to_microns [$box(4) yMax]] + 1.0}]-[expr {[ord::dbu_to_microns [$box(0) yMin]] - 1.0}]"
-
-    set_io_pin_constraint -pin_names [get_ports {clk rst_n ing*}] -region left:$spine
-    set_io_pin_constraint -pin_names [get_ports {dsp* cpl*}] -region right:$spine
-    set_io_pin_constraint -pin_names [get_ports {aclk aresetn s_axi_*}] -region top:$gap
-    set_io_pin_constraint -pin_names [get_ports {scan_en test_mode scan_in* scan_out*}] -region bottom:$gap
-    place_pins -hor_layers {M4 M6} -ver_layers M7 -min_distance 2 -min_distance_in_tracks
 }

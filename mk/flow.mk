@@ -44,6 +44,8 @@ views-shard: place-shard
 	    $(STAGE) frd_shard views_slow $(SHARD)/place.stamp $(COMMON) flow/frd_shard/views.tcl constraints/frd_shard_func.sdc
 	FRD_CORNER=fast FRD_SCRIPT=flow/frd_shard/views.tcl FRD_PRODUCT=$(SHARD)/views/frd_shard_fast.lib \
 	    $(STAGE) frd_shard views_fast $(SHARD)/place.stamp $(COMMON) flow/frd_shard/views.tcl constraints/frd_shard_func.sdc
+	FRD_CORNER=typical FRD_SCRIPT=flow/frd_shard/views.tcl FRD_PRODUCT=$(SHARD)/views/frd_shard_typical.lib \
+	    $(STAGE) frd_shard views_typical $(SHARD)/place.stamp $(COMMON) flow/frd_shard/views.tcl constraints/frd_shard_func.sdc
 
 # Top, with the shard's views from its placed database
 synth-top:
@@ -51,7 +53,7 @@ synth-top:
 
 floorplan-top: synth-top views-shard
 	FRD_NETLIST=$(TOP_NETLIST) $(STAGE) frd_top floorplan $(TOP_NETLIST) $(SHARD)/views_slow.stamp $(SHARD)/views_fast.stamp $(COMMON) \
-	    flow/frd_top/floorplan.tcl constraints/frd_top_func.sdc
+	    flow/frd_top/pins.tcl flow/frd_top/floorplan.tcl constraints/frd_top_func.sdc
 
 pdn-top: floorplan-top
 	$(STAGE) frd_top pdn $(TOP)/floorplan.stamp $(COMMON) flow/frd_top/pdn.tcl
@@ -60,7 +62,7 @@ scan-top: pdn-top
 	FRD_SCRIPT=flow/scan.tcl $(STAGE) frd_top scan $(TOP)/pdn.stamp $(COMMON) flow/scan.tcl
 
 global-place-top: scan-top
-	$(STAGE) frd_top global_place $(TOP)/scan.stamp $(COMMON) flow/frd_top/global_place.tcl
+	$(STAGE) frd_top global_place $(TOP)/scan.stamp $(COMMON) flow/frd_top/pins.tcl flow/frd_top/global_place.tcl
 
 place-top: global-place-top
 	$(STAGE) frd_top place $(TOP)/global_place.stamp $(COMMON) flow/frd_top/place.tcl

@@ -26,4 +26,19 @@ items fail with it. The same scratch session tried to overwrite the stored
 starting area, which odb refused silently, so the utilization item was not
 seen to fail. The check reads the flow's routing layers from the database
 after ``read_constraints``, so a changed top layer in ``flow/common.tcl``
-fails it too; that case was not tried.
+fails it too, but that case was not tried.
+
+The CI flow check (``scripts/ci_flow_checks.tcl``) was run on the same bad
+database, and its legalization check fails::
+
+    FRD_DB=build/flow/frd_shard/bad/place.odb FRD_LEVEL=frd_shard FRD_MODE=func FRD_THREADS=6 \
+        openroad -no_init -no_splash -exit scripts/ci_flow_checks.tcl
+
+    CI FLOW FAIL: check_placement: DPL-0033
+
+Its other items (a name in the SDC that matches nothing, an unconstrained
+endpoint, an unconnected supply) were not made to fail on purpose. In shift
+mode OpenSTA passes no clock edge through an ICG whose SE is held at 1, so
+the check counts the endpoints of registers behind clock gates apart (8,448
+of them on the shard) and fails only on the others. Sign-off times those
+registers itself.

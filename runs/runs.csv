@@ -1,8 +1,14 @@
 run,level,stage_reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,cells,note
 shard-synth-1,frd_shard,synthesis,,,,,,6775,30138,cells (flops at their scan twins) and macros; 6203 flops; SLVT 25.0%
 shard-pdn-1,frd_shard,pdn (failed),,,,,,,,check_power_grid: bottom VSS rail unconnected with core = die
-shard-place-0,frd_shard,place,3.3,0,10.0,0,,6839,30543,scan_en net of 6244 pins left unbuffered by repair_design
+shard-place-0,frd_shard,place,3.3,0,10.0,,,6839,30543,scan_en net of 6244 pins left unbuffered by repair_design
 shard-place-1,frd_shard,place,3.7,0,10.0,0,,6881,30669,SLVT 19.7%; ideal clock; SS setup; hold SS and FF
+shard-synth-2,frd_shard,synthesis,,,,,,6886,31076,registered FIFO head and admission out of the CAM loop; 6308 flops; SLVT 24.6%
+shard-place-2,frd_shard,place,46.8,0,9.8,0,,6932,30970,no setup repair needed; SLVT 19.9%; 419 hold buffers
 top-synth-1,frd_top,floorplan,,,,,,4273,28146,SLVT 38.6% with ABC offered SLVT
 top-synth-2,frd_top,floorplan,,,,,,4286,28153,LVT and RVT only; 7232 flops
-floorplan-check-bad,frd_shard,check,,,,,,,,check_floorplan.tcl fails on a mirrored-wrong macro
+top-place-1,frd_top,place,85.2,0,10.0,4696,,5510,33195,AXI cells in the channel under the north pins; area of top cells only
+top-place-2,frd_top,place (failed),,,,,,,,channels under placement blockages; DPL-0033 on 4656 end caps and taps
+top-place-3,frd_top,place,91.7,0,10.0,4786,,,33070,rows only in the spine; AXI pins packed on M7 overflow over column 2
+top-place-4,frd_top,place,89.2,0,10.1,0,,5361,33092,north and south pins spread over the gap; with the shard of shard-place-2
+floorplan-check-bad,frd_shard,check,,,,,,,,check_floorplan.tcl and ci_flow_checks.tcl fail on a macro turned to R0

@@ -51,6 +51,19 @@ Two RTL changes would help, in this order:
    loop from ``u_cam`` through ``u_admission`` back to ``u_cam`` (about
    250 ps).
 
+The other loops the plan names have room at this stage:
+
+=================================================  ==========  ========
+Path (SS, ideal clock)                             Arrival     Slack
+=================================================  ==========  ========
+window loop, new entry to a dependency row         1,062 ps    +50 ps
+descriptor SRAM read to the recomputed page range  733 ps      +385 ps
+``iss_ready`` to the window's issued state         784 ps      +332 ps
+``req_desc`` (880 ps budget) to the input FIFO     1,020 ps    +90 ps
+clock to ``iss_valid`` (201 ps left inside)        180 ps      +21 ps
+clock to ``iss_req`` (261 ps left inside)          201 ps      +60 ps
+=================================================  ==========  ========
+
 Cell counts:
 
 =========  ===========  ===========  ===========

@@ -1,7 +1,7 @@
 # CI checks on the shard after global placement, by the tools' own commands
 source flow/common.tcl
 read_views {slow}
-read_db $out/global_place.odb
+read_db [expr {[info exists ::env(FRD_DB)] ? $::env(FRD_DB) : "$out/global_place.odb"}]
 
 set failures {}
 
@@ -34,17 +34,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
     foreach driver [[$clock_pin getNet] getITerms] {
         if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            dict set gated [$inst getName] 1
+            dict set gated [string map {\\ {}} [$inst getName]] 1
         }
     }
 }
-proc behind_gate {pin_name} {
+proc behind_gate {name} {
     global gated
-    set pin [get_pins -quiet $pin_name]
-    if {[llength $pin]} { return [dict exists $gated [get_full_name [get_cells -of_objects $pin]]] }
-    foreach start [get_fanin -to [get_ports $pin_name] -startpoints_only -flat] {
+    set name [string map {\\ {}} $name]
+    if {[string first / $name] >= 0} { return [dict exists $gated [file dirname $name]] }
+    foreach start [get_fanin -to [get_ports $name] -startpoints_only -flat] {
         set cells [get_cells -quiet -of_objects $start]
-        if {![llength $cells] || ![dict exists $gated [get_full_name $cells]]} { return 0 }
+        if {![llength $cells] || ![dict exists $gated [string map {\\ {}} [get_full_name $cells]]]} { return 0 }
     }
     return 1
 }

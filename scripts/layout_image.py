@@ -1,10 +1,13 @@
 """Layout picture of a stage's DEF for the run records: python layout_image.py DEF PNG [LEF...]"""
+import os
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
-definition, picture, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+definition, picture = sys.argv[1], sys.argv[2]
+# LEF paths would count from the DEF's folder
+lefs = [os.path.abspath(path) for path in sys.argv[3:]]
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs

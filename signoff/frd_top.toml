@@ -35,7 +35,7 @@ output_ns = [0.0, 5.0]
 name = "frd_shard"
 lef = "build/flow/frd_shard/views/frd_shard.lef"
 gds = "build/flow/frd_shard/final.gds"
-lib = { slow = "build/flow/frd_shard/views/frd_shard_slow.lib", fast = "build/flow/frd_shard/views/frd_shard_fast.lib" }
+lib = { slow = "build/flow/frd_shard/views/frd_shard_slow.lib", typical = "build/flow/frd_shard/views/frd_shard_typical.lib", fast = "build/flow/frd_shard/views/frd_shard_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

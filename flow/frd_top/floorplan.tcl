@@ -1,5 +1,6 @@
 # frd_top floorplan: shards in two rows beside the spine, pins by side, the fabric bus bands on M7
 source flow/common.tcl
+source flow/frd_top/pins.tcl
 read_views {slow}
 read_verilog $::env(FRD_NETLIST)
 link_design frd_top
@@ -46,6 +47,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 }
 
+# Rows only in the spine
+# The top's cells stay in the spine, so that the wires of the north and south pins drop straight
+# down on M7 over the shards and turn only in the spine, where the horizontal layers are free.
+# The channels beside the shards keep their wires and lose their rows.
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < [ord::microns_to_dbu $spine_y0] || [$box yMax] > [ord::microns_to_dbu $spine_y1]} {
+        odb::dbRow_destroy $row
+    }
+}
+
 # Fabric bus bands
 # A third of the M7 tracks belongs to the chip: one band of a third of the column pitch over the
 # middle of each shard column, the whole height of the die.
@@ -63,7 +75,7 @@ for {set column 0} {$column < 4} {incr column} {
 # Pins by side
 place_top_pins
 
-# The spine's and channels' starting utilization, for the record
+# The spine's starting utilization, for the record
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -71,8 +83,8 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
 }
-set free_area [expr {($die_width - 2 * $margin_x) * ($die_height - 2 * $margin_y) - 8 * $shard_width * $shard_height}]
-puts [format "floorplan: top cells %.0f um2 on %.0f um2 outside the shards (%.1f%%)" $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
+set free_area [expr {($die_width - 2 * $margin_x) * ($spine_y1 - $spine_y0)}]
+puts [format "floorplan: top cells %.0f um2 on %.0f um2 of spine (%.1f%%)" $cell_area $free_area [expr {100 * $cell_area / $free_area}]]
 
 count_cells synthesis
 write_db $out/floorplan.odb

@@ -1,10 +1,11 @@
-# frd_top global placement, timing driven, in the spine and channels
+# frd_top global placement, timing driven, in the spine
 source flow/common.tcl
+source flow/frd_top/pins.tcl
 read_views {slow}
 read_db $out/scan.odb
 read_constraints func
 
-# The top's cells fill about a tenth of the free area, so the density is set by the spine's wiring,
+# The top's cells fill about a seventh of the spine, so the density is set by the spine's wiring,
 # not by the area
 set density 0.45
 

@@ -13,8 +13,8 @@ set_input_delay -clock clk 588 [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
-# Buffers for the north and south pins start over the shards, where there are no rows, and
-# the nearest row can be 60 um away
+# A buffer that repair puts at a north or south pin starts over a shard, where there are no
+# rows, and the spine can be 100 um away
 set displacement {3000 600}
 detailed_placement -max_displacement $displacement
 estimate_parasitics -placement
