@@ -163,7 +163,14 @@ to 20, and never overridden at an instance. It is the one sizing parameter
 of the design. Because the specification counts cells as placed, the depth
 is set once, from the cell count of the first synthesis and the growth
 seen at the first placement, to the value that brings the placed shard
-nearest 25,000 cells. One entry costs about 200 to 240 flops (descriptor,
+nearest 25,000 cells, provided that the bench workload still reaches
+three requests per cycle. The first placement gave 30,970 cells at depth
+16 (shard-place-2). The workload gave 2.66 to 2.82 requests per cycle at
+depth 12 and 2.96 to 3.00 at depth 14 (seeds 1 to 3), against 3.074 at 16,
+so 16 is the smallest depth that meets the throughput target and it stays
+(run window-depth-1).
+The shard is then off the 25,000-cell estimate, and its planned size is
+corrected rather than cut in function. One entry costs about 200 to 240 flops (descriptor,
 page range and state) and its 2 x (2 x 16 + 1) matrix bits, before its
 comparators, which is about 1% of the shard's utilization per entry. The
 5-bit slot field of a dispatch covers every legal depth.
@@ -645,8 +652,10 @@ latency     at most 14 cycles from ingress to dispatch without contention, 12
 throughput  at least 3.0 requests per cycle on the bench workload
 SLVT        at most 25% of the cells at each level
 IR drop     0.5% in a shard and 2.5% in the top, of the specification's 3%
-cells       25,000 per shard and 18,000 in the top, as placed, 218,000 in all
-            (estimate until the first placement)
+cells       specification's estimate 25,000 per shard and 18,000 in the top,
+            as placed, 218,000 in all. Planned size corrected to 31,000 per
+            shard and 33,000 in the top, 281,000 in all, from the first
+            placements (shard-place-2, top-place-4)
 ==========  ===================================================================
 
 The sign-off limits set cell ceilings at twice these counts (50,000 for

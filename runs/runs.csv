@@ -12,3 +12,4 @@ top-place-2,frd_top,place (failed),,,,,,,,channels under placement blockages; DP
 top-place-3,frd_top,place,91.7,0,10.0,4786,,,33070,rows only in the spine; AXI pins packed on M7 overflow over column 2
 top-place-4,frd_top,place,89.2,0,10.1,0,,5361,33092,north and south pins spread over the gap; with the shard of shard-place-2
 floorplan-check-bad,frd_shard,check,,,,,,,,check_floorplan.tcl and ci_flow_checks.tcl fail on a macro turned to R0
+window-depth-1,frd_shard,bench,,,,,,,,WINDOW_DEPTH 12 and 14 miss 3.0 requests per cycle; 16 kept

@@ -8,30 +8,42 @@ identical shard partitions (`frd_shard`, three SRAM macros each) under one
 top (`frd_top`) that holds the crossbars, the AXI4-Lite registers and the
 configuration bus.
 
-![placed shard](runs/shard-place-1.png)
+![the top placed with its eight shards](runs/top-place-4.png)
 
-The design is not signed off. The tables below give what has been measured
-so far, with the run and commit each figure comes from.
+The design is not signed off. Both levels are placed at the real clock;
+clock trees, scan stitching, routing, GDS and the full sign-off runs come
+next. The table gives what has been measured so far, with the run and the
+commit each figure comes from.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput, bench workload | at least 3.0 requests per cycle | 3.074 | bench `+test=workload`, d05a421 |
-| ingress to dispatch, idle | at most 14 cycles | 12 | bench `+test=idle_latency`, d05a421 |
-| core clock, setup at SS with 5% OCV, 35 ps uncertainty | 850 MHz (1.176 ns) | shard placed: WNS +3.7 ps (ideal clocks) | shard-place-1, f90c302 |
-| hold at SS and FF, 8 ps | no violation | shard placed: +10 ps | shard-place-1, f90c302 |
-| cells per shard, as placed | about 25,000 | 30,669 at `WINDOW_DEPTH` 16 | shard-place-1, f90c302 |
-| cells in the top, as placed | about 18,000 | 28,153 at synthesis | top-synth-2 |
-| SLVT share | at most 25% | shard 19.7% placed, top 0% synthesized | shard-place-1, top-synth-2 |
-| mutants | 26 of 30, 14 of 20 | 18 of 30, 16 of 20 | signoff mutants, d05a421 |
+| throughput, bench workload | at least 3.0 requests per cycle | 3.074 | bench `+test=workload`, 5e8e800 |
+| ingress to dispatch, idle | at most 14 cycles | 12 | bench `+test=idle_latency`, 5e8e800 |
+| setup at SS, 5% OCV, 35 ps, 850 MHz | WNS 0 at sign-off; within 0.06 ns at placement | shard +46.8 ps, top +89.2 ps (placed, ideal clocks) | shard-place-2, top-place-4, 3271727 |
+| hold at SS and FF, 8 ps | no violation | shard +9.8 ps, top +10.1 ps (placed) | shard-place-2, top-place-4, 3271727 |
+| cells per shard, as placed | about 25,000 | 30,970 at `WINDOW_DEPTH` 16 | shard-place-2, 3271727 |
+| cells in the top, as placed | about 18,000 | 33,092 | top-place-4, 3271727 |
+| cells in all, as placed | about 218,000 | 280,852 | shard-place-2, top-place-4 |
+| SRAM macros | 24 | 24 | |
+| SLVT share | at most 25% | shard 19.9%, top 0% (placed) | shard-place-2, top-place-4 |
+| global route overflow at placement | none | 0 at both levels | shard-place-2, top-place-4 |
+| mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants run mut5, 5e8e800 |
+| mutants, shard draw | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (pending) | signoff mutants run shard_mut, 5e8e800 |
 | static IR drop | 3% (0.5% shard, 2.5% top) | not yet run | |
-| routing, DRC, LVS, GDS | clean | not yet run | |
+| clock tree, routing, DRC, LVS, GDS | clean | not yet run | |
 
-`WINDOW_DEPTH` stays at 16: at 14 the bench workload reaches only 2.96 to
-3.00 requests per cycle and at 12 only 2.66 to 2.82, so no smaller depth
-meets the throughput target, and the planned shard size is corrected to the
-placed count (see the plan, section Budgets).
+`WINDOW_DEPTH` stays at 16. At 14 the bench workload reaches only 2.96 to
+3.00 requests per cycle and at 12 only 2.66 to 2.82 (run window-depth-1),
+so no smaller depth meets the throughput target. The planned sizes are
+corrected to the placed counts (the plan, section Budgets). The top is over
+its estimate because its buffers, launch registers and column FIFOs alone
+hold about 6,900 flops.
+
+What is open stands in `signoff/pending`. The checks that `signoff` does not
+make (flat timing, scan shift simulation, the four-state check after reset,
+the SLVT share, IR drop across levels) are not written yet.
 
 ## Layout of the repository
 
