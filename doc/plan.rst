@@ -714,3 +714,243 @@ tree, pins and power grid. The ECO is applied as a script on the routed
 databases, proved equivalent to the changed RTL and signed off again
 under a configuration variant (``-D variant=eco``) with the same
 limits. Both the base and the ECO revisions are built and delivered.
+
+Protocol and queue models
+-------------------------
+
+The ordering protocol was model-checked before the shard RTL was written,
+with two Murphi models in ``model/``, and the throughput of the whole block
+was checked with a queue model in ``model/queue/``. ``make model`` runs all
+three outside CI and fails on any error, on a checker that runs past five
+minutes, and on a queue model figure below 3.0 requests per cycle.
+
+Message model
+~~~~~~~~~~~~~
+
+``model/frd_messages.m`` holds one ingress port, one shard, one column FIFO,
+one dispatch port with its worker, and the AXI4-Lite slave with its core
+side. Every rule is one step of one unit, so the checker explores every
+interleaving of the messages between them: the request and its input FIFO
+credit, the issue into the column FIFO and its credit, the dispatch and its
+worker credit, the completion, and the request and acknowledge levels
+between ``aclk`` and ``clk``. Sizes are three tags, two nodes, an input
+FIFO and a column FIFO of two, a window of two and a worker buffer of two.
+The dispatch credit counter saturates at 3, one above the buffer, as 15
+stands above 8 in the design. Each path has at most one core reset and one
+AXI reset, placed anywhere.
+
+A message that its receiver does not expect stops the checker: a request at
+a full FIFO, a credit above its counter's depth, a dispatch into a full
+worker buffer, a completion for an operation that is not outstanding, a
+second completion, or an acknowledge that belongs to another transfer. It
+also checks that credits add up (input FIFO, column FIFO, and dispatch
+credits against the worker's free entries), that each live request is in
+exactly one place, that no two operations of one node are outstanding
+together, that one node's operations leave in arrival order, and that a
+transfer cut by a core reset answers SLVERR. Two liveness properties
+require that requests can always drain and that the slave can always
+return to idle. The AXI side never stops, so the checker's own deadlock
+check cannot see a stuck request path, and these properties cover it.
+
+The minimum reset length is modeled as guards on the release of each
+reset. The core leaves reset only after the worker has entered its own
+reset, after the credit wire has drained, and after the slave has ended a
+transfer that it had passed to the core. The AXI domain leaves reset only
+after the core side has finished an access in flight.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/frd_pipeline.m`` follows one shard from the input FIFO head to the
+window, one rule per ``clk`` edge, with the node CAM and its head, second
+and tail slots, the descriptor and link macros with their port turns, the
+arrival register, the two admission stages, the window with its dependency
+and age matrices, the output register with ``iss_ready``, and the shard
+completion register. The select and output registers of edges 9 and 10
+are one register in the model, which changes latency but not order. It
+has the stalls and bypasses of section Shard and the rules found below,
+and no others. Sizes are two nodes, three queue slots, two
+CAM entries, a window of two and 3-bit stamps, and a request is a READ of
+page 0, a WRITE of page 1 or a metadata operation. Slots, nodes and CAM
+entries are symmetric, and stamps are kept as their distance behind the
+next stamp, which the design's comparisons depend on alone.
+
+It checks ownership (each queued slot is in exactly one node queue, in
+arrival order, and no queued slot is allocated again), data (the
+descriptor read at admission is the one queued in that slot, and no read
+finds an unwritten descriptor or link), and order (admission takes the
+oldest eligible head, one node's operations are admitted in arrival
+order, the select equals oldest ready by admission order, and no two
+conflicting operations are outstanding together). A dependency bit on a
+freed entry is an error at once. The select check also works as a
+liveness invariant: an entry whose conflicts have all completed is
+selected in the first cycle the output register is free. The checker's
+deadlock detection covers the rest.
+
+Results
+~~~~~~~
+
+``make model`` on this machine with three checker threads took 14 minutes
+in all.
+
+======================  ==========================  ===========  ======  =======
+Model                   Configuration               States       Time    Result
+======================  ==========================  ===========  ======  =======
+``frd_messages.m``      as written                  6,854,596    204 s   pass
+``frd_pipeline.m``      as written (base revision)  3,223,112    122 s   pass
+``frd_pipeline.m``      ``READS_PASS`` (ECO)        3,274,856    131 s   pass
+``frd_pipeline.m``      one CAM entry               532,683      17 s    pass
+======================  ==========================  ===========  ======  =======
+
+The queue model at the planned sizes gives 3.227 requests per cycle and an
+idle latency of 12 cycles in the same run.
+The drain property of the pipeline model (the shard can always drain)
+passed once in 780 s (``make model-liveness``), which is too long for
+``make model``. Each model has a switch for every hazard fix in it.
+``make model-mutants`` turns each off in turn, and every one of the ten
+makes its model fail. The drain property of the message model was seen to
+fail once, on a copy with the column credit return removed.
+
+Findings
+~~~~~~~~
+
+These cases fail in the architecture plan as it was written. Each is
+written as a bench scenario for ``+test=model_traces``, and the fix is now
+part of this specification.
+
+====  ===============================================  ===============================================
+Case  Failing case                                     Fix
+====  ===============================================  ===============================================
+CE1   One request on an idle shard. At edge 5 its      A head whose descriptor write still waits in
+      write and the admission read of the same head    the arrival register is passed over by
+      are both pending, the read wins the turn and     admission.
+      reads a slot that was never written.
+CE2   A node held behind a metadata head keeps its     An arrival also waits at the FIFO head while no
+      operations queued until every slot is in use.    slot is free.
+      The next arrival is given a queued slot.
+CE3   Back-to-back admissions of one node. Admission   Admission reads only while the entries in use
+      reads two edges before the window write, so a    plus the admissions in the two stages before the
+      full window is overfilled.                       window are fewer than ``WINDOW_DEPTH``.
+CE4   The worker leaves its reset first and returns    The worker returns its reset credits at edge
+      its free entries while the core ignores          A+2 or later (section Resets of the interface).
+      credits, so the counter stays short.
+CE5   ``aresetn`` ends while the core side still       The core side finishes any access it has taken
+      reads a shard register. The slave passes a new   within the minimum AXI reset, so its
+      read and takes the old acknowledge as its        acknowledge rises and falls inside the reset.
+      answer.                                          The minimum reset length counts this access.
+CE6   The core leaves reset before the slave has       The core reset lasts until the slave has ended
+      ended a transfer passed to the core, which       the transfer with SLVERR (already in the
+      then answers OKAY.                               minimum reset length).
+====  ===============================================  ===============================================
+
+The models also fail without the review's fixes for a pop and an append
+on one edge (O2, case CE7), for a completion and an admission on one edge
+(O3 and L1, case CE8), and for stamps compared across a wrap (B7, case
+CE9). These traces are directed tests as well.
+
+Decisions
+~~~~~~~~~
+
+Writing the models forced these rules, which the RTL must follow.
+
+- Port turns. When the arrival write and the admission read are both
+  pending, the read goes unless the macros were read in the previous
+  cycle. A write then waits at most one cycle, which the model checks,
+  and this is why a bypass of the same and the previous cycle is enough.
+  "The one that waited goes first" gives the same order whenever both
+  sides were pending in the previous cycle.
+- Link bypass. "Written in the same cycle" means the link that the arrival
+  at the same edge appends, and "in the previous cycle" means the link
+  still held in the arrival register. An arrival writes a link only when
+  its node's queue holds two or more operations at lookup. A queue of one
+  gets its second slot in the CAM entry directly.
+- Metadata bits. The held rule needs to know whether a node's head is a
+  metadata operation without reading the descriptor macro. The CAM entry
+  keeps a metadata bit for its head and for its second slot, and the link
+  word keeps one for the next slot beside its slot number and stamp (19 of
+  32 bits).
+- Held nodes are judged on the registered window only. An operation in
+  the two admission stages does not yet hold its node, which costs at most
+  a window entry for two cycles and never order, since matching sees it.
+- Admission counts an entry that is freed on the same edge as in use.
+- The 512 rule compares with the oldest head of every CAM entry, held
+  nodes included.
+- Age rows need no completion mask. An age bit that points at a freed
+  entry is never read, because the select compares only ready entries,
+  and it is cleared when the entry is reused. The model writes age rows
+  without the mask, which leaves more stale bits than the plan's rule and
+  still passes, so the mask can stay out of the window loop. The
+  dependency row needs its mask, or the column clear winning over the row
+  write, and either one is enough. The fix of review finding L1, which
+  writes age rows from arrival stamps, is superseded by admission order.
+- The slave takes a new transfer only while the core is out of reset and
+  the acknowledge level is low.
+
+Queue model
+~~~~~~~~~~~
+
+``model/queue/frd_queue_model.sv`` runs the whole block cycle by cycle at
+the level of transactions, with Verilator. It has the four ingress buffers
+with ``ready`` from a register and the two-oldest lookahead, the west-end
+allocator with four input FIFO credits per shard, the eight input FIFOs,
+the node CAM with the wait at the FIFO head, the slot and stamp waits, the
+single-port macros with their turns, the admission stages, the window with
+its dependencies on page ranges, the select and output registers, the
+column arbiters with ``iss_ready`` in the same cycle, the 4-entry column
+FIFOs with credits, the dispatch allocator with worker credits, and the
+workers. Every stage takes the edges of section Pipeline, and on an idle
+block the model measures 12 cycles from ingress to dispatch.
+
+The workload is the bench's: every port offers a request every cycle, node
+IDs come from 1,024 nodes spread evenly over the shards, 45% READ, 45%
+WRITE and 10% metadata, offsets are random pages below 1 GiB and lengths 1
+to 16,384 bytes. Each worker has an 8-entry buffer, announces 8 credits
+after reset, takes one request per cycle and completes each 16 to 24
+cycles after dispatch. Figures are dispatched requests per cycle over
+95,000 cycles after 5,000 cycles of warm-up (``make model-sweep``, seed 1).
+
+===========  ================  ================  ================
+Window       Ingress depth 2   Ingress depth 3   Ingress depth 4
+===========  ================  ================  ================
+12           2.738             2.768             2.758
+16           3.025             3.227             3.214
+20           2.998             3.170             3.173
+===========  ================  ================  ================
+
+The planned sizes carry 3.23 requests per cycle. Other seeds move the
+figures by about 0.01.
+
+We set the ingress buffer to three entries. Two entries lose 0.2 requests
+per cycle, because ``ready`` comes from a register, and a fourth entry
+gains nothing. The interface says that each port buffers up to four
+requests, so that sentence changes to three.
+
+A window of 12 does not carry the workload, and 13 carries 2.94. It takes
+14 entries to reach 3.0 (3.105), with three ingress entries. A window entry
+is held from edge 8 for the worker's latency plus about 8 cycles and, with
+the turns and the queueing before dispatch, the average is nearer 30
+cycles than the 24 the plan assumed for 12 entries. ``WINDOW_DEPTH`` is
+still set from the cell count, but only from 14 upwards.
+
+The window does not limit the planned sizes. The single-port macros do.
+Each operation takes one write and one read turn, so a shard cannot pass
+more than 0.5 operations per cycle, and with random hashing the shards
+that run near it fill their input FIFOs and hold the ingress ports. The
+model's parameters show this, each run with ``make model-sweep`` and
+three ingress entries.
+
+============================================  ===========  ===========
+Change (``SWEEP_FLAGS``)                      Window 16    Window 20
+============================================  ===========  ===========
+none, turns as designed                       3.227        3.170
+write first (``-GTURNS=1``)                   3.268        3.362
+read and write in one cycle (``-GTURNS=2``)   3.501        3.710
+input FIFO of 8 (``-GFIFO_DEPTH=8``)          3.489        3.447
+============================================  ===========  ===========
+
+A read and a write in one cycle is not possible with single-port macros,
+and an input FIFO of eight costs 640 flops per shard. Write first raises
+the mean latency from 18 to 24 cycles, so we keep the turns. The turns
+are probably also why a window of 20 does slightly worse than 16, since
+more admission reads then compete with the arrival writes. The planned
+sizes clear 3.0 by 7%, and that margin rests on this model.
