@@ -275,7 +275,10 @@ The three macros are single-port. An arrival writes both descriptor
 macros at its new slot and the link macro at its node's old tail, while
 an admission reads the descriptor macros at a head slot and the link
 macro at the second slot. The two cannot share a cycle. When both are
-pending they take turns, and the one that waited goes first.
+pending they take turns, alternating from one meeting to the next, and
+the write goes first after a reset. The pipeline model takes the read
+unless the macros were read in the previous cycle; both rules bound a
+write's wait to one cycle, which the link bypass relies on.
 
 At three requests per cycle over eight shards, each shard sees 0.375
 arrivals and 0.375 admissions per cycle on average. Each macro is then
@@ -689,10 +692,13 @@ cycles. At 0.375 operations per cycle per shard and a worker latency of
 24 cycles, about 0.375 x 32 = 12 entries are in use on average. The 16
 entries leave four for operations waiting on a dependency and for uneven
 hashing. Put the other way, 16 entries carry 0.375 operations per cycle
-up to a worker latency of 34 cycles, and even 12 entries carry it at 24.
-The queue model (``model/queue/frd_queue_model.sv``), with the node CAM
-and the wait at the FIFO head, checks the three requests per cycle
-before the RTL is written. Its figures are added here when it has run.
+up to a worker latency of 34 cycles on average. In practice entries are
+held nearer 30 cycles, and the SRAM port turns, hashing and bursts add
+their share, so fewer entries do not carry the load. The queue model
+(``model/queue/frd_queue_model.sv``), with the node CAM and the wait at
+the FIFO head, gave 3.227 requests per cycle at 16 entries and 2.77 at 12
+(section Protocol and queue models), and the bench gave 3.074 at 16 and
+2.66 to 2.82 at 12 (run window-depth-1).
 
 ECO provision
 -------------
@@ -804,12 +810,14 @@ Model                   Configuration               States       Time    Result
 
 The queue model at the planned sizes gives 3.227 requests per cycle and an
 idle latency of 12 cycles in the same run.
+
 The drain property of the pipeline model (the shard can always drain)
-passed once in 780 s (``make model-liveness``), which is too long for
-``make model``. Each model has a switch for every hazard fix in it.
-``make model-mutants`` turns each off in turn, and every one of the ten
-makes its model fail. The drain property of the message model was seen to
-fail once, on a copy with the column credit return removed.
+passes in 767 s over the same 3,223,112 states (``make model-liveness``),
+which is too long for ``make model``. Each model has a switch for every
+hazard fix in it. ``make model-mutants`` turns each off in turn, and every
+one of the ten makes its model fail. The drain property of the message
+model was seen to fail once, on a copy with the column credit return
+removed.
 
 Findings
 ~~~~~~~~
