@@ -54,7 +54,9 @@ The workload run is the specification's bench workload.
   after the edge that dispatched it. Completions go out on any free
   completion port, up to four per cycle.
 - Tags are unique among the requests that have not completed, and the
-  scoreboard identifies requests by them.
+  scoreboard identifies requests by them. The bench numbers its requests
+  and multiplies the number by 40,503 modulo 65,536 to get the tag, so a
+  run of a few thousand requests still sets every tag bit.
 
 The run warms up for 300 cycles and then counts the requests taken at the
 ingress ports over 2,000 cycles. It prints ``FIGURE requests_per_cycle``,
@@ -248,15 +250,22 @@ Run                       What it checks
                           differs from P only in one of page bits 16 to 35,
                           and Q - 1. With lengths up to 12,288 bytes, ranges
                           overlap, run past the top and nearly collide on high
-                          page bits. The scoreboard checks every rule
-                          throughout and the block must drain.
+                          page bits. One request in ten takes a random opcode
+                          other than READ and WRITE, and one in ten a random
+                          24-bit length, so every descriptor bit is set on
+                          its way through the descriptor store. The
+                          scoreboard checks every rule throughout and the
+                          block must drain.
 ``errors``                Completions with a slot of 20, 25 and 31, to a free
                           entry, to each of the 16 slots of a shard whose only
                           entry waits with ``issue_enable`` at 0, with a wrong
                           tag, twice in one cycle (two and four ports, and
                           behind a lower port with a wrong tag), again in a
                           later cycle, and naming an idle shard; the three
-                          counters of every shard read and cleared; credits
+                          counters of every shard read, then with all three
+                          of shard 1 above zero, ``CTRL`` (1) and each
+                          counter written in turn, and only the written
+                          counter must clear; credits
                           raising every counter to 15 and beyond, with and
                           without dispatches in the same cycles, read in
                           ``DSP_CREDITN`` and ``ERR_CREDITN`` and cleared
@@ -395,6 +404,11 @@ count of column FIFO 3 held at 0                   top ``STATUS`` 0xF0
                                                    (``registers``)
 ``test_mode`` not bypassing the AXI reset          quiet from the second edge
 synchronizer                                       (``axi_reset``)
+descriptor store write data bit 13 (tag bit 13)    unknown tag (``workload``,
+stuck at 0                                         ``contention``, ``errors``,
+                                                   ``stamp_wrap``)
+``ERR_DUP`` cleared by a write to any shard        ``ERR_DUP`` after the ``CTRL``
+register                                           write (``errors``)
 =================================================  ============================
 
 What is not checked

@@ -200,11 +200,17 @@ module frd_tb;
   int unsigned next_tag;
   int id_of_tag [int];
 
+  // A run makes a few thousand tags, so the count is spread by an odd multiplier, which keeps it a
+  // one-to-one map, to set every tag bit
+  function automatic logic [15:0] tag_of_count(int unsigned count);
+    return 16'(count * 32'd40503);
+  endfunction
+
   function automatic logic [15:0] new_tag();
-    while (tag_busy[next_tag[15:0]]) next_tag++;
-    tag_busy[next_tag[15:0]] = 1;
+    while (tag_busy[tag_of_count(next_tag)]) next_tag++;
+    tag_busy[tag_of_count(next_tag)] = 1;
     next_tag++;
-    return 16'(next_tag - 1);
+    return tag_of_count(next_tag - 1);
   endfunction
 
   function automatic logic [DESC_BITS-1:0] make_desc(logic [7:0] opcode, logic [63:0] node,
@@ -221,6 +227,7 @@ module frd_tb;
   int page_count;
   logic [35:0] page_set [$];
   int length_limit;
+  bit wide_fields;
   int valid_percent;
   logic ready_at_drive [PORTS];
 
@@ -228,11 +235,20 @@ module frd_tb;
     logic [63:0] node = source_pool[random_below(source_pool.size())];
     logic [7:0] opcode;
     logic [47:0] offset;
+    logic [23:0] length;
     if (random_below(100) < metadata_percent) opcode = METADATA_OPCODES[random_below(6)];
     else opcode = random_below(2) ? OPCODE_READ : OPCODE_WRITE;
     if (page_set.size() > 0) offset = {page_set[random_below(page_set.size())], 12'(random_below(4096))};
     else offset = {18'(random_below(page_count)), 12'(random_below(4096))};
-    return make_desc(opcode, node, offset, 24'(random_range(1, length_limit)));
+    length = 24'(random_range(1, length_limit));
+
+    // Any opcode and length up to the field width
+    if (wide_fields && random_below(100) < 10) begin
+      do opcode = 8'(random64());
+      while (opcode == OPCODE_READ || opcode == OPCODE_WRITE);
+    end
+    if (wide_fields && random_below(100) < 10) length = 24'(random64());
+    return make_desc(opcode, node, offset, length);
   endfunction
 
   function automatic logic [15:0] send(int port, logic [7:0] opcode, logic [63:0] node,
@@ -798,6 +814,15 @@ module frd_tb;
     end
   endtask
 
+  task automatic check_error_counters(int shard);
+    logic [31:0] value;
+    logic [1:0] response;
+    for (int index = 2; index <= 4; index++) begin
+      if (model.expected_register(shard_register(shard, index), value, response))
+        check_read(shard_register(shard, index), value, response);
+    end
+  endtask
+
   task automatic set_control(int shard, logic [31:0] value);
     check_write(shard_register(shard, 0), value);
     model.control[shard] = value[0];
@@ -1352,6 +1377,7 @@ module frd_tb;
     for (int shard = 0; shard < SHARDS; shard++) if (shard != 5) source_pool.push_back(shard_nodes[shard][0]);
     metadata_percent = 20;
     length_limit = 12288;
+    wide_fields = 1;
 
     // Three low pages, the last page, and two adjacent pairs anywhere in the offset space that differ
     // from each other in one high page bit, so that ranges nearly collide there
@@ -1371,6 +1397,7 @@ module frd_tb;
     wait_cycles(1500);
     drain(1500);
     page_set.delete();
+    wide_fields = 0;
     audit(1);
   endtask
 
@@ -1451,13 +1478,22 @@ module frd_tb;
     model.slot_errors[4]++;
     wait_cycles(10);
     audit(1);
-    for (int index = 2; index <= 4; index++) begin
-      check_write(shard_register(1, index), 32'hDEAD_BEEF);
-      check_write(shard_register(4, index), 32'h0);
-    end
+
+    // Each write clears its own counter and leaves the others
+    if (model.slot_errors[1] == 0 || model.tag_errors[1] == 0 || model.duplicate_errors[1] == 0)
+      model.fail("bench: an error counter of shard 1 is 0 before the clear test");
+    set_control(1, 1);
+    check_error_counters(1);
+    check_write(shard_register(1, 2), 32'hDEAD_BEEF);
     model.slot_errors[1] = 0;
+    check_error_counters(1);
+    check_write(shard_register(1, 3), 32'hDEAD_BEEF);
     model.tag_errors[1] = 0;
+    check_error_counters(1);
+    check_write(shard_register(1, 4), 32'hDEAD_BEEF);
     model.duplicate_errors[1] = 0;
+    check_error_counters(1);
+    for (int index = 2; index <= 4; index++) check_write(shard_register(4, index), 32'h0);
     model.slot_errors[4] = 0;
     audit(1);
     burst(60);
