@@ -30,7 +30,7 @@ commit each figure comes from.
 | SLVT share | at most 25% | shard 19.9%, top 0% (placed) | shard-place-2, top-place-4 |
 | global route overflow at placement | none | 0 at both levels | shard-place-2, top-place-4 |
 | mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants run mut5, 5e8e800 |
-| mutants, shard draw | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (pending) | signoff mutants run shard_mut, 5e8e800 |
+| mutants, shard draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants run shard_mut2, c95dbfc |
 | static IR drop | 3% (0.5% shard, 2.5% top) | not yet run | |
 | clock tree, routing, DRC, LVS, GDS | clean | not yet run | |
 
@@ -41,7 +41,7 @@ corrected to the placed counts (the plan, section Budgets). The top is over
 its estimate because its buffers, launch registers and column FIFOs alone
 hold about 6,900 flops.
 
-What is open stands in `signoff/pending`. The checks that `signoff` does not
+Nothing stands in a pending list yet, because the layout checks have not run. The checks that `signoff` does not
 make (flat timing, scan shift simulation, the four-state check after reset,
 the SLVT share, IR drop across levels) are not written yet.
 
