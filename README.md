@@ -29,7 +29,7 @@ commit each figure comes from.
 | SRAM macros | 24 | 24 | |
 | SLVT share | at most 25% | shard 19.9%, top 0% (placed) | shard-place-2, top-place-4 |
 | global route overflow at placement | none | 0 at both levels | shard-place-2, top-place-4 |
-| mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants run mut5, 5e8e800 |
+| mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff mutants run final_top_mut, ca07706 |
 | mutants, shard draw | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | signoff mutants run shard_mut2, c95dbfc |
 | static IR drop | 3% (0.5% shard, 2.5% top) | not yet run | |
 | clock tree, routing, DRC, LVS, GDS | clean | not yet run | |
