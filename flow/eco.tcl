@@ -4,6 +4,9 @@ source flow/eco_route.tcl
 # A functional ECO on the shard read 9,936 router markers after its first pass with the neighbours'
 # nets cleared (4,492 nets for 150 cells), so the timing ECO clears only the nets that changed
 set ::eco_neighbour_reach 0.0
+
+# The top's first ECO route stopped in its third pass on this pin of a net that it had not touched
+set ::eco_clear_pins [dict get {frd_shard {} frd_top {{u_config/accepted_count\[2\]$_SDFF_PP0_/SI}}} $level]
 set script [info script]
 set eco $out/eco
 file mkdir $eco

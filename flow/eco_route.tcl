@@ -67,6 +67,10 @@ set ::eco_first_iterations 64
 # only the changed nets, and pins that the router then cannot reach are cleared as it reports them
 set ::eco_neighbour_reach 1.0
 
+# Pins at which the router stopped on an earlier run of the same database (DRT-1231); their nets
+# lose their wires before the first route
+set ::eco_clear_pins {}
+
 # Cells that carry no logic
 proc eco_filler {master} {
     return [regexp {^(FILLER|DECAP)} [$master getName]]
@@ -188,6 +192,14 @@ proc eco_finish {name} {
             odb::dbWire_destroy [$net getWire]
         }
         lappend rerouted $net_name
+    }
+    foreach pin $::eco_clear_pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "eco: no pin $pin to clear" }
+        set net [$iterm getNet]
+        if {[lsearch -exact $rerouted [$net getName]] >= 0} continue
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+        lappend rerouted [$net getName]
     }
     dict set counts nets [llength $rerouted]
     puts "eco: placement in [expr {[clock seconds] - $begin}] s, [llength $rerouted] nets lose their wires"
