@@ -138,17 +138,12 @@ switch $step {
             }
         }
 
-        # Nets routed again from the start
-        # The router stopped with DRT-1231 on this pin, of a net that the ECO does not touch, in
-        # both of its first runs on the final database, each time 25 minutes in. Its net loses its
-        # wires here, so that the pin gets an access point in the first run.
-        foreach pin {{u_fifo/g_entry\[0\].desc_q\[81\]$_DFF_P_/D}} {
-            set iterm [$block findITerm $pin]
-            if {$iterm ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
-                odb::dbWire_destroy [[$iterm getNet] getWire]
-                puts "eco: wires of [[$iterm getNet] getName] taken out for $pin"
-            }
-        }
+        # Only the changed nets are routed again. With the nets of the cells beside the new ones as
+        # well (4,492 nets), the first pass read 9,936 markers and the second pass was still at 5,224.
+        # The router stopped with DRT-1231 on the pin below, of a net that the ECO does not touch,
+        # in both of its first runs on the final database, each time 25 minutes in.
+        set ::eco_neighbour_reach 0.0
+        set ::eco_clear_pins {{u_fifo/g_entry\[0\].desc_q\[81\]$_DFF_P_/D}}
 
         # The new register on the CTRL clock gate's leaf, beside issue_enable, and next after it in
         # its scan chain. Every scan load of issue_enable's QN moves to the new register's QN.
