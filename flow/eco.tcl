@@ -52,6 +52,29 @@ proc pin_name {pin} {
     return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# Net and driver of each cell pin over its slew limit
+# The shards' pins and the ports carry no limit at sign-off, so they are left out here too.
+proc slew_violators {} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set text [utl::teeStringEnd]
+    set found [dict create]
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> name] || [dict exists $found $name]} continue
+        # A shard's pin keeps its bus index unescaped
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {![llength $pin]} { set pin [get_pins -quiet $name] }
+        if {![llength $pin]} {
+            if {[[ord::get_db_block] findBTerm $name] eq "NULL"} { error "eco: no pin or port $name" }
+            continue
+        }
+        set iterm [db_pin $pin]
+        if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+        dict set found $name [$iterm getNet]
+    }
+    return $found
+}
+
 # Cells of a path with the delay of their own stage, worst first
 proc path_stages {path_end} {
     set stages {}
@@ -83,6 +106,9 @@ switch $step {
         open_session $::env(FRD_CORNER) $::env(FRD_MODE) $::env(FRD_ECO_DB)
         read_spef $::env(FRD_ECO_SPEF)
         report_stage $::env(FRD_ECO_REPORT)
+        set summary [open $out/reports/$::env(FRD_ECO_REPORT).summary.rpt a]
+        puts $summary "slew_pins [dict size [slew_violators]]"
+        close $summary
     }
 
     setup {
@@ -160,6 +186,45 @@ switch $step {
             puts "eco: sizing round $round, [llength $ends] endpoints under $setup_margin ps, [llength $sized] cells sized"
             if {![llength $sized]} break
         }
+
+        # Slew
+        # Drivers of pins over the slew limit on the routed parasitics take the next drive strength,
+        # against a limit 15 ps below the specification's. The route stage repaired slew on global
+        # routing parasitics, which read the spine's long nets lighter than extraction.
+        set slew_margin 15.0
+        set slew_limit 320.0
+        set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
+        set slew_sized 0
+        for {set round 0} {$round < 4} {incr round} {
+            set pins [slew_violators]
+            set sized {}
+            dict for {name net} $pins {
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set inst [$driver getInst]
+                if {[lsearch -exact $sized $inst] >= 0 || [[$inst getMaster] isBlock]} continue
+                if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> base drive variant vt]} continue
+                if {[regexp {^(SDF|ICG)} $base]} continue
+                set larger ""
+                foreach candidate {2 3 4 5 6 8 10 12 16} {
+                    if {$candidate <= $drive} continue
+                    foreach suffix [list $variant [expr {$variant eq "" ? "f" : ""}]] {
+                        set master [[ord::get_db] findMaster ${base}x$candidate${suffix}_ASAP7_75t_$vt]
+                        if {$master ne "NULL" && $larger eq ""} { set larger [$master getName] }
+                    }
+                    if {$larger ne ""} break
+                }
+                if {$larger eq ""} continue
+                eco_swap [$inst getName] $larger
+                lappend sized $inst
+            }
+            incr slew_sized [llength $sized]
+            puts "eco: slew round $round, [dict size $pins] pins over [format %.0f [expr {$slew_limit - $slew_margin}]] ps, [llength $sized] drivers sized"
+            if {![llength $sized]} break
+        }
+        set left [slew_violators]
+        puts "eco: [dict size $left] pins left over the slew limit with its margin: [dict keys $left]"
         close $::eco_record
         report_stage eco_setup_repaired
         puts [format "eco: %d cells to SLVT, %d sized, SLVT %.1f%% of %d cells" $swaps $sizes [expr {100.0 * $slvt / $cells}] $cells]
@@ -351,7 +416,7 @@ switch $step {
         puts $report [format "%-34s %8s" "SLVT share" [format "%.1f%%" [expr {100.0 * $slvt / $cells}]]]
         puts $report ""
         puts $report [format "%-34s %8s %8s" "slack (ps), extracted" before after]
-        foreach {label name key} {"setup, SS, func" slow_func wns "hold, SS, func" slow_func hold_wns "hold, FF, func" fast_func hold_wns "hold, FF, shift" fast_shift hold_wns} {
+        foreach {label name key} {"setup, SS, func" slow_func wns "hold, SS, func" slow_func hold_wns "hold, FF, func" fast_func hold_wns "hold, FF, shift" fast_shift hold_wns "pins over the slew limit, SS" slow_func slew_pins} {
             puts $report [format "%-34s %8s %8s" $label [summary eco_before_$name $key] [summary eco_after_$name $key]]
         }
         puts $report ""
