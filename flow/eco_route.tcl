@@ -123,7 +123,7 @@ proc eco_begin {} {
 proc eco_finish {name} {
     global out
     set block [ord::get_db_block]
-    set counts [dict create added 0 swapped 0 resized 0 moved 0 removed 0 nets 0 markers 0]
+    set counts [dict create added 0 swapped 0 resized 0 moved 0 removed 0 nets 0 markers 0 attempts 0]
 
     # New and resized cells
     set free {}
@@ -247,6 +247,7 @@ proc eco_finish {name} {
     set begin [clock seconds]
     for {set attempt 0} {1} {incr attempt} {
         utl::teeStringBegin
+        dict incr counts attempts
         set failed [catch {detailed_route -output_drc $drc -droute_end_iter $::eco_first_iterations -or_seed 1 -verbose 1} message]
         set log [utl::teeStringEnd]
         if {!$failed} break
@@ -288,6 +289,7 @@ proc eco_finish {name} {
         puts "eco: $markers markers, round $round takes the wires of [llength $cleared] nets at them out"
         dict incr counts nets [llength $cleared]
         set begin [clock seconds]
+        dict incr counts attempts
         detailed_route -output_drc $drc -droute_end_iter 64 -or_seed 1 -verbose 1
         set markers [eco_markers $drc]
         puts "eco: round $round of detailed route in [expr {[clock seconds] - $begin}] s, $markers markers"

@@ -91,17 +91,112 @@ few hold misses, all at inputs into their first register::
     hold, FF, func      -12.1 ps   s_axi_wdata[9] to u_axi_slave/request_wdata[9]
     hold, FF, shift     -73.3 ps   aresetn to u_axi_reset/u_sync/first_stage
 
-It made no Vt swap and put in 98 hold buffers at the loads (49 in ``func``
-in three rounds, 49 in ``shift`` in eight, six of them in front of the
-``aresetn`` synchronizer), with no endpoint refused for its setup slack.
-Placement moved only the new cells, 185 nets lost their wires, and 497 of
-120,474 filler cells came out other than before. The ECO's first detailed
-routing pass then reported 762 markers over the whole die, and its second
-pass was still running, at about 25 minutes a pass, when this record was
-written. The markers' report is written only when the router ends, so their
-cause is not known yet. The ECO stage's database, the final stage and the
-top's sign-off of this run are therefore not recorded here, and the top's
-last full sign-off stays that of run top-route-2.
+The first run of the stage (commit 194eed4) made no Vt swap and put in 98
+hold buffers at the loads (49 in ``func`` in three rounds, 49 in ``shift``
+in eight, six of them in front of the ``aresetn`` synchronizer). Placement
+moved only the new cells, 185 nets lost their wires, and 497 of 120,474
+filler cells came out other than before. Its detailed route read 762
+markers after the first pass and 555 after the second, and stopped 11
+minutes into the third with ``[ERROR DRT-1231] Pin
+u_config/accepted_count\[2\]$_SDFF_PP0_/SI does not have access point``,
+on a net that the ECO had not touched. The stage then took that net's wires
+out and started the router again from the first pass, and the session ended
+during it.
+
+The markers are not the hold buffers' own. Two control runs on the routed
+database without any edit showed that:
+
+- The router's own checker (``drt::check_drc``) over the whole die of
+  ``route.odb`` read 515 markers (332 end-of-line keep-out, 84 spacing, 50
+  corner spacing, 34 end-of-line spacing, 15 minimum width), where the route
+  stage's last pass had read none.
+- ``detailed_route`` on ``route.odb`` with no edit read 56 markers at 20% and
+  198 at 30% of its first pass, against 58 and 275 in the ECO's run.
+
+So any detailed route on the reloaded database sweeps the whole die again
+and starts from several hundred markers, about 33 minutes a pass on eight
+threads, whatever the edit. The route stage's own passes on this top (24,497,
+5,894, 4,529, 276, 24, 1, 1, 0) show the same shape: the first three passes
+change little and the fourth takes most markers out. The ECO's two passes
+had only come that far. The net at the pin where the router stopped now
+loses its wires before the first route (``::eco_clear_pins``, commit
+3b40a09), so that run does not repeat.
+
+The sign-off of the same top without the ECO (below) also read 47 pins over
+the slew limit at SS, which the ECO stage did not repair. Drivers of cell
+pins over 305 ps on the routed extraction now take the next drive strength
+before hold repair (commit 7ab02e2). On this top the step sized 48 drivers
+in three rounds and left two pins (``wire6303/A`` and ``wire16577/A``) between
+305 and 320 ps, whose drivers cannot be sized. A second rerun of the stage
+was stopped by the kernel for memory 30 minutes into its first pass, with the
+functional ECO's router and a sign-off beside it, and the stage was started a
+third time with both changes.
+
+The clock slew misses at TT (40 register clock pins over 60 ps, worst 86.4
+ps at ``u_ingress_alloc/has_credit[1]``) were tried in the same way and not
+mended. The worst pin hangs on ``clkbuf_leaf_11_clk_regs`` (``BUFx8``, 45
+sinks, 41.5 fF), whose output reads 52.0 ps at TT and its far sinks 86.4 ps,
+so the slew is the leaf wire's. Sizing that leaf and four others up to
+``BUFx16f`` in a trial session left 38 register clock pins over 55 ps at TT.
+Those leaves need splitting, with a second leaf buffer beside their far
+sinks, which the ECO stage does not yet do.
+
+The top without its timing ECO
+------------------------------
+
+To learn which misses remain beside hold while the ECO's router ran, the
+routed top was also signed off without the ECO. This was done by hand in a
+copy of the build folder at commit 3b40a09: ``route.odb`` was copied to
+``eco.odb`` with a stamp of its own, then the final and GDS stages and
+``signoff run -j 4 signoff/frd_top.toml`` ran as make runs them. It is a
+diagnosis and counts for no closure::
+
+    PASS  drc          3 of 3 items passed, 9924 s (308 of 1,540 windows)
+    OPEN  electrical   fail slew/func/SS: 47 pins over; worst place14344/Y 0.3998 ns (at most 0.32), u_tap3/_0871_/Y 0.3851 ns
+    FAIL  slack        fail pending/setup/func/SS: nothing fails under the pending row frd_top:slack:setup/func/SS: remove the row
+                       fail hold/func/FF: -0.011924 ns, s_axi_wdata[9] to u_axi_slave/request_wdata[9]$_DFF_P_/D; 114 of 19247 endpoints miss
+                       fail hold/shift/SS: -0.03386 ns, aresetn to u_axi_reset/u_sync/first_stage$_DFF_P_/D; 1 of 19249 endpoints miss
+                       fail hold/shift/TT: -0.054896 ns, aresetn to u_axi_reset/u_sync/first_stage$_DFF_P_/D; 1 of 19249 endpoints miss
+                       fail hold/shift/FF: -0.072219 ns, aresetn to u_axi_reset/u_sync/first_stage$_DFF_P_/D; 115 of 19249 endpoints miss
+    OPEN  clocks       fail slew/func/TT: 86.425 ps (at most 60), u_ingress_alloc/has_credit[1]$_SDFF_PP1_/CLK; 40 of 8576 pins over
+    PASS  lvs, routing, gatesim, equiv, crossings, structure, macros, mutants, power, ir, sdc and 10 more
+    SIGNOFF FAIL frd_top (not signed off): 26 passed; failed: slack, record; open: clocks, electrical
+
+The ``record`` failure is the setup slack against the figure of run
+top-route-2 in ``runs/signoff.csv``, since the run was not recorded.
+
+=====================================  ================  ====================
+figure                                 top-route-2       closure-2, no ECO
+=====================================  ================  ====================
+setup, SS, ``func``                    -41.2 ps (77)     +6.7 ps
+hold, FF, ``func``                     -38.3 ps (64)     -11.9 ps (114)
+hold, FF, ``shift``                    -64.1 ps (65)     -72.2 ps (115)
+slew, SS (limit 320 ps)                1.044 ns, 122     399.8 ps, 47
+clock slew, TT (limit 60 ps)           65.8 ps, 1        86.4 ps, 40
+port register skew, SS (sign-off)                        44.0 ps
+static IR drop (VDD, VSS)              1.49%, 1.88%      1.88% (worst rail)
+power, bench workload, TT              205.7 mW          205.8 mW
+wire length                            920,277 um        906,977 um
+DRC, LVS, router violations            pass, pass, 0     pass, pass, 0
+=====================================  ================  ====================
+
+So the setup misses of top-route-2 are closed by the route stage's repairs
+on global routing parasitics, and the slew misses at the spine's port
+buffers are gone; what is left at the north and south edges are 47 drivers
+of long spine nets (``u_tap3`` and ``u_config``). The hold misses are the
+ECO's targets. The clock slew grew from one pin to 40, on the leaves
+described above.
+
+Weaknesses seen on the way
+--------------------------
+
+- On the routed extraction the shards' input pins see slews up to 682 ps at
+  SS (``u_shard3/req_desc[148]``, a two-pin net driven by an ``INVx8``), and
+  the configuration bus's pins into the shards 470 to 640 ps. Sign-off sets
+  no limit on a partition's pins, so no check fails, but the shards' timing
+  views were characterized for input slews within the kit's 320 ps. These
+  nets need repeaters, not sizing.
+- ``scan_out[18]`` reads 456 ps at its port, where the SDC sets no limit.
 
 The shard again at commit be55b24
 ---------------------------------
