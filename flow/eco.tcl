@@ -14,9 +14,15 @@ set step [expr {[info exists ::env(FRD_ECO_STEP)] ? $::env(FRD_ECO_STEP) : "stag
 
 # One corner and one mode a session, as sign-off times them, since with both corners loaded a
 # divided clock takes the slow corner's latency at the fast one too
-proc open_session {corner mode database} {
+# The SDC goes in after the parasitics, since the port budgets count from a reference pin that it
+# picks at the mean clock arrival when it is read. Read before the SPEF, it picked another pin, and
+# the ingress inputs' hold at FF read 16 ps better than at sign-off.
+proc open_session {corner mode database {spef ""}} {
     read_views [list $corner]
     read_db $database
+    if {$spef ne ""} {
+        read_spef $spef
+    }
     set ::clock_tree_built 1
     read_constraints $mode
     # With scan_en held low no flop captures SI, but OpenSTA keeps the checks at SI, which then
@@ -103,8 +109,7 @@ switch $step {
 
     measure {
         # Slack of a database, at one corner in one mode
-        open_session $::env(FRD_CORNER) $::env(FRD_MODE) $::env(FRD_ECO_DB)
-        read_spef $::env(FRD_ECO_SPEF)
+        open_session $::env(FRD_CORNER) $::env(FRD_MODE) $::env(FRD_ECO_DB) $::env(FRD_ECO_SPEF)
         report_stage $::env(FRD_ECO_REPORT)
         set summary [open $out/reports/$::env(FRD_ECO_REPORT).summary.rpt a]
         puts $summary "slew_pins [dict size [slew_violators]]"
@@ -112,8 +117,7 @@ switch $step {
     }
 
     setup {
-        open_session slow func $out/route.odb
-        read_spef $eco/route.spef
+        open_session slow func $out/route.odb $eco/route.spef
         set block [ord::get_db_block]
         set ::eco_record [open $eco/setup.tcl w]
 
@@ -241,8 +245,7 @@ switch $step {
 
     hold {
         set mode $::env(FRD_MODE)
-        open_session fast $mode $out/route.odb
-        read_spef $eco/route.spef
+        open_session fast $mode $out/route.odb $eco/route.spef
         report_stage eco_before_fast_$mode
         set block [ord::get_db_block]
         foreach edits $::env(FRD_ECO_EDITS) {
