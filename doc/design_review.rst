@@ -324,8 +324,8 @@ cases. Each is checked by the test or run in its last column.
        656 flops, and is the next step if the crossing still misses.
      - Flat timing of the whole hierarchy, from the ingress allocator
        into each tap register: no spine crossing is among the misses of
-       run top-route-2, whose worst setup path (-41.2 ps) stays at the
-       west end.
+       run closure-2, whose only setup miss (-9.6 ps at SS) is an
+       ingress valid into its slot's clock gate at the west end.
    * - R7
      - The other crossings of the whole spine, ``req_credit`` of shards 3
        and 7 to the allocator, column bus 0 to the east end, the
@@ -338,7 +338,10 @@ cases. Each is checked by the test or run in its last column.
        spine crossing is replaced by measured figures. A staged
        ``req_credit`` would come with a sixth credit and FIFO entry.
      - Flat timing of the whole hierarchy on every top run. In run
-       top-route-2 none of these crossings is among the setup misses.
+       closure-2 none of these crossings is among the setup misses. At
+       FF the completion lanes into shard 7 read hold 10.4 ps short
+       there, which the top's sign-off on the shard's views does not
+       show.
    * - R8
      - The interface held a request to 14 cycles when no more than one
        other request entered its shard in the two cycles before it, but

@@ -13,9 +13,9 @@ has to cross a shard.
 The ports, registers and reset behaviour are specified in *Easel-FRD
 interface*, and the floorplan and grid are derived in *Physical design*,
 section Top floorplan. Only what the chip needs from them is repeated here.
-Figures of the routed top come from run top-route-2, built on the shard of
-run shard-route-3. The block is not signed off yet, and its open misses are
-listed in ``signoff/pending``.
+Figures of the routed top come from run closure-2, on the closure-2 shard,
+unless a table names another run. The top is not signed off yet, and its
+open misses are listed in ``signoff/pending``.
 
 Placement
 ---------
@@ -63,11 +63,10 @@ Ports                                       Edge   Layers  Span                 
 ``VDD``, ``VSS``                            top    M9      the whole outline       25 + 25
 ==========================================  =====  ======  ======================  =======
 
-Note that the database and abstract of run top-route-2 still have the north
-and south pins on M7 tracks over shards 1 and 2 (x 226.6 to 315.7 um), as
-placed by the script before the pins moved to the channel. Their wires ran
-along the die edge and down a side channel, which is why they moved. The
-pins above come from the committed script, and no routed top has them yet.
+The pins above are those of the routed top of run closure-2. Runs up to
+top-route-2 had the north and south pins on M7 tracks over shards 1 and 2,
+whose wires ran along the die edge and down a side channel, which is why
+they moved.
 
 Layers and the fabric bus
 -------------------------
@@ -100,12 +99,13 @@ straight over both shard rows and the spine. The block's M7 tracks lie at
 x = 0.016 + 0.064 *n* um from its west edge, and the chip's bus tracks must
 line up with them.
 
-The abstract LEF of run top-route-2 does not show the channels open. Its
-M7 obstruction is one rectangle over nearly the whole outline (x 0 to
-542.496 um, y 3.279 to 271.581 um), because the channels, being routing
-blockages of the block, are written out as obstructions together with
-everything else on M7. Until the abstract leaves them out, the chip takes
-the channels from this section.
+The abstract LEF of run top-route-2 did not show the channels open. Its M7
+obstruction was one rectangle over nearly the whole outline, because the
+channels, being routing blockages of the block, were written out as
+obstructions together with everything else on M7. The view stage now takes
+the channels' blockages out before it writes the abstract, but no abstract
+of a later top has been written yet, so until one is, the chip takes the
+channels from this section.
 
 Supplies and bumps
 ------------------
@@ -142,10 +142,10 @@ run again with its own points.
 ================================  =======================  ============================
 Figure                            Value                    Run
 ================================  =======================  ============================
-static IR drop in the top         VDD 1.49%, VSS 1.88%     top-route-2
-static IR drop, both levels       VDD 1.77%, VSS 2.13%     top-route-2 on shard-route-3
-power, bench workload, TT         205.7 mW, of which       top-route-2
-                                  185.4 mW in the shards
+static IR drop in the top         VDD 1.50%, VSS 1.88%     closure-2, before the ECO
+static IR drop, both levels       VDD 1.75%, VSS 2.16%     closure-2, before the ECO
+power, bench workload, TT         205.8 mW, of which       closure-2, before the ECO
+                                  185.9 mW in the shards
 ================================  =======================  ============================
 
 Clocks

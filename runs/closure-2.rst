@@ -141,6 +141,77 @@ so the slew is the leaf wire's. Sizing that leaf and four others up to
 Those leaves need splitting, with a second leaf buffer beside their far
 sinks, which the ECO stage does not yet do.
 
+The third run of the stage (commit 7ab02e2) sized 48 drivers for slew (47
+of them changed footprint), then put in 49 hold buffers in ``func`` and 49
+in ``shift``. Placement moved only new and resized cells, 242 nets lost their
+wires, and 567 of 120,397 filler cells came out other than before. This time
+the router went through::
+
+    [INFO DRT-0199]   Number of violations = 1032.
+    [INFO DRT-0199]   Number of violations = 598.
+    [INFO DRT-0199]   Number of violations = 587.
+    [INFO DRT-0199]   Number of violations = 11.
+    [INFO DRT-0199]   Number of violations = 0.
+    eco: detailed route in 6191 s
+
+The stage wrote ``eco.odb`` and then stopped in its report step, which read
+a count of router runs that the routing procedures did not keep. That was
+mended (commit 64f8e5a) without touching anything before the database is
+written, and the stage's stamp was written by hand for the mended inputs, so
+that the final, GDS and sign-off ran on that database. Its report, from the
+stage's own measurements and ``scripts/eco_count.py`` on ``route.def``
+against ``final.def``:
+
+=====================================  ==========  ==========
+timing ECO, frd_top                    before      after
+=====================================  ==========  ==========
+setup, SS, ``func``                    +6.7 ps     +6.4 ps
+hold, SS, ``func``                     +33.9 ps    +33.7 ps
+hold, FF, ``func``                     -12.1 ps    +2.1 ps
+hold, FF, ``shift``                    -73.3 ps    -0.7 ps
+pins over the slew limit, SS           47          0
+cells added (hold buffers)                         98
+cells resized (slew)                               47
+cells moved                                        6
+added or moved, of 38,933                          0.27%
+router runs, markers at the end                    1, 0
+=====================================  ==========  ==========
+
+Sign-off read the hold at FF 11.7 ps worse than the stage (below). A session
+that reads the SDC again after the SPEF reads -9.8 ps on the same database,
+against sign-off's -9.6 ps. The SDC's port budgets count from a reference pin
+that the mean-arrival helper picks when the SDC is read, and the stage's
+sessions read the SDC before the parasitics, so they picked another pin and
+saw the ingress inputs' hold 16 ps better. The sessions now read the SPEF
+first (commit c7ef5f4). The same order is likely behind the finding that the
+flow's own stage reports read input paths about 15 ps off sign-off at FF,
+since the route and final stages also read the SDC before their parasitics;
+those stages were not changed in this run. The stage was started a fourth
+time with the mended order, after this record's sign-off had begun.
+
+Sign-off of the top
+-------------------
+
+``signoff run -j 10 --record signoff/frd_top.toml`` on the ECO database, in
+the clean clone at commit 38f7dff::
+
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        fail hold/func/FF: -0.009575 ns, ing0_desc[145] to u_ingress0/g_slot[0].desc_q[145]$_DFF_P_/D; 101 of 19247 endpoints miss
+                       fail hold/shift/FF: -0.009608 ns, ing0_desc[145] to u_ingress0/g_slot[0].desc_q[145]$_DFF_P_/D; 101 of 19249 endpoints miss
+    OPEN  clocks       fail slew/func/TT: 86.422 ps (at most 60), u_ingress_alloc/has_credit[1]$_SDFF_PP1_/CLK; 40 of 8576 pins over
+    PASS  lock, placement, size, design, structure, grid, crossings, parasitics, corners, equiv, macros, bench,
+          rtl, coverage, gatesim, power, lvs, routing, exceptions, constrained, sdc, ir
+
+Setup passes at +6.4 ps (SS) and no pin is over the slew limit, so the
+pending rows of both were taken out before the run. The make of the shard's
+views beside the top had written the shard's GDS again, the same records
+with new dates, so sign-off no longer took the shard's own run for its power
+and read the power and IR drop of this run as estimates without the shards
+(``the power of frd_shard is only what Liberty and power.macro_mw state``).
+The GDS of the shard's sign-off was put back from the copy of the build
+folder while the run was in DRC. The IR drop of the closure-2 layout with
+the shards' power is the diagnosis run's below (1.50% and 1.88%).
+
 The top without its timing ECO
 ------------------------------
 

@@ -98,6 +98,28 @@ loads rather than at the centre of their connections, are the next tries.
 The next run also has to stay within memory. It can use fewer ripped nets,
 or a route confined to the window region.
 
+Second routing attempt
+----------------------
+
+The stage ran again (commit 3b40a09, four threads, the same patch) with only
+the changed nets losing their wires, 341 nets, and the pin where the router
+had stopped before cleared ahead of the first route through the routing
+procedures' shared list. The first pass read 1,885 markers in place of
+9,936, and the router went on::
+
+    1,885   463   2,362   924   892   476   463   463   463   463   463
+
+For the last five passes it worked on nothing (``cpu time = 00:00:00``) and
+the markers stayed at 463, most of them spacing on M1 (100) and M2 (196) and
+shorts on M2 (45). The stage's marker round then took the nets at the
+markers out and started the router again, which read 1,136 markers at 40% of
+its first pass when the run was stopped, after 3 hours 10 minutes, to give
+the top's sign-off the machine. The top's timing ECO, with 146 cells in the
+spine, routed to no marker in five passes, so the shard's case lies in the
+patch's place: 150 cells at the window, the densest part of the shard.
+Spreading the new cells over free sites nearest their loads, or a route
+confined to the window region, are the next tries.
+
 Checks
 ------
 

@@ -22,3 +22,4 @@ closure-1,frd_shard,signoff (full),14.4,0,9.8,0,0,,36186,make from a clean check
 closure-1,frd_top,route,-53.6,,-9.6,0,,,38808,make from f7870f1; router 0 violations; machine replaced during sign-off (verdict not recorded); flat func SS setup -38.2 ps
 eco-functional-1,frd_shard,eco detailed route (stopped),,,,,5224,,36194,READ pass ECO on the final database of 40f6d0c: 150 cells added (one flop) and 5 removed; 4492 nets lose their wires; 9936 markers after the first pass and 5224 at 60% of the second; stopped at 15.2 GB (limit 14)
 closure-2,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make from a clean clone (stage content of 07316ec); SIGNOFF PASS; timing ECO stage made no edit; slew 290.9 ps; IR 0.25%/0.27%
+closure-2,frd_top,signoff (full),6.4,0,-9.6,0,,150080,38933,timing ECO routed clean (98 hold buffers, 47 resized, 0 markers); slew and setup closed; hold -9.6 ps at 101 ingress inputs (ECO read SDC before SPEF); clock slew 86.4 ps at TT; sign-off at 38f7dff

@@ -8,23 +8,20 @@ identical shard partitions (`frd_shard`, three SRAM macros each) under one
 top (`frd_top`) that holds the crossbars, the AXI4-Lite registers and the
 configuration bus.
 
-![the top with its eight shards merged in, run closure-1: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-1-top.png)
+![the top of run closure-2 with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-2-top.png)
 
 The shard partition is signed off: `signoff run` gives SIGNOFF PASS on
 `frd_shard` built by make from a clean checkout (run closure-2), at +12.4 ps
 of setup slack at SS and +10.1 ps of hold slack at FF, within its outline
-goal of 13,720 um2 (13,718 um2). The top is not signed off. Its last full
-sign-off (run top-route-2) gave SIGNOFF OPEN on slack, clocks and
-electrical, and every one of those misses stands in `signoff/pending` with
-its figure. In run closure-2 the top, on the closure-2 shard, reached global
-routing with setup and hold met (+15.7 ps and +5.0 ps on global routing
-parasitics) after the route stage's repairs were moved onto global routing
-parasitics (run top-trial-2). It was then routed with no
-violation. On that routed top the timing ECO stage read setup met (+6.7 ps)
-and hold 12.1 ps short at FF in `func` and 73.3 ps short in `shift` (the
-`aresetn` synchronizer), and put in 98 hold buffers. Its routing of them had
-not ended when the run record was written (runs/closure-2.rst), so the top
-of closure-2 has no sign-off yet.
+goal of 13,720 um2 (13,718 um2). The top is not signed off. In run closure-2
+it was routed with no violation, and the timing ECO stage then sized 47
+drivers for slew and put in 98 hold buffers, whose routing ended with no
+marker. Its sign-off reads setup met (+6.4 ps), no slew miss, DRC and LVS
+clean, and two misses that stand in `signoff/pending`: hold at FF 9.6 ps
+short at 101 ingress inputs, which the ECO stage did not see because its
+sessions read the SDC before the parasitics (mended for the next run), and
+the clock slew at TT, 86.4 ps at 40 register clock pins against 60 ps, on
+five leaves whose far sinks hang on long wires (runs/closure-2.rst).
 
 ## RTL freeze
 
@@ -41,14 +38,14 @@ review or a failing test, stated in its commit.
 |---|---|---|---|
 | throughput, bench workload | at least 3.0 requests per cycle | 3.116 | closure-2 sign-off bench, 07316ec |
 | ingress to dispatch, idle | at most 14 cycles | 13 | closure-2 sign-off bench |
-| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top -41.2 ps at 77 endpoints (top-route-2); +15.7 ps at global route (closure-2) | shard closure-2; top-route-2, 63c896a |
-| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -38.3 ps (FF, `func`) and -64.1 ps (FF, `shift`) (top-route-2); +5.0 ps at global route (closure-2) | shard closure-2; top-route-2, 63c896a |
-| slew at SS | at most 320 ps | shard 290.9 ps; top 122 pins over, worst 1.044 ns at an AXI4-Lite input (top-route-2) | shard closure-2; top-route-2, 63c896a |
-| clock slew at TT | at most 60 ps | shard 46.9 ps; top 65.8 ps at one pin (top-route-2) | shard closure-2; top-route-2, 63c896a |
+| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +6.4 ps | closure-2 sign-off; top at 38f7dff |
+| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -9.6 ps at FF in both modes, 101 ingress inputs (pending) | closure-2 sign-off; top at 38f7dff |
+| slew at SS | at most 320 ps | shard 290.9 ps; top no pin over | closure-2 sign-off |
+| clock slew at TT | at most 60 ps | shard 46.9 ps; top 86.4 ps at 40 register clock pins (pending) | closure-2 sign-off |
 | port register clock | within 30 ps of the mean (plan) | shard 28.3 ps at SS (sign-off's port skew); top 51.3 ps (SS), 41.9 ps (FF) by `scripts/port_clocks.tcl` (top-route-2) | shard closure-2; top-route-2, 63c896a |
 | static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.49% and 1.88%, both levels added 1.77% and 2.13% (top-route-2) | shard closure-2; top-route-2, 63c896a |
 | die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-2 floorplan stages |
-| DRC, LVS, routing | clean | shard clean, 0 router violations (LVS by tracing, no deck for ASAP7); top LVS clean, routed with no marker (top-route-2) | shard closure-2; top-route-2, 63c896a |
+| DRC, LVS, routing | clean | shard clean, 0 router violations (LVS by tracing, no deck for ASAP7); top LVS clean, 0 router violations after the timing ECO | closure-2 sign-off |
 | gate-level simulation, equivalence | pass | shard passes; top passes (top-route-2) | shard closure-2; top-route-2, 63c896a |
 | cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis | closure-2 |
 | cells in the top, after its tree | about 18,000 | 38,808 (34,227 placed) | closure-2 |
@@ -67,19 +64,27 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-- The top has no sign-off of the current flow yet. Its last full sign-off is that of run top-route-2, and `signoff/pending` keeps its misses until a sign-off of a later build closes them.
-- A timing ECO stage on the routed database is part of the flow at both
-  levels (`flow/eco.tcl`, between the route and final stages). It made no
-  edit on the closure-2 shard, whose slack was met after routing. On the
-  closure-2 top its router read 762 markers after the first pass over 98 hold
-  buffers, and it has not yet been seen to end with no marker.
+- The top is not signed off. Its hold misses at FF (-9.6 ps, 101 ingress
+  inputs) and its clock slew at TT (86.4 ps, 40 pins) stand in
+  `signoff/pending` with their causes. The timing ECO stage now reads the
+  SDC after the parasitics and saw 313 hold endpoints where it had seen 49;
+  its run on the closure-2 top had not ended when this was written.
+- The top of closure-2 was finished from an ECO database whose stage had
+  stopped in its report step after writing it (a missing count, mended in
+  commit 64f8e5a); its stamp was written by hand for the mended script. A
+  clean `make signoff` runs that stage again.
+- Flat timing of the whole hierarchy reads setup 9.6 ps short at SS in
+  `func` at one clock gate enable (`ing3_valid` into ingress 3's slot 0),
+  because the flat run counts the port budgets from the mean over every
+  register of the hierarchy, the shards' included.
+- The shards' input pins see slews up to 682 ps at SS on the routed top.
+  Sign-off sets no limit at a partition's pins, so no check fails.
 - The functional ECO of the ECO revision (the READ pass bit, `make
   eco-shard`) computes and places its patch (150 cells with one flop, 0.41%
-  of the shard's cells) on the closure-2 shard, but its detailed route has
-  not finished (run eco-functional-1). The ECO revision's databases, its
-  sign-off, the top of the ECO revision and release 1.0 are open.
-- The abstract of the top leaves the M7 fabric bus channels open from the
-  next top build on; the abstract of run top-route-2 showed them closed.
+  of the shard's cells) on the closure-2 shard. Routing only the changed
+  nets, its router came to 463 markers and stayed there for five passes
+  (run eco-functional-1), so the ECO revision's databases, its sign-off,
+  the top of the ECO revision and release 1.0 are open.
 
 The project's own checks, which `signoff` does not make, are
 `scripts/scan_shift_sim.sh` (scan shift through every chain, Verilator),
