@@ -212,6 +212,43 @@ The GDS of the shard's sign-off was put back from the copy of the build
 folder while the run was in DRC. The IR drop of the closure-2 layout with
 the shards' power is the diagnosis run's below (1.50% and 1.88%).
 
+The project's own checks
+------------------------
+
+``make -k flat-timing port-clocks level-figures ir-sources scan-shift
+four-state`` in the same clone, with the finish stages taken as built
+(``-o finish-shard -o finish-top -o pdn-top``)::
+
+    FLAT FAIL: flat func slow: setup WNS -9.6 ps, TNS -9.6 ps, hold WNS 23.9 ps, 0 loaded drivers unannotated, 0 partly
+    FLAT FAIL: flat func fast: setup WNS 256.4 ps, TNS 0.0 ps, hold WNS -10.4 ps, 0 loaded drivers unannotated, 0 partly
+    FLAT PASS: flat shift slow: setup WNS 3919.3 ps, TNS 0.0 ps, hold WNS 23.9 ps, 0 loaded drivers unannotated, 0 partly
+    FLAT FAIL: flat shift fast: setup WNS 4348.1 ps, TNS 0.0 ps, hold WNS -10.4 ps, 0 loaded drivers unannotated, 0 partly
+    PORT CLOCKS PASS: frd_shard slow: 1222 port registers, mean clk arrival 270.4 ps, worst 29.6 ps from it (limit 30 ps)
+    PORT CLOCKS PASS: frd_shard fast: 1222 port registers, mean clk arrival 155.3 ps, worst 20.6 ps from it (limit 30 ps)
+    PORT CLOCKS FAIL: frd_top slow: 3448 port registers, mean clk arrival 518.7 ps, worst 35.9 ps from it at u_completion_route/g_lane[1].valid_q[0]$_SDFF_PP0_/CLK (limit 30 ps)
+    PORT CLOCKS FAIL: frd_top fast: 3448 port registers, mean clk arrival 324.0 ps, worst 32.7 ps from it at u_completion_route/g_lane[1].valid_q[0]$_SDFF_PP0_/CLK (limit 30 ps)
+    FIGURES PASS (both levels: SLVT 16.8% and 0.7%, start utilization 51.9%, channels 9.936 um, aspect ratio 1.971)
+    IR SOURCES PASS: 880 vias per shard, equal in all eight shards
+    BUMP SOURCES PASS
+    SCAN PASS (frd_shard, 4 chains; frd_top, 37 chains, each out after its length)
+    FOUR STATE PASS (frd_shard 27 s, frd_top 217 s)
+
+The flat setup miss is one clock gate enable, ``ing3_valid`` into ingress
+3's slot 0, which the top's sign-off passes. The flat run counts the port
+budgets from the mean over every register of the hierarchy, the shards'
+included (559.4 ps at SS, at a shard's SRAM clock pin), later than the top's
+own mean. The flat hold misses at FF are the completion lanes' valid
+registers into shard 7 (-10.4 ps) and the configuration bus into shard 7
+(-9.9 ps), inside the 4 to 6 ps by which a block's hold reads worse in flat
+timing than alone, plus the shard's own margin. The port registers now lie
+within 35.9 ps of their mean at SS (51.3 ps in top-route-2). The IR sum,
+which adds the shard's drop to the top's, was run on the diagnosis run's
+sign-off folder, where the top's drop includes the shards' power::
+
+    VDD: top 10.49 mV (1.50%) at u_shard1, shard 1.78 mV (0.25%), sum 12.27 mV (1.75%), limit 21.00 mV (3%)
+    VSS: top 13.18 mV (1.88%) at u_shard7, shard 1.91 mV (0.27%), sum 15.09 mV (2.16%), limit 21.00 mV (3%)
+    IR SUM PASS: VDD 1.75%, VSS 2.16% within 3%
+
 The top without its timing ECO
 ------------------------------
 

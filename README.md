@@ -42,11 +42,11 @@ review or a failing test, stated in its commit.
 | hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -9.6 ps at FF in both modes, 101 ingress inputs (pending) | closure-2 sign-off; top at 38f7dff |
 | slew at SS | at most 320 ps | shard 290.9 ps; top no pin over | closure-2 sign-off |
 | clock slew at TT | at most 60 ps | shard 46.9 ps; top 86.4 ps at 40 register clock pins (pending) | closure-2 sign-off |
-| port register clock | within 30 ps of the mean (plan) | shard 28.3 ps at SS (sign-off's port skew); top 51.3 ps (SS), 41.9 ps (FF) by `scripts/port_clocks.tcl` (top-route-2) | shard closure-2; top-route-2, 63c896a |
-| static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.49% and 1.88%, both levels added 1.77% and 2.13% (top-route-2) | shard closure-2; top-route-2, 63c896a |
+| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 35.9 ps (SS) and 32.7 ps (FF), by `scripts/port_clocks.tcl` (pending) | closure-2 checks |
+| static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.88%, both levels added 1.75% and 2.16% | closure-2, the top before its ECO |
 | die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-2 floorplan stages |
 | DRC, LVS, routing | clean | shard clean, 0 router violations (LVS by tracing, no deck for ASAP7); top LVS clean, 0 router violations after the timing ECO | closure-2 sign-off |
-| gate-level simulation, equivalence | pass | shard passes; top passes (top-route-2) | shard closure-2; top-route-2, 63c896a |
+| gate-level simulation, equivalence | pass | shard and top pass | closure-2 sign-off |
 | cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis | closure-2 |
 | cells in the top, after its tree | about 18,000 | 38,808 (34,227 placed) | closure-2 |
 | SRAM macros | 24 | 24 | |
