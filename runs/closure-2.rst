@@ -199,8 +199,11 @@ the clean clone at commit 38f7dff::
     OPEN  slack        fail hold/func/FF: -0.009575 ns, ing0_desc[145] to u_ingress0/g_slot[0].desc_q[145]$_DFF_P_/D; 101 of 19247 endpoints miss
                        fail hold/shift/FF: -0.009608 ns, ing0_desc[145] to u_ingress0/g_slot[0].desc_q[145]$_DFF_P_/D; 101 of 19249 endpoints miss
     OPEN  clocks       fail slew/func/TT: 86.422 ps (at most 60), u_ingress_alloc/has_credit[1]$_SDFF_PP1_/CLK; 40 of 8576 pins over
+    PASS  drc          3 of 3 items passed, 4816 s (308 of 1,540 windows)
+    FAIL  levels       fail frd_shard: no run of its own has judged this GDS; see 'signoff help levels'
     PASS  lock, placement, size, design, structure, grid, crossings, parasitics, corners, equiv, macros, bench,
-          rtl, coverage, gatesim, power, lvs, routing, exceptions, constrained, sdc, ir
+          rtl, coverage, gatesim, power, lvs, routing, exceptions, constrained, sdc, ir, goals
+    SIGNOFF FAIL frd_top (not signed off): 26 passed; failed: levels; open: slack, clocks; not applicable: frozen, antenna, rebuilt, faults, record
 
 Setup passes at +6.4 ps (SS) and no pin is over the slew limit, so the
 pending rows of both were taken out before the run. The make of the shard's
@@ -209,8 +212,16 @@ with new dates, so sign-off no longer took the shard's own run for its power
 and read the power and IR drop of this run as estimates without the shards
 (``the power of frd_shard is only what Liberty and power.macro_mw state``).
 The GDS of the shard's sign-off was put back from the copy of the build
-folder while the run was in DRC. The IR drop of the closure-2 layout with
-the shards' power is the diagnosis run's below (1.50% and 1.88%).
+folder while the run was in DRC, but sign-off had read the files at its
+start, so ``levels`` failed: the shard's PASS was given on the GDS with the
+earlier dates. The verdict is therefore FAIL, where the same run with the
+shard's own GDS would have read OPEN on the two pending rows. A shard stage
+must not be made again in a clone whose shard is signed off, or the shard
+must be signed off again before the top. The recorded power (20.0 mW in
+``runs/signoff.csv``) is the top's own cells without the shards, and the
+IR drop of this run (0.36% and 0.56%) leaves out the shards' current. The
+IR drop of the closure-2 layout with the shards' power is the diagnosis
+run's below (1.50% and 1.88%).
 
 The project's own checks
 ------------------------

@@ -17,7 +17,9 @@ goal of 13,720 um2 (13,718 um2). The top is not signed off. In run closure-2
 it was routed with no violation, and the timing ECO stage then sized 47
 drivers for slew and put in 98 hold buffers, whose routing ended with no
 marker. Its sign-off reads setup met (+6.4 ps), no slew miss, DRC and LVS
-clean, and two misses that stand in `signoff/pending`: hold at FF 9.6 ps
+clean, a `levels` failure because the shard's GDS had been written again
+(same records, new dates) after the shard's own sign-off, and two misses
+that stand in `signoff/pending`: hold at FF 9.6 ps
 short at 101 ingress inputs, which the ECO stage did not see because its
 sessions read the SDC before the parasitics (mended for the next run), and
 the clock slew at TT, 86.4 ps at 40 register clock pins against 60 ps, on
