@@ -214,8 +214,16 @@ and read the power and IR drop of this run as estimates without the shards
 The GDS of the shard's sign-off was put back from the copy of the build
 folder while the run was in DRC, but sign-off had read the files at its
 start, so ``levels`` failed: the shard's PASS was given on the GDS with the
-earlier dates. The verdict is therefore FAIL, where the same run with the
-shard's own GDS would have read OPEN on the two pending rows. A shard stage
+earlier dates. The verdict is therefore FAIL. With the shard's own GDS back in place,
+``signoff run --only levels,power,ir`` on the same top database gave::
+
+    PASS  power        each frd_shard counts with the 23.22 mW of its own run (205.8 mW)
+    PASS  ir           2 of 2 items passed
+    PASS  levels       1 of 1 items passed
+    SIGNOFF PARTIAL frd_top (not signed off): 3 passed
+
+so a whole run on these files would read OPEN on the two pending rows; that
+run has not been made. A shard stage
 must not be made again in a clone whose shard is signed off, or the shard
 must be signed off again before the top. The recorded power (20.0 mW in
 ``runs/signoff.csv``) is the top's own cells without the shards, and the
