@@ -96,6 +96,101 @@ proc path_stages {path_end} {
     return [lsort -real -decreasing -index 1 $stages]
 }
 
+# Loads of a clock net in groups of at most `most` pins within `reach` of the group's first pin,
+# the farthest from the driver first
+proc clock_groups {loads driver_x driver_y most reach} {
+    set sorted {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] - x y
+        lappend sorted [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    set sorted [lsort -integer -decreasing -index 1 $sorted]
+    set groups {}
+    while {[llength $sorted]} {
+        lassign [lindex $sorted 0] - - seed_x seed_y
+        set near {}
+        foreach entry $sorted {
+            lassign $entry iterm - x y
+            lappend near [list $iterm [expr {abs($x - $seed_x) + abs($y - $seed_y)}]]
+        }
+        set members {}
+        foreach entry [lsort -integer -index 1 $near] {
+            lassign $entry iterm distance
+            if {[llength $members] >= $most || $distance > $reach} break
+            lappend members $iterm
+        }
+        lappend groups $members
+        set taken [dict create]
+        foreach iterm $members { dict set taken $iterm 1 }
+        set rest {}
+        foreach entry $sorted {
+            if {![dict exists $taken [lindex $entry 0]]} { lappend rest $entry }
+        }
+        set sorted $rest
+    }
+    return $groups
+}
+
+proc centre {iterms} {
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] - x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc pin_of {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Register clock pins whose registers an input port reaches or that reach an output port with no
+# register between, with the level's interfaces as the project's port register check counts them
+proc port_register_clocks {} {
+    global level
+    set found [dict create]
+    foreach pattern [dict get {frd_shard {req_* iss_* cpl_* cfg_*} frd_top {ing* dsp* cpl*}} $level] {
+        foreach port [get_ports $pattern] {
+            if {[get_property $port direction] eq "input"} {
+                set ends [get_fanout -from $port -endpoints_only -flat]
+            } else {
+                set ends [get_fanin -to $port -startpoints_only -flat]
+            }
+            foreach pin $ends {
+                set inst [get_cells -of_objects $pin]
+                if {[string match ICG* [get_property $inst ref_name]]} continue
+                foreach clock [get_pins -quiet -of_objects $inst -filter "is_clock"] {
+                    dict set found [get_full_name $clock] 1
+                }
+            }
+        }
+    }
+    return [dict keys $found]
+}
+
+# Setup endpoints under their margin: that of the level, or for paths from an input port, the
+# larger margin that flat timing needs
+proc setup_ends {margin input_margin} {
+    set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
+    if {$input_margin > $margin} {
+        set seen [dict create]
+        foreach path_end $ends { dict set seen [get_full_name [get_property $path_end endpoint]] 1 }
+        foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 \
+                -endpoint_path_count 1 -slack_max $input_margin] {
+            if {![dict exists $seen [get_full_name [get_property $path_end endpoint]]]} { lappend ends $path_end }
+        }
+    }
+    return $ends
+}
+
+proc path_margin {path_end margin input_margin} {
+    set start [get_property $path_end startpoint]
+    if {[$start is_top_level_port]} { return [expr {max($margin, $input_margin)}] }
+    return $margin
+}
+
 switch $step {
     extract {
         # Parasitics of the routed wires, into a file
@@ -116,8 +211,122 @@ switch $step {
         close $summary
     }
 
+    clock_skew {
+        # Port registers on clock branches that come early
+        # The tree builder gave a few small leaves of the completion lanes' valid registers 36 ps
+        # less insertion delay than the mean over the port registers at SS (run closure-2), against
+        # the 30 ps of the plan. Pins of a net that are over 20 ps early go behind a clock buffer of
+        # their own at their centre, which adds about 15 ps at SS.
+        open_session slow func $out/route.odb $eco/route.spef
+        set block [ord::get_db_block]
+        set ::eco_record [open $eco/clock_skew.tcl w]
+        set early_limit 20.0
+        set delay_buffer BUFx4_ASAP7_75t_L
+        set arrivals [dict create]
+        set sum 0.0
+        foreach name [port_register_clocks] {
+            set arrival [get_property [get_pins $name] arrival_max_rise]
+            dict set arrivals $name $arrival
+            set sum [expr {$sum + $arrival}]
+        }
+        set mean [expr {$sum / max(1, [dict size $arrivals])}]
+        set nets [dict create]
+        dict for {name arrival} $arrivals {
+            if {$arrival >= $mean - $early_limit} continue
+            set iterm [db_pin [get_pins $name]]
+            dict lappend nets [[$iterm getNet] getName] $iterm
+            puts [format "eco: port register clock %s at %.1f ps, mean %.1f ps" $name $arrival $mean]
+        }
+        set count 0
+        dict for {net_name loads} $nets {
+            # Every register pin of that net that is as early goes along
+            set net [$block findNet $net_name]
+            set group {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal] || ![regexp {^(SDF|DFF|DLL)} [[[$iterm getInst] getMaster] getName]]} continue
+                set arrival [get_property [get_pins [pin_of $iterm]] arrival_max_rise]
+                if {$arrival < $mean - $early_limit} { lappend group [pin_of $iterm] }
+            }
+            lassign [centre $loads] x y
+            eco_insert_buffer eco_clock_delay_$count eco_clock_delay_net_$count $delay_buffer $group $x $y
+            incr count
+        }
+        close $::eco_record
+        puts [format "eco: %d port register clocks, mean %.1f ps at SS; %d clock buffers in front of early ones" \
+            [dict size $arrivals] $mean $count]
+    }
+
+    clock_slew {
+        # Clock slew at TT
+        # Register leaves whose far pins read over 60 ps at TT on the routed parasitics (86.4 ps at
+        # sign-off, run closure-2) had passed the tree stage's check on placement estimates. Their
+        # loads are taken in groups of at most 16 pins within 15 um, and each group but the one
+        # nearest the driver gets a copy of the driver on the same input net, at its centre, so
+        # that no register waits on one more buffer.
+        open_session typical func $out/route.odb $eco/route.spef
+        set block [ord::get_db_block]
+        foreach edits $::env(FRD_ECO_EDITS) {
+            source $edits
+        }
+        set ::eco_record [open $eco/clock_slew.tcl w]
+        set slew_limit 60.0
+        set slew_margin 10.0
+        set most 16
+        set reach [ord::microns_to_dbu 15.0]
+        set nets [dict create]
+        foreach pin [all_registers -clock_pins] {
+            set vertex [lindex [$pin vertices] 0]
+            set slew [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+            if {$slew <= $slew_limit - $slew_margin} continue
+            set iterm [db_pin $pin]
+            if {$iterm eq "NULL"} continue
+            dict set nets [[$iterm getNet] getName] 1
+            puts [format "eco: clock pin %s at %.1f ps" [pin_name $pin] $slew]
+        }
+        set count 0
+        foreach net_name [dict keys $nets] {
+            set net [$block findNet $net_name]
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                puts "eco: clock net $net_name has no buffer for a driver, left as it is"
+                continue
+            }
+            set loads {}
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} { lappend loads $iterm }
+            }
+            lassign [$driver getAvgXY] - dx dy
+            set groups [clock_groups $loads $dx $dy $most $reach]
+            # The group nearest the driver stays on it
+            set nearest -1
+            set best 1e18
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                lassign [centre [lindex $groups $i]] x y
+                set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                if {$distance < $best} {
+                    set best $distance
+                    set nearest $i
+                }
+            }
+            for {set i 0} {$i < [llength $groups]} {incr i} {
+                if {$i == $nearest} continue
+                set group [lindex $groups $i]
+                lassign [centre $group] x y
+                eco_clone_driver eco_clock_split_$count eco_clock_split_net_$count [[$driver getInst] getName] \
+                    [lmap iterm $group {pin_of $iterm}] $x $y
+                incr count
+            }
+            puts "eco: clock net $net_name, [llength $loads] loads in [llength $groups] groups"
+        }
+        close $::eco_record
+        puts "eco: [dict size $nets] clock nets over [format %.0f [expr {$slew_limit - $slew_margin}]] ps at TT, $count driver copies"
+    }
+
     setup {
         open_session slow func $out/route.odb $eco/route.spef
+        foreach edits $::env(FRD_ECO_EDITS) {
+            source $edits
+        }
         set block [ord::get_db_block]
         set ::eco_record [open $eco/setup.tcl w]
 
@@ -135,13 +344,18 @@ switch $step {
         # Each path swaps only its longest stages, until the estimated gain covers what it lacks
         # of the margin; a swap to SLVT takes about a quarter off a stage at SS.
         set setup_margin 5.0
+        # Flat timing counts the top's port budgets from the mean clock arrival over the whole
+        # hierarchy, which the shards' registers put 40 ps later at SS than the top's own mean (run
+        # closure-3a): an input path that kept 30.7 ps at the top read -9.6 ps flat. Paths from the
+        # top's inputs keep that much more.
+        set input_setup_margin [dict get {frd_shard 5.0 frd_top 45.0} $::level]
         set swap_gain 0.25
         set swaps 0
         for {set round 0} {$round < 8} {incr round} {
-            set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_margin]
+            set ends [setup_ends $setup_margin $input_setup_margin]
             set count 0
             foreach path_end $ends {
-                set missing [expr {$setup_margin - [get_property $path_end slack]}]
+                set missing [expr {[path_margin $path_end $setup_margin $input_setup_margin] - [get_property $path_end slack]}]
                 foreach stage [path_stages $path_end] {
                     if {$missing <= 0} break
                     lassign $stage inst delay
@@ -164,7 +378,7 @@ switch $step {
         # The longest stage of each path that still misses takes the next drive strength.
         set sizes 0
         for {set round 0} {$round < 3} {incr round} {
-            set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $setup_margin]
+            set ends [setup_ends $setup_margin $input_setup_margin]
             set sized {}
             foreach path_end $ends {
                 foreach stage [path_stages $path_end] {
@@ -237,6 +451,12 @@ switch $step {
         set spare [dict create]
         foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$setup_margin + 200}]] {
             dict set spare [pin_name [get_property $path_end endpoint]] [expr {[get_property $path_end slack] - $setup_margin}]
+        }
+        foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max [expr {$input_setup_margin + 200}]] {
+            set name [pin_name [get_property $path_end endpoint]]
+            set room [expr {[get_property $path_end slack] - $input_setup_margin}]
+            if {![dict exists $spare $name] || [dict get $spare $name] > $room} { dict set spare $name $room }
         }
         set file [open $eco/spare.tcl w]
         puts $file [list set spare $spare]
@@ -350,10 +570,19 @@ switch $step {
         session extract_route [list extract FRD_ECO_DB $out/route.odb FRD_ECO_SPEF $eco/route.spef]
         session before_slow_func [list measure FRD_CORNER slow FRD_MODE func FRD_ECO_DB $out/route.odb \
             FRD_ECO_SPEF $eco/route.spef FRD_ECO_REPORT eco_before_slow_func]
-        session setup {setup}
-        session hold_func [list hold FRD_MODE func FRD_ECO_EDITS $eco/setup.tcl]
-        session hold_shift [list hold FRD_MODE shift FRD_ECO_EDITS [list $eco/setup.tcl $eco/hold_func.tcl]]
-        set edit_files [list $eco/setup.tcl $eco/hold_func.tcl $eco/hold_shift.tcl]
+        # The clock steps run at the top only: the shard's register clocks pass both the clock slew
+        # limit and the project's port register check (run closure-2), and its tree stays as signed off
+        set clock_edits [list $eco/clock_skew.tcl $eco/clock_slew.tcl]
+        if {$level eq "frd_top"} {
+            session clock_skew [list clock_skew]
+            session clock_slew [list clock_slew FRD_ECO_EDITS [list $eco/clock_skew.tcl]]
+        } else {
+            foreach file $clock_edits { close [open $file w] }
+        }
+        session setup [list setup FRD_ECO_EDITS $clock_edits]
+        session hold_func [list hold FRD_MODE func FRD_ECO_EDITS [concat $clock_edits [list $eco/setup.tcl]]]
+        session hold_shift [list hold FRD_MODE shift FRD_ECO_EDITS [concat $clock_edits [list $eco/setup.tcl $eco/hold_func.tcl]]]
+        set edit_files [concat $clock_edits [list $eco/setup.tcl $eco/hold_func.tcl $eco/hold_shift.tcl]]
         set edits 0
         foreach file $edit_files {
             set channel [open $file]
@@ -409,8 +638,13 @@ switch $step {
         puts $report "Timing ECO of $level, route.odb to eco.odb"
         puts $report ""
         puts $report [format "%-34s %8s" "cells" "count"]
-        foreach {label key} {"router runs" attempts "added (hold buffers)" added "Vt swapped to SLVT" swapped "resized" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
+        foreach {label key} {"router runs" attempts "added (hold and clock buffers)" added "Vt swapped to SLVT" swapped "resized" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
             puts $report [format "%-34s %8d" $label [dict get $counts $key]]
+        }
+        foreach {label file} [list "of them, clock delay buffers" $eco/clock_skew.tcl "of them, clock driver copies" $eco/clock_slew.tcl] {
+            set channel [open $file]
+            puts $report [format "%-34s %8d" $label [llength [lsearch -all -regexp [split [read $channel] \n] {^eco_}]]]
+            close $channel
         }
         puts $report [format "%-34s %8s" "added or moved, of $cells cells" [format "%.2f%%" [expr {100.0 * ([dict get $counts added] + [dict get $counts moved]) / $cells}]]]
         if {[dict exists $counts fill_same]} {

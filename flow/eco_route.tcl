@@ -48,6 +48,7 @@ proc eco_insert_buffer {buffer_name net_name master_name load_pins x y} {
 
     set buffer [odb::dbInst_create $block $master $buffer_name]
     set net [odb::dbNet_create $block $net_name]
+    if {[$source getSigType] eq "CLOCK"} { $net setSigType CLOCK }
     [$buffer findITerm [[eco_signal_mterm $master INPUT] getName]] connect $source
     [$buffer findITerm [[eco_signal_mterm $master OUTPUT] getName]] connect $net
     foreach iterm $loads {
@@ -57,6 +58,35 @@ proc eco_insert_buffer {buffer_name net_name master_name load_pins x y} {
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     eco_log [list eco_insert_buffer $buffer_name $net_name $master_name $load_pins $x $y]
+}
+
+# A copy of a clock buffer beside its own, on the same input net, that takes some of its load pins;
+# the pins keep as many buffers ahead of them as before
+proc eco_clone_driver {clone_name net_name driver_name load_pins x y} {
+    set block [ord::get_db_block]
+    set driver [$block findInst $driver_name]
+    if {$driver eq "NULL"} { error "eco: no cell $driver_name" }
+    set master [$driver getMaster]
+    set input [[$driver findITerm [[eco_signal_mterm $master INPUT] getName]] getNet]
+    set output [[$driver findITerm [[eco_signal_mterm $master OUTPUT] getName]] getNet]
+    set loads {}
+    foreach pin $load_pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL" || [$iterm getNet] ne $output} { error "eco: $pin is no load of $driver_name" }
+        lappend loads $iterm
+    }
+    set clone [odb::dbInst_create $block $master $clone_name]
+    set net [odb::dbNet_create $block $net_name]
+    $net setSigType [$output getSigType]
+    [$clone findITerm [[eco_signal_mterm $master INPUT] getName]] connect $input
+    [$clone findITerm [[eco_signal_mterm $master OUTPUT] getName]] connect $net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    eco_log [list eco_clone_driver $clone_name $net_name $driver_name $load_pins $x $y]
 }
 
 # Passes of the first detailed route; markers that are left after them are taken up by rounds
