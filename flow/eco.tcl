@@ -170,25 +170,64 @@ proc port_register_clocks {} {
     return [dict keys $found]
 }
 
-# Setup endpoints under their margin: that of the level, or for paths from an input port, the
-# larger margin that flat timing needs
-proc setup_ends {margin input_margin} {
-    set ends [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $margin]
-    if {$input_margin > $margin} {
-        set seen [dict create]
-        foreach path_end $ends { dict set seen [get_full_name [get_property $path_end endpoint]] 1 }
-        foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 10000 \
-                -endpoint_path_count 1 -slack_max $input_margin] {
-            if {![dict exists $seen [get_full_name [get_property $path_end endpoint]]]} { lappend ends $path_end }
+# Margins beyond the level's own
+# Flat timing counts the top's port budgets from the mean clock arrival over the whole hierarchy,
+# which the shards' registers put 40 ps later at SS than the top's own mean (run closure-3a): an
+# input path that kept 30.7 ps at the top read -9.6 ps flat. Paths from the top's inputs keep that
+# much more for setup.
+# The shard's timing model is nominal: its setup and hold constraints at the data pins leave out the
+# shard's own 5% derates on its clock tree (about 140 ps at FF) and input paths, which the flat path
+# into shard 7 counts (about 10 ps at cpl_valid[3]). Paths into the shards' data pins keep 10 ps more.
+set ::input_setup_extra [dict get {frd_shard 0.0 frd_top 40.0} $level]
+set ::block_pin_extra [dict get {frd_shard 0.0 frd_top 10.0} $level]
+
+# Data input pins of the hardened blocks (the shards at the top)
+proc block_input_pins {} {
+    set pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne "frd_shard"} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} { lappend pins $pin }
         }
     }
-    return $ends
+    return $pins
 }
 
-proc path_margin {path_end margin input_margin} {
-    set start [get_property $path_end startpoint]
-    if {[$start is_top_level_port]} { return [expr {max($margin, $input_margin)}] }
-    return $margin
+# Endpoints under their margins, for setup (max) or hold (min), as records {name pin slack margin
+# stages}, worst path each. A path end of OpenSTA is gone once the next search starts, so each
+# search's ends are read at once.
+proc margin_ends {side margin {count 10000}} {
+    set searches [list {} $margin]
+    if {$side eq "max" && $::input_setup_extra > 0} {
+        lappend searches [list -from [all_inputs]] [expr {$margin + $::input_setup_extra}]
+    }
+    if {$::block_pin_extra > 0} {
+        lappend searches [list -to [block_input_pins]] [expr {$margin + $::block_pin_extra}]
+    }
+    set records [dict create]
+    foreach {range limit} $searches {
+        foreach path_end [find_timing_paths {*}$range -path_delay $side -group_path_count $count -endpoint_path_count 1 -slack_max $limit] {
+            set pin [get_property $path_end endpoint]
+            set name [pin_name $pin]
+            if {[dict exists $records $name]} continue
+            set slack [get_property $path_end slack]
+            set need [path_margin $path_end $side $margin]
+            if {$slack >= $need} continue
+            set stages [expr {$side eq "max" ? [path_stages $path_end] : {}}]
+            dict set records $name [list $name $pin $slack $need $stages]
+        }
+    }
+    return [dict values $records]
+}
+
+proc path_margin {path_end side margin} {
+    set extra 0.0
+    if {$side eq "max" && [[get_property $path_end startpoint] is_top_level_port]} { set extra $::input_setup_extra }
+    set iterm [db_pin [get_property $path_end endpoint]]
+    if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] eq "frd_shard"} {
+        set extra [expr {max($extra, $::block_pin_extra)}]
+    }
+    return [expr {$margin + $extra}]
 }
 
 switch $step {
@@ -344,19 +383,15 @@ switch $step {
         # Each path swaps only its longest stages, until the estimated gain covers what it lacks
         # of the margin; a swap to SLVT takes about a quarter off a stage at SS.
         set setup_margin 5.0
-        # Flat timing counts the top's port budgets from the mean clock arrival over the whole
-        # hierarchy, which the shards' registers put 40 ps later at SS than the top's own mean (run
-        # closure-3a): an input path that kept 30.7 ps at the top read -9.6 ps flat. Paths from the
-        # top's inputs keep that much more.
-        set input_setup_margin [dict get {frd_shard 5.0 frd_top 45.0} $::level]
         set swap_gain 0.25
         set swaps 0
         for {set round 0} {$round < 8} {incr round} {
-            set ends [setup_ends $setup_margin $input_setup_margin]
+            set ends [margin_ends max $setup_margin]
             set count 0
-            foreach path_end $ends {
-                set missing [expr {[path_margin $path_end $setup_margin $input_setup_margin] - [get_property $path_end slack]}]
-                foreach stage [path_stages $path_end] {
+            foreach record $ends {
+                lassign $record - - slack need stages
+                set missing [expr {$need - $slack}]
+                foreach stage $stages {
                     if {$missing <= 0} break
                     lassign $stage inst delay
                     set name [[$inst getMaster] getName]
@@ -378,10 +413,10 @@ switch $step {
         # The longest stage of each path that still misses takes the next drive strength.
         set sizes 0
         for {set round 0} {$round < 3} {incr round} {
-            set ends [setup_ends $setup_margin $input_setup_margin]
+            set ends [margin_ends max $setup_margin]
             set sized {}
-            foreach path_end $ends {
-                foreach stage [path_stages $path_end] {
+            foreach record $ends {
+                foreach stage [lindex $record 4] {
                     set inst [lindex $stage 0]
                     if {[lsearch -exact $sized $inst] >= 0 || [on_clock $inst]} continue
                     if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> base drive variant vt]} continue
@@ -452,10 +487,10 @@ switch $step {
         foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max [expr {$setup_margin + 200}]] {
             dict set spare [pin_name [get_property $path_end endpoint]] [expr {[get_property $path_end slack] - $setup_margin}]
         }
-        foreach path_end [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max [expr {$input_setup_margin + 200}]] {
-            set name [pin_name [get_property $path_end endpoint]]
-            set room [expr {[get_property $path_end slack] - $input_setup_margin}]
+        # Endpoints with a larger margin give that much less
+        foreach record [margin_ends max [expr {$setup_margin + 200}] 100000] {
+            lassign $record name - slack need
+            set room [expr {$slack - ($need - 200)}]
             if {![dict exists $spare $name] || [dict get $spare $name] > $room} { dict set spare $name $room }
         }
         set file [open $eco/spare.tcl w]
@@ -487,14 +522,14 @@ switch $step {
         set inserted 0
         set refused [dict create]
         for {set round 0} {$round < 12} {incr round} {
-            set ends [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max $hold_margin]
+            set ends [margin_ends min $hold_margin]
             set groups [dict create]
-            foreach path_end $ends {
-                set name [pin_name [get_property $path_end endpoint]]
-                set iterm [db_pin [get_property $path_end endpoint]]
+            foreach record $ends {
+                lassign $record name pin slack
+                set iterm [db_pin $pin]
                 set room [expr {[dict exists $spare $name] ? [dict get $spare $name] : 1e9}]
                 if {$iterm eq "NULL" || $room < $buffer_delay_slow} {
-                    dict set refused $name [get_property $path_end slack]
+                    dict set refused $name $slack
                     continue
                 }
                 dict lappend groups [[$iterm getNet] getName] $iterm

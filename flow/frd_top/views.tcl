@@ -4,9 +4,10 @@ set corner $::env(FRD_CORNER)
 read_views [list $corner]
 read_db $out/final.odb
 
+# The final stage's SPEF, read before the SDC, as for the shard's views (flow/frd_shard/views.tcl)
+read_spef $out/final.spef
 set ::clock_tree_built 1
 read_constraints func
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 
 file mkdir $out/views
 write_timing_model -library_name frd_top_$corner -cell_name frd_top $out/views/frd_top_$corner.lib
