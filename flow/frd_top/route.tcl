@@ -7,11 +7,21 @@ read_constraints func
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 
+# Global routing parasitics, with the SDC read again on them
+# The SDC picks the register nearest the mean clock arrival when it is read. Read on the placement
+# estimate and judged on global routing, the ingress inputs read hold up to 35.9 ps short at 3,228
+# endpoints, and the hold buffers that mended them left setup 79.2 ps short (run closure-4, first
+# route), where the closure-2 top with its older views had read 140 endpoints.
+proc judge_on_global_routing {} {
+    estimate_parasitics -global_routing
+    read_constraints func
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -global_routing
+}
+
 # Global route
 global_route -congestion_iterations 100 -verbose -congestion_report_file $out/reports/route.congestion.rpt
-estimate_parasitics -global_routing
-read_constraints func
-estimate_parasitics -global_routing
+judge_on_global_routing
 report_stage global_route
 
 # Repair on placement parasitics, inside incremental global routing
@@ -42,7 +52,7 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {3000 600}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/route.incremental.rpt
-estimate_parasitics -global_routing
+judge_on_global_routing
 report_stage global_route_repaired
 
 # Setup and hold on global routing parasitics
@@ -53,13 +63,16 @@ report_stage global_route_repaired
 global_route -start_incremental
 repair_timing -setup -setup_margin 15 -repair_tns 100 -match_cell_footprint -skip_buffering -skip_gate_cloning \
     -skip_pin_swap -skip_buffer_removal -skip_size_down
+# Hold buffers keep the setup margin of the repair above: in the first route of closure-4 this
+# repair put 2,260 buffers in, some on nets of 29 loads in the ingress select logic, and left setup
+# 79.2 ps short; what hold it leaves is the timing ECO's, which puts its buffers at the loads
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 5 -setup_margin 15
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement -max_displacement {3000 600}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/route.setup.rpt
-estimate_parasitics -global_routing
+judge_on_global_routing
 report_stage global_route_setup
 
 # The kit's LEF has no antenna rules, so check_antennas has nothing to repair here
