@@ -180,6 +180,12 @@ proc port_register_clocks {} {
 # into shard 7 counts (about 10 ps at cpl_valid[3]). Paths into the shards' data pins keep 10 ps more.
 set ::input_setup_extra [dict get {frd_shard 0.0 frd_top 40.0} $level]
 set ::block_pin_extra [dict get {frd_shard 0.0 frd_top 10.0} $level]
+# The clock steps' new nets have no parasitics in the sessions that repair hold after them, and the
+# old nets whose loads they took keep their old ones. After routing, hold in shift mode at FF read
+# up to 11.6 ps worse than those sessions had at registers on such nets (-7.6 ps at
+# u_config/accepted_count[19], behind a new clock buffer; run closure-3), so a path that starts or
+# ends at one keeps 15 ps more hold.
+set ::clock_net_hold_extra 15.0
 
 # Data input pins of the hardened blocks (the shards at the top)
 proc block_input_pins {} {
@@ -204,6 +210,9 @@ proc margin_ends {side margin {count 10000}} {
     if {$::block_pin_extra > 0} {
         lappend searches [list -to [block_input_pins]] [expr {$margin + $::block_pin_extra}]
     }
+    if {$side eq "min" && [llength $::eco_clock_nets]} {
+        lappend searches {} [expr {$margin + $::clock_net_hold_extra}]
+    }
     set records [dict create]
     foreach {range limit} $searches {
         foreach path_end [find_timing_paths {*}$range -path_delay $side -group_path_count $count -endpoint_path_count 1 -slack_max $limit] {
@@ -227,7 +236,23 @@ proc path_margin {path_end side margin} {
     if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [[[$iterm getInst] getMaster] getName] eq "frd_shard"} {
         set extra [expr {max($extra, $::block_pin_extra)}]
     }
+    if {$side eq "min" && [llength $::eco_clock_nets]} {
+        foreach pin [list [get_property $path_end startpoint] [get_property $path_end endpoint]] {
+            set net [register_clock_net [db_pin $pin]]
+            if {$net ne "" && [lsearch -exact $::eco_clock_nets $net] >= 0} {
+                set extra [expr {max($extra, $::clock_net_hold_extra)}]
+            }
+        }
+    }
     return [expr {$margin + $extra}]
+}
+
+# The clock net of the register that a pin belongs to, or nothing
+proc register_clock_net {iterm} {
+    if {$iterm eq "NULL"} { return "" }
+    set clock [[$iterm getInst] findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+    return [[$clock getNet] getName]
 }
 
 switch $step {

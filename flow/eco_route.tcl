@@ -31,6 +31,10 @@ proc eco_signal_mterm {master io_type} {
     error "eco: [$master getName] has no $io_type signal pin"
 }
 
+# Clock nets whose loads an edit changed, old and new; their parasitics are not in the SPEF that
+# the ECO's sessions read
+set ::eco_clock_nets {}
+
 # A buffer between a net and some of its load pins, which then hang on a net of their own
 proc eco_insert_buffer {buffer_name net_name master_name load_pins x y} {
     set block [ord::get_db_block]
@@ -48,7 +52,10 @@ proc eco_insert_buffer {buffer_name net_name master_name load_pins x y} {
 
     set buffer [odb::dbInst_create $block $master $buffer_name]
     set net [odb::dbNet_create $block $net_name]
-    if {[$source getSigType] eq "CLOCK"} { $net setSigType CLOCK }
+    if {[$source getSigType] eq "CLOCK"} {
+        $net setSigType CLOCK
+        lappend ::eco_clock_nets [$source getName] $net_name
+    }
     [$buffer findITerm [[eco_signal_mterm $master INPUT] getName]] connect $source
     [$buffer findITerm [[eco_signal_mterm $master OUTPUT] getName]] connect $net
     foreach iterm $loads {
@@ -78,6 +85,7 @@ proc eco_clone_driver {clone_name net_name driver_name load_pins x y} {
     set clone [odb::dbInst_create $block $master $clone_name]
     set net [odb::dbNet_create $block $net_name]
     $net setSigType [$output getSigType]
+    lappend ::eco_clock_nets [$output getName] $net_name
     [$clone findITerm [[eco_signal_mterm $master INPUT] getName]] connect $input
     [$clone findITerm [[eco_signal_mterm $master OUTPUT] getName]] connect $net
     foreach iterm $loads {
