@@ -99,23 +99,44 @@ dict for {name root} $shard_clocks {
     set px [expr {([$box xMin] + [$box xMax]) / 2}]
     set py [expr {([$box yMin] + [$box yMax]) / 2}]
 
-    # The buffer and the wire to it take about 40 ps; among nets within 20 ps of the arrival wanted, the nearest
+    # The tap, the buffer and the wire between them take about 60 ps; among nets within 20 ps of the
+    # arrival wanted, the nearest
     set best $clk_net
+    set best_driver ""
     set best_cost 1e18
     foreach candidate $candidates {
         lassign $candidate net driver arrival
         lassign [$driver getLocation] dx dy
-        set error [expr {abs($arrival + 40.0 - $target)}]
+        set error [expr {abs($arrival + 60.0 - $target)}]
         set cost [expr {($error > 20.0 ? 1e9 * $error : 0) + abs($dx - $px) + abs($dy - $py)}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $net
+            set best_driver $driver
         }
     }
+    # A tap buffer beside the chosen net's driver carries the long wire to the shard, so that the trunk
+    # net sees one input pin. With the shard's views from the SPEF (277.3 ps of insertion in place of
+    # 205.9 ps), four shards hung their wires on a first-level net of the tree, whose next buffers then
+    # took 104 to 109 ps at SS, and the gated launch registers of the ingress allocator came 139 ps
+    # after ingress 3's registers at FF on global routing (run closure-4, first route).
+    set tap [odb::dbInst_create $block $buffer_master "${name}_clock_tap"]
+    set tap_net [odb::dbNet_create $block "${name}_clk_tap"]
+    $tap_net setSigType CLOCK
+    [$tap findITerm A] connect $best
+    [$tap findITerm Y] connect $tap_net
+    if {$best_driver ne ""} {
+        lassign [$best_driver getLocation] tx ty
+    } else {
+        set tx [[[$block findBTerm clk] getBBox] xMin]
+        set ty [[[$block findBTerm clk] getBBox] yMin]
+    }
+    $tap setLocation $tx $ty
+    $tap setPlacementStatus PLACED
     set buffer [odb::dbInst_create $block $buffer_master "${name}_clock_buffer"]
     set through [odb::dbNet_create $block "${name}_clk"]
     $through setSigType CLOCK
-    [$buffer findITerm A] connect $best
+    [$buffer findITerm A] connect $tap_net
     [$buffer findITerm Y] connect $through
     $pin connect $through
     $buffer setLocation $px [expr {$py + ([$inst getOrient] eq "R0" ? -[ord::microns_to_dbu 1.0] : [ord::microns_to_dbu 1.0])}]
