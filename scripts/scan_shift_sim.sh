@@ -53,7 +53,12 @@ awk '{ printf "%x\n", $1 }' "$out/lengths.txt" > "$out/lengths.hex"
 # Build and shift
 tests/scan/cell_models.sh "$out/cells.v"
 start=$(date +%s)
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+# Verilator's hierarchical build runs make of its own, which must not inherit the environment of a
+# make that runs this script: under `make checks` the top's build once failed to link the shard's
+# block and once recursed into make without end until the machine ran out of memory (run
+# closure-3), also with MAKEFLAGS, MAKELEVEL and MFLAGS taken out; run directly, the same build
+# passed in 242 s. It gets only the path and the home folder.
+env -i PATH="$PATH" HOME="$HOME" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
     --top-module scan_shift_tb "${options[@]}" -j "${FRD_THREADS:-6}" -Mdir "$out/obj" -o scan_shift_tb \
     "$out/cells.v" "${netlists[@]}" tests/scan/scan_shift_tb.sv > "$out/build.log" 2>&1 \
     || { tail -20 "$out/build.log"; fail "the netlist does not build, see $out/build.log"; }
