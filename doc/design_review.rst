@@ -325,7 +325,8 @@ cases. Each is checked by the test or run in its last column.
      - Flat timing of the whole hierarchy, from the ingress allocator
        into each tap register: no spine crossing is among the misses of
        run closure-2, whose only setup miss (-9.6 ps at SS) is an
-       ingress valid into its slot's clock gate at the west end.
+       ingress valid into its slot's clock gate at the west end. In run
+       closure-3 flat setup passes at +4.9 ps.
    * - R7
      - The other crossings of the whole spine, ``req_credit`` of shards 3
        and 7 to the allocator, column bus 0 to the east end, the
@@ -341,7 +342,9 @@ cases. Each is checked by the test or run in its last column.
        closure-2 none of these crossings is among the setup misses. At
        FF the completion lanes into shard 7 read hold 10.4 ps short
        there, which the top's sign-off on the shard's views does not
-       show.
+       show; run closure-3 reads the same, and traced it to the views,
+       whose hold constraints at the shard's pins were too light (they
+       now read the SPEF, run closure-4).
    * - R8
      - The interface held a request to 14 cycles when no more than one
        other request entered its shard in the two cycles before it, but

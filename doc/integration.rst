@@ -338,6 +338,16 @@ The following figures rest on approximate models and are estimates.
   the routed shard at SS, TT and FF) and its abstract, not with the shard's
   netlist. ``scripts/flat_timing.tcl`` times the whole hierarchy from both
   levels' netlists and SPEF to check the boundary.
+- The views are nominal: their setup and hold constraints leave out the
+  shard's own 5% derates on its clock tree and input paths, about 10 ps of
+  hold at FF at ``cpl_valid[3]``. The top's ECO keeps 10 ps more margin at
+  the shards' data pins for it. A chip that times the shard from these
+  views should do the same.
+- Views written up to run closure-3 extracted the shard's parasitics in
+  their own session, which annotated lighter than the SPEF and put the fast
+  model's hold constraints about 26 ps under the shard's own timing (57.9
+  ps against 83.6 ps at ``cpl_valid[3]``). Since commit 0e7358a they read
+  the final SPEF (run closure-3).
 - The shard's IR analysis takes 5 mW for each ``fakeram_256x128`` and 2 mW
   for each ``fakeram7_256x32``, as the specification asks. The top's
   analysis draws the power of the table in section Supplies and bumps, with

@@ -271,11 +271,21 @@ cts                       clock trees with M5 wire RC, SRAM clock pins on regist
 route                     global route, repair at its parasitics (the top's on the placement
                           estimate, with ``repair_design`` after hold repair), antenna check,
                           filler and decap, detailed route on M1 to M6 (shard) or M7 (top)
+eco                       timing ECO on the routed database (``flow/eco.tcl``), each step a
+                          session of its own on the stage's extraction with the SPEF read before
+                          the SDC: at the top, clock buffers ahead of port registers more than
+                          20 ps early at SS and copies of a leaf's driver where its registers
+                          read over 50 ps of clock slew at TT; Vt swaps and sizing to 5 ps of
+                          setup (45 ps on paths from the top's inputs, 15 ps into the shards'
+                          pins), drivers sized for slew over 305 ps, delay buffers at the loads
+                          to 4 ps of hold at FF in both modes (14 ps into the shards' pins);
+                          only new and resized cells placed, only changed nets routed, filler
 final                     database, DEF and netlists, extraction for the record
 gds                       KLayout stream of the final DEF with the cells' GDS (and the shard's at
                           the top)
 views (shard)             abstract LEF and timing models of the routed shard at SS, TT and FF,
-                          one corner a session, from the SDC without a driving cell
+                          one corner a session, from the final SPEF and the SDC without a
+                          driving cell
 ========================  =======================================================================
 
 The shard's placement density is 0.62 against a 52% start, which leaves the
@@ -364,7 +374,7 @@ Make targets and CI
 top's (``place-top`` builds the shard's views first). Each stage keeps a
 stamp of its inputs' content under ``build/flow/LEVEL/``, and synthesis is
 cleaned and run again when its configuration, SDC or RTL changes. Runs use
-six threads (``FLOW_THREADS``).
+eight threads (``FLOW_THREADS``), which every stamp records.
 
 CI runs three targets. ``ci-flow`` takes the shard through global placement
 and reads both modes' SDC in OpenROAD: every SDC name must match, no endpoint

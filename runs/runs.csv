@@ -23,3 +23,7 @@ closure-1,frd_top,route,-53.6,,-9.6,0,,,38808,make from f7870f1; router 0 violat
 eco-functional-1,frd_shard,eco detailed route (stopped),,,,,5224,,36194,READ pass ECO on the final database of 40f6d0c: 150 cells added (one flop) and 5 removed; 4492 nets lose their wires; 9936 markers after the first pass and 5224 at 60% of the second; stopped at 15.2 GB (limit 14)
 closure-2,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make from a clean clone (stage content of 07316ec); SIGNOFF PASS; timing ECO stage made no edit; slew 290.9 ps; IR 0.25%/0.27%
 closure-2,frd_top,signoff (full),6.4,0,-9.6,0,,150080,38933,timing ECO routed clean (98 hold buffers, 47 resized, 0 markers); slew and setup closed; hold -9.6 ps at 101 ingress inputs (ECO read SDC before SPEF); clock slew 86.4 ps at TT; sign-off at 38f7dff
+closure-3a,frd_top,eco and checks,6.1,,2.1,0,,,39245,fourth timing ECO on the closure-2 route database at 38f7dff (SPEF before SDC): 320 hold buffers; 47 resized; 668 nets; 0 markers; shift hold +4.2 ps; port clocks 36.0/32.8 ps; flat func SS setup -9.3 ps and FF hold -10.2 ps; sign-off stopped for closure-3
+closure-3,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make at 54c7130 from the closure-2 build; shard ECO without edit; SIGNOFF PASS
+closure-3,frd_top,signoff (full),4.9,0,-7.6,0,0,150080,39281,make at 54c7130: ECO clock steps (4 delay buffers; 8 driver copies) and 344 hold buffers; 736 nets; 0 markers; clock slew TT 49.1 ps; hold -7.6 ps at 6 scan inputs behind changed clocks; SIGNOFF FAIL (stale clock slew pending row; hold open); port clocks 23.6/25.3 ps pass; flat FF hold -10.4 ps into shard 7 (shard views too light)
+closure-4,frd_top,route (stopped by the kernel),17.4,0,4.6,,,,,make at 82d4568 with views from the SPEF (shard insertion 277.3 ps): global route after repair; two earlier route tries (0e7358a and 6497eda) stopped at setup -79.2 and -83.2 ps after hold repair on a tree with four shards on each first-level net; the third route stopped for memory in its second detailed pass (25033 markers after the first)

@@ -8,22 +8,30 @@ identical shard partitions (`frd_shard`, three SRAM macros each) under one
 top (`frd_top`) that holds the crossbars, the AXI4-Lite registers and the
 configuration bus.
 
-![the top of run closure-2 with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-2-top.png)
+![the top of run closure-3 with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-3-top.png)
 
 The shard partition is signed off: `signoff run` gives SIGNOFF PASS on
-`frd_shard` built by make from a clean checkout (run closure-2), at +12.4 ps
-of setup slack at SS and +10.1 ps of hold slack at FF, within its outline
-goal of 13,720 um2 (13,718 um2). The top is not signed off. In run closure-2
-it was routed with no violation, and the timing ECO stage then sized 47
-drivers for slew and put in 98 hold buffers, whose routing ended with no
-marker. Its sign-off reads setup met (+6.4 ps), no slew miss, DRC and LVS
-clean, a `levels` failure because the shard's GDS had been written again
-(same records, new dates) after the shard's own sign-off, and two misses
-that stand in `signoff/pending`: hold at FF 9.6 ps
-short at 101 ingress inputs, which the ECO stage did not see because its
-sessions read the SDC before the parasitics (mended for the next run), and
-the clock slew at TT, 86.4 ps at 40 register clock pins against 60 ps, on
-five leaves whose far sinks hang on long wires (runs/closure-2.rst).
+`frd_shard` (runs closure-2 and closure-3), at +12.4 ps of setup slack at
+SS and +10.1 ps of hold slack at FF, within its outline goal of 13,720 um2
+(13,718 um2). The top is not signed off. In run closure-3 (commit 54c7130)
+its timing ECO stage took the routed closure-2 top to setup +4.9 ps, no
+slew miss, clock slew at TT 49.1 ps (was 86.4 ps) and all port skews
+within their limits, with DRC, LVS, levels, power (205.9 mW) and IR
+clean. One miss is open there: hold at FF 7.6 ps short at six scan inputs
+of registers whose clock the ECO's clock steps had changed, which the next
+ECO keeps a margin for (commit 04a0434).
+
+The same run showed that the shard's timing views were too light: written
+from parasitics extracted in their own session, the fast view read 57.9 ps
+of hold at a completion pin where the shard times 93.5 ps, so flat timing
+of the whole hierarchy misses hold by 10.4 ps into shard 7 while the top
+reads those paths as met. The views now come from the SPEF (commit 0e7358a), and the top is
+being built again from its floorplan on them (run closure-4); its clock
+tree needed a tap buffer per shard for the larger insertion delay
+(commit 82d4568), after which its global route reads +17.4 ps of setup and
++4.6 ps of hold. Its detailed route was stopped by the kernel for memory
+and runs again from the kept tree database. Run records: runs/closure-3.rst
+and the earlier ones in runs/.
 
 ## RTL freeze
 
@@ -40,15 +48,15 @@ review or a failing test, stated in its commit.
 |---|---|---|---|
 | throughput, bench workload | at least 3.0 requests per cycle | 3.116 | closure-2 sign-off bench, 07316ec |
 | ingress to dispatch, idle | at most 14 cycles | 13 | closure-2 sign-off bench |
-| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +6.4 ps | closure-2 sign-off; top at 38f7dff |
-| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -9.6 ps at FF in both modes, 101 ingress inputs (pending) | closure-2 sign-off; top at 38f7dff |
-| slew at SS | at most 320 ps | shard 290.9 ps; top no pin over | closure-2 sign-off |
-| clock slew at TT | at most 60 ps | shard 46.9 ps; top 86.4 ps at 40 register clock pins (pending) | closure-2 sign-off |
-| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 35.9 ps (SS) and 32.7 ps (FF), by `scripts/port_clocks.tcl` (pending) | closure-2 checks |
-| static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.88%, both levels added 1.75% and 2.16% | closure-2, the top before its ECO |
+| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +4.9 ps | closure-3 sign-off, 54c7130 |
+| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -7.6 ps at FF in both modes, 6 scan inputs (pending) | closure-3 sign-off, 54c7130 |
+| slew at SS | at most 320 ps | shard 290.9 ps; top 311.5 ps, no pin over | closure-3 sign-off |
+| clock slew at TT | at most 60 ps | shard 46.9 ps; top 49.1 ps | closure-3 sign-off |
+| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 23.6 ps (SS) and 25.3 ps (FF), by `scripts/port_clocks.tcl` | closure-3 checks |
+| static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.88%, both levels added 1.75% and 2.16% | closure-3 sign-off and checks |
 | die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-2 floorplan stages |
-| DRC, LVS, routing | clean | shard clean, 0 router violations (LVS by tracing, no deck for ASAP7); top LVS clean, 0 router violations after the timing ECO | closure-2 sign-off |
-| gate-level simulation, equivalence | pass | shard and top pass | closure-2 sign-off |
+| DRC, LVS, routing | clean | shard and top clean, 0 router markers after the top's timing ECO (LVS by tracing, no deck for ASAP7) | closure-3 sign-off |
+| gate-level simulation, equivalence | pass | shard and top pass | closure-3 sign-off |
 | cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis | closure-2 |
 | cells in the top, after its tree | about 18,000 | 38,808 (34,227 placed) | closure-2 |
 | SRAM macros | 24 | 24 | |
@@ -56,7 +64,7 @@ review or a failing test, stated in its commit.
 | coverage, lines and branches | at least 90% | 100% and 99.1% | signoff coverage, c7a2acd |
 | mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff top_function, 47d53d5 |
 | mutants, shard draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | shard closure-2 |
-| power, bench workload (TT) | | shard 23.22 mW, 16.3 of it the SRAMs | shard closure-2 |
+| power, bench workload (TT) | | shard 23.22 mW, 16.3 of it the SRAMs; top with its eight shards 205.9 mW | closure-3 sign-off |
 
 `WINDOW_DEPTH` stays at 16. At 14 the bench workload reaches only 2.96 to
 3.00 requests per cycle and at 12 only 2.66 to 2.82 (run window-depth-1),
@@ -66,27 +74,43 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-- The top is not signed off. Its hold misses at FF (-9.6 ps, 101 ingress
-  inputs) and its clock slew at TT (86.4 ps, 40 pins) stand in
-  `signoff/pending` with their causes. The timing ECO stage now reads the
-  SDC after the parasitics and saw 313 hold endpoints where it had seen 49;
-  its run on the closure-2 top had not ended when this was written.
-- The top of closure-2 was finished from an ECO database whose stage had
-  stopped in its report step after writing it (a missing count, mended in
-  commit 64f8e5a); its stamp was written by hand for the mended script. A
-  clean `make signoff` runs that stage again.
-- Flat timing of the whole hierarchy reads setup 9.6 ps short at SS in
-  `func` at one clock gate enable (`ing3_valid` into ingress 3's slot 0),
-  because the flat run counts the port budgets from the mean over every
-  register of the hierarchy, the shards' included.
-- The shards' input pins see slews up to 682 ps at SS on the routed top.
-  Sign-off sets no limit at a partition's pins, so no check fails.
+- The top is not signed off. Run closure-3 leaves one miss in
+  `signoff/pending`: hold at FF 7.6 ps short at six scan inputs of
+  registers whose clock the timing ECO's clock steps changed, since the
+  ECO's sessions have no parasitics for those nets. The ECO now keeps
+  15 ps more hold on such paths (commit 04a0434), not yet run.
+- Flat timing of the whole hierarchy reads hold 10.4 ps short at FF from
+  the completion lanes into shard 7 (both modes), because the shard's
+  timing views were written from parasitics extracted in their own
+  session and read its pins' hold constraints too light. The views now
+  read the SPEF (commit 0e7358a). A sign-off against the old views is
+  not taken as closure, so the top runs again from its floorplan on the
+  new views (run closure-4). Its global route passes (+17.4 ps setup,
+  +4.6 ps hold); its detailed route, stopped by the kernel for memory in
+  its second pass, the timing ECO, the final stage and both levels'
+  sign-off are still to run.
+- In run closure-3 the project's scan shift check failed at the top under
+  `make checks`: Verilator's hierarchical build did not link, and run again
+  under make it recursed into make until memory ran out. Verilator now
+  gets a clean environment (commit abc9660), and the same check under
+  make then passed through all 37 chains; a whole `make checks` on that
+  commit has not run yet.
+- The views are nominal: they leave out the shard's own 5% derates at its
+  pins (about 10 ps of hold at FF), for which the top's ECO keeps a margin.
+- The shards' input pins see slews up to 682 ps at SS on the routed top
+  (run closure-2). Sign-off sets no limit at a partition's pins, so no
+  check fails.
 - The functional ECO of the ECO revision (the READ pass bit, `make
   eco-shard`) computes and places its patch (150 cells with one flop, 0.41%
   of the shard's cells) on the closure-2 shard. Routing only the changed
   nets, its router came to 463 markers and stayed there for five passes
-  (run eco-functional-1), so the ECO revision's databases, its sign-off,
-  the top of the ECO revision and release 1.0 are open.
+  (run eco-functional-1). None of those markers stands where the router's
+  checker finds one on the base database (545 there), and 224 of them
+  touch gated-clock nets that the ECO had not ripped, most against the
+  supply rails, so the router moves untouched clock wires in the window.
+  Holding the other nets as fixed wires while the changed nets route is
+  the next try. The ECO revision's databases, its sign-off, the top of the
+  ECO revision and release 1.0 are open.
 
 The project's own checks, which `signoff` does not make, are
 `scripts/scan_shift_sim.sh` (scan shift through every chain, Verilator),
