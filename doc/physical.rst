@@ -286,6 +286,15 @@ gds                       KLayout stream of the final DEF with the cells' GDS (a
 views (shard)             abstract LEF and timing models of the routed shard at SS, TT and FF,
                           one corner a session, from the final SPEF and the SDC without a
                           driving cell
+eco_functional (shard,    the ECO revision on the base's final database
+ECO revision)             (``flow/eco_functional.tcl``): the patch computed from the two
+                          netlists (``scripts/eco_patch.py``), the new register on the
+                          ``CTRL`` gate's leaf and in its scan chain, only new cells placed;
+                          the changed nets routed in a session of their own
+                          (``scripts/eco_held_route.py``) in which every other signal net is a
+                          special net with its wires as fixed shapes, and given back its own
+                          wires afterwards; markers left after the passes take the changed
+                          nets at them and let go the held nets at them, three rounds at most
 ========================  =======================================================================
 
 The shard's placement density is 0.62 against a 52% start, which leaves the

@@ -3,8 +3,8 @@
 source flow/common.tcl
 source flow/eco_route.tcl
 
-# The markers that the first passes leave do not go away with more passes on this database, so
-# the rounds on the nets at them come early
+# Router passes of each run of the held route (scripts/eco_held_route.py): on this ECO the markers
+# stayed at 59 from the sixth pass, and the rounds on the nets at them take them out
 set ::eco_first_iterations 8
 set base $::env(FRD_ECO_BASE)
 set eco $out/eco
@@ -183,13 +183,20 @@ switch $step {
         }
         close $channel
 
-        set counts [eco_finish eco_functional]
+        # Routed with every other net held as special wires: routed among the other nets' wires
+        # in this session, the router moved untouched gated-clock wires of the window and left
+        # 463 markers against the rails that five more passes did not mend (run
+        # eco-functional-1)
+        set counts [eco_place eco_functional]
+        set counts [eco_route_held eco_functional $counts $eco/routed.odb]
         set route_seconds [expr {[clock seconds] - $begin - $patch_seconds}]
 
-        write_db $out/final.odb
-        write_def $out/final.def
-        write_verilog $out/final.v
-        write_verilog -include_pwr_gnd $out/final_pg.v
+        # Final database, netlist and parasitics from the routed database, in a session of its own
+        set ::env(FRD_ECO_STEP) finish
+        set ::env(FRD_ECO_ROUTED) $eco/routed.odb
+        set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(FRD_THREADS) $script >& $eco/finish.log} message]
+        unset ::env(FRD_ECO_STEP)
+        if {$failed} { error "eco: the final step failed, log in $eco/finish.log: $message" }
 
         # Report
         set cells 0
@@ -213,12 +220,24 @@ switch $step {
         }
         close $report
         puts [read [open $out/reports/eco_functional.rpt]]
+        puts [read [open $eco/finish.log]]
         if {[dict get $counts markers]} {
             error "eco: [dict get $counts markers] router markers left, see $out/reports/eco_functional.drc.rpt"
         }
+    }
+
+    finish {
+        read_views {slow}
+        read_db $::env(FRD_ECO_ROUTED)
+        write_db $out/final.odb
+        write_def $out/final.def
+        write_verilog $out/final.v
+        write_verilog -include_pwr_gnd $out/final_pg.v
 
         # Extracted for the record and the views; the database is written first, since extraction
         # drops the router's patches
+        set ::clock_tree_built 1
+        read_constraints func
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $out/final.spef
         report_stage eco_functional

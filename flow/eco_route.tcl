@@ -160,6 +160,14 @@ proc eco_begin {} {
 # Placement, routing and fill after the edits; returns the counts for the report
 proc eco_finish {name} {
     global out
+    set counts [eco_place $name]
+    return [eco_route_in_session $name $counts]
+}
+
+# Placement of new and resized cells, the changed nets' wires taken out, incremental global
+# route and fill; returns the counts so far, the changed nets in ::eco_rerouted
+proc eco_place {name} {
+    global out
     set block [ord::get_db_block]
     set counts [dict create added 0 swapped 0 resized 0 moved 0 removed 0 nets 0 markers 0 attempts 0]
 
@@ -277,6 +285,15 @@ proc eco_finish {name} {
     dict set counts fill_before [llength $::eco_fill]
     check_placement -verbose
     global_connect
+    set ::eco_rerouted $rerouted
+    set ::eco_free_cells [lmap inst $free {$inst getName}]
+    return $counts
+}
+
+# Detailed route of the changed nets in this session, with the others' wires in place
+proc eco_route_in_session {name counts} {
+    global out
+    set block [ord::get_db_block]
 
     # Detailed route of the changed nets, with the others' wires in place
     # The router can stop with DRT-1231 on pins of nets that were not touched, because a routed
@@ -333,6 +350,39 @@ proc eco_finish {name} {
         puts "eco: round $round of detailed route in [expr {[clock seconds] - $begin}] s, $markers markers"
     }
     dict set counts markers $markers
+    return $counts
+}
+
+# Detailed route of the changed nets in a session of its own (scripts/eco_held_route.py) in which
+# every other signal net is held as special wires, so that the router cannot move them; the
+# routed database is written to $routed. Returns the counts with the markers at the end.
+proc eco_route_held {name counts routed} {
+    global out
+    set folder [file dirname $routed]
+    file mkdir $folder
+    write_db $folder/placed.odb
+    set list [open $folder/held_nets.txt w]
+    puts $list [join $::eco_rerouted \n]
+    close $list
+    set list [open $folder/held_cells.txt w]
+    puts $list [join $::eco_free_cells \n]
+    close $list
+    set drc $out/reports/$name.drc.rpt
+    file delete -force $drc $folder/held_result.txt $routed
+    set begin [clock seconds]
+    set environment [list FRD_HELD_IN=$folder/placed.odb FRD_HELD_NETS=$folder/held_nets.txt FRD_HELD_CELLS=$folder/held_cells.txt FRD_HELD_OUT=$routed \
+                         FRD_HELD_DRC=$drc FRD_HELD_RESULT=$folder/held_result.txt FRD_HELD_ITERATIONS=$::eco_first_iterations]
+    if {[catch {exec env {*}$environment openroad -python -no_init -no_splash scripts/eco_held_route.py >& $folder/held_route.log} message]
+        || ![file exists $folder/held_result.txt] || ![file exists $routed]} {
+        error "eco: the held route failed, log in $folder/held_route.log: $message"
+    }
+    set result [open $folder/held_result.txt]
+    foreach line [split [string trim [read $result]] \n] {
+        dict set counts [lindex $line 0] [lindex $line 1]
+    }
+    close $result
+    dict incr counts nets [dict get $counts released]
+    puts "eco: held route in [expr {[clock seconds] - $begin}] s, [dict get $counts markers] markers, log in $folder/held_route.log"
     return $counts
 }
 

@@ -46,7 +46,7 @@ eco-shard: eco-synth-shard eco-tools eco-root
 	FRD_ECO_BASE=$(BASE_SHARD) FRD_ECO_NETLIST=build/flow/frd_shard/orfs/results/asap7/frd_shard/base/1_2_yosys.v \
 	    FRD_ECO_PYTHON=$(ECO_PYTHON) FRD_SCRIPT=flow/eco_functional.tcl FRD_PRODUCT=build/flow/frd_shard/final.odb \
 	    $(ECO_STAGE) frd_shard eco_functional $(BASE_SHARD)/final.stamp build/flow/frd_shard/synth.stamp \
-	    $(COMMON) flow/eco_route.tcl flow/eco_functional.tcl scripts/eco_patch.py
+	    $(COMMON) flow/eco_route.tcl flow/eco_functional.tcl scripts/eco_patch.py scripts/eco_held_route.py
 
 .PHONY: eco-gds-shard eco-views-shard eco-gds-top
 
@@ -66,12 +66,20 @@ eco-views-shard: eco-shard
 # base top is an input by its stamp only.
 eco-gds-top: eco-gds-shard eco-views-shard
 	@mkdir -p $(ECO_DIR)/flow/frd_top
-	@ln -sfn $(abspath $(TOP))/final.def $(ECO_DIR)/flow/frd_top/final.def
+	@for file in final.def final.odb final.spef final.v; do ln -sfn $(abspath $(TOP))/$$file $(ECO_DIR)/flow/frd_top/$$file; done
 	FRD_COMMAND="scripts/write_gds.sh frd_top" FRD_PRODUCT=build/flow/frd_top/final.gds \
 	    $(ECO_STAGE) frd_top gds $(abspath $(TOP))/final.stamp build/flow/frd_shard/gds.stamp \
 	    build/flow/frd_shard/views/frd_shard.lef scripts/write_gds.sh
 
-.PHONY: eco-count eco-scan-shift eco-signoff-shard
+# Timing models and abstract of the top over the ECO shards' views, one corner a session
+eco-views-top: eco-gds-top
+	@set -e; for corner in slow fast typical; do \
+	    FRD_CORNER=$$corner FRD_SCRIPT=flow/frd_top/views.tcl FRD_PRODUCT=build/flow/frd_top/views/frd_top_$$corner.lib \
+	        $(ECO_STAGE) frd_top views_$$corner $(abspath $(TOP))/final.stamp build/flow/frd_shard/views_$$corner.stamp \
+	        flow/common.tcl flow/frd_top/views.tcl constraints/frd_top_func.sdc; \
+	done
+
+.PHONY: eco-count eco-scan-shift eco-signoff-shard eco-views-top
 
 # Cells added, removed, resized or moved, first on a copy of the ECO layout with every tenth cell
 # moved by one site, which must fail, then on the ECO layout itself
