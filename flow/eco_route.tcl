@@ -355,34 +355,60 @@ proc eco_route_in_session {name counts} {
 
 # Detailed route of the changed nets in a session of its own (scripts/eco_held_route.py) in which
 # every other signal net is held as special wires, so that the router cannot move them; the
-# routed database is written to $routed. Returns the counts with the markers at the end.
+# routed database is written to $routed. Markers that a run leaves give the nets for the next
+# run on its result, three more runs at most. Returns the counts with the markers at the end.
 proc eco_route_held {name counts routed} {
     global out
     set folder [file dirname $routed]
     file mkdir $folder
     write_db $folder/placed.odb
-    set list [open $folder/held_nets.txt w]
-    puts $list [join $::eco_rerouted \n]
-    close $list
-    set list [open $folder/held_cells.txt w]
-    puts $list [join $::eco_free_cells \n]
-    close $list
+    foreach {file names} [list held_nets.txt $::eco_rerouted held_cells.txt $::eco_free_cells] {
+        set list [open $folder/$file w]
+        puts $list [join $names \n]
+        close $list
+    }
     set drc $out/reports/$name.drc.rpt
-    file delete -force $drc $folder/held_result.txt $routed
-    set begin [clock seconds]
-    set environment [list FRD_HELD_IN=$folder/placed.odb FRD_HELD_NETS=$folder/held_nets.txt FRD_HELD_CELLS=$folder/held_cells.txt FRD_HELD_OUT=$routed \
-                         FRD_HELD_DRC=$drc FRD_HELD_RESULT=$folder/held_result.txt FRD_HELD_ITERATIONS=$::eco_first_iterations]
-    if {[catch {exec env {*}$environment openroad -python -no_init -no_splash scripts/eco_held_route.py >& $folder/held_route.log} message]
-        || ![file exists $folder/held_result.txt] || ![file exists $routed]} {
-        error "eco: the held route failed, log in $folder/held_route.log: $message"
+    set input $folder/placed.odb
+    set nets $folder/held_nets.txt
+    file delete -force $routed
+    dict set counts attempts 0
+    dict set counts released 0
+    for {set run 0} {$run <= 3} {incr run} {
+        set begin [clock seconds]
+        set result $folder/held_result_$run.txt
+        set next $folder/held_next_$run.txt
+        set output $folder/held_$run.odb
+        file delete -force $drc $result $next $output
+        set environment [list FRD_HELD_IN=$input FRD_HELD_NETS=$nets FRD_HELD_ECO_NETS=$folder/held_nets.txt \
+                             FRD_HELD_CELLS=$folder/held_cells.txt FRD_HELD_OUT=$output FRD_HELD_DRC=$drc \
+                             FRD_HELD_RESULT=$result FRD_HELD_NEXT=$next FRD_HELD_ITERATIONS=$::eco_first_iterations]
+        set log $folder/held_route_$run.log
+        if {[catch {exec env {*}$environment openroad -python -no_init -no_splash scripts/eco_held_route.py >& $log} message]
+            || ![file exists $result] || ![file exists $output]} {
+            error "eco: the held route failed, log in $log: $message"
+        }
+        set values [dict create]
+        set channel [open $result]
+        foreach line [split [string trim [read $channel]] \n] {
+            dict set values [lindex $line 0] [lindex $line 1]
+        }
+        close $channel
+        dict incr counts attempts
+        dict incr counts released [dict get $values released]
+        dict set counts markers [dict get $values markers]
+        if {$run > 0} {
+            set channel [open $nets]
+            dict incr counts nets [llength [split [string trim [read $channel]] \n]]
+            close $channel
+        }
+        dict incr counts nets [dict get $values released]
+        puts "eco: held route run $run in [expr {[clock seconds] - $begin}] s, [dict get $values markers] markers,\
+              [dict get $values next] nets at them, log in $log"
+        set input $output
+        set nets $next
+        if {![dict get $values markers] || ![dict get $values next]} break
     }
-    set result [open $folder/held_result.txt]
-    foreach line [split [string trim [read $result]] \n] {
-        dict set counts [lindex $line 0] [lindex $line 1]
-    }
-    close $result
-    dict incr counts nets [dict get $counts released]
-    puts "eco: held route in [expr {[clock seconds] - $begin}] s, [dict get $counts markers] markers, log in $folder/held_route.log"
+    file copy -force $input $routed
     return $counts
 }
 

@@ -126,17 +126,38 @@ views-top: finish-top
 
 top: gds-top views-top
 
-# Hand-off views of both levels: GDS, LEF, Liberty, netlist, SPEF and SDC
+# Hand-off views of both levels of both revisions: GDS, LEF, Liberty, netlist, SPEF and SDC.
+# ASAP7 has one extraction rule set, so the SPEF of the three corners is one extraction, written
+# under each corner's name.
 HANDOFF = $(BUILD)/handoff
 
-handoff: shard top
-	rm -rf $(HANDOFF)
+# The SDC of one level and mode in the folder ROOT (the checkout, or the ECO revision's root),
+# then read in plain OpenSTA
+define handoff_sdc
 	@set -e; for level in frd_shard frd_top; do for mode in func shift; do \
-	    FRD_LEVEL=$$level FRD_MODE=$$mode FRD_THREADS=$(FLOW_THREADS) $(OPENROAD_SCRIPT) scripts/handoff_sdc.tcl \
-	        > $(BUILD)/flow/$$level/handoff_sdc_$$mode.log 2>&1 || { tail -n 5 $(BUILD)/flow/$$level/handoff_sdc_$$mode.log; exit 1; }; \
-	    FRD_LEVEL=$$level FRD_SDC=$(BUILD)/flow/$$level/handoff/$${level}_$$mode.sdc sta -no_init -no_splash -exit \
-	        scripts/handoff_sdc_check.tcl 2>&1 | grep '^HANDOFF SDC' | tee /dev/stderr | grep -q '^HANDOFF SDC PASS'; \
+	    (cd $(1) && FRD_LEVEL=$$level FRD_MODE=$$mode FRD_THREADS=$(FLOW_THREADS) $(OPENROAD_SCRIPT) scripts/handoff_sdc.tcl \
+	        > build/flow/$$level/handoff_sdc_$$mode.log 2>&1) || { tail -n 5 $(1)/build/flow/$$level/handoff_sdc_$$mode.log; exit 1; }; \
+	    (cd $(1) && FRD_LEVEL=$$level FRD_SDC=build/flow/$$level/handoff/$${level}_$$mode.sdc sta -no_init -no_splash -exit \
+	        scripts/handoff_sdc_check.tcl) 2>&1 | grep '^HANDOFF SDC' | tee /dev/stderr | grep -q '^HANDOFF SDC PASS'; \
 	done; done
+endef
+
+# The views of one revision: FLOW is its build/flow folder, DEST the hand-off folder
+define handoff_copy
+	@set -e; for level in frd_shard frd_top; do \
+	    mkdir -p $(2)/$$level; \
+	    cp -L $(1)/$$level/final.gds $(1)/$$level/final.v $(1)/$$level/views/*.lib $(1)/$$level/handoff/*.sdc $(2)/$$level/; \
+	    for corner in SS TT FF; do cp -L $(1)/$$level/final.spef $(2)/$$level/$${level}_$$corner.spef; done; \
+	done
+	cp $(SHARD)/views/frd_shard.lef $(TOP)/views/frd_top.lef $(2)/frd_shard/
+	mv $(2)/frd_shard/frd_top.lef $(2)/frd_top/
+	cp signoff/frd_shard.toml $(2)/frd_shard/port_budgets.toml
+endef
+
+handoff: shard top eco-views-top
+	rm -rf $(HANDOFF)
+	$(call handoff_sdc,.)
+	$(call handoff_sdc,$(ECO_ROOT))
 	@# The check on a constraint file that still sources the sign-off's helper, which must fail
 	@if FRD_LEVEL=frd_shard FRD_SDC=constraints/frd_shard_func.sdc sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl \
 	        > $(BUILD)/flow/frd_shard/handoff_sdc_bad.log 2>&1; then \
@@ -144,14 +165,11 @@ handoff: shard top
 	else \
 	    echo "constraints/frd_shard_func.sdc, failed as it must: $$(grep '^HANDOFF SDC' $(BUILD)/flow/frd_shard/handoff_sdc_bad.log)"; \
 	fi
-	for level in frd_shard frd_top; do \
-	    mkdir -p $(HANDOFF)/$$level && \
-	    cp $(BUILD)/flow/$$level/final.gds $(BUILD)/flow/$$level/final.v $(BUILD)/flow/$$level/final.spef \
-	        $(BUILD)/flow/$$level/views/*.lef $(BUILD)/flow/$$level/views/*.lib \
-	        $(BUILD)/flow/$$level/handoff/*.sdc $(HANDOFF)/$$level/ || exit 1; \
-	done
-	cp signoff/frd_shard.toml $(HANDOFF)/frd_shard/port_budgets.toml
-	ls -l $(HANDOFF)/*
+	$(call handoff_copy,$(BUILD)/flow,$(HANDOFF)/base)
+	$(call handoff_copy,$(ECO_DIR)/flow,$(HANDOFF)/eco)
+	@# The ECO shard's own abstract (its pins and obstructions are the base's, its layout is not)
+	cp $(ECO_DIR)/flow/frd_shard/views/frd_shard.lef $(HANDOFF)/eco/frd_shard/
+	ls -l $(HANDOFF)/*/*
 
 # CI: the shard through global placement, judged by the tools' own checks
 ci-flow: global-place-shard

@@ -10,14 +10,16 @@
 # stops the script.
 #
 # Markers that the router's passes leave sit between a changed net and a held one where the held
-# wire leaves the changed net no way. In up to three rounds, the changed nets at the markers lose
-# their wires, the held signal nets at them are let go with the guides that they had (clock nets
-# stay held, since the clock tree is frozen), and the router runs again. Letting go, from the start, every net with a wire on the pin layers over a new cell
+# wire leaves the changed net no way. The nets at them are written out (FRD_HELD_NEXT), but clock
+# nets that the ECO did not change, since the clock tree is frozen, and flow/eco_route.tcl runs
+# the script again on its result with them as the nets to route: they lose their wires and keep
+# their guides. A second route in one session stopped with DRT-0218 on such nets. Letting go, from the start, every net with a wire on the pin layers over a new cell
 # (FRD_HELD_OVER_CELLS=1, 921 nets on the shard's functional ECO) gave 4,099 markers after the
 # first pass against 761, so it is off by default.
 #
 # Environment: FRD_HELD_IN (database after the ECO's placement and incremental global route),
-# FRD_HELD_NETS (file of the nets to route, one a line), FRD_HELD_CELLS (new and resized cells),
+# FRD_HELD_NETS (file of the nets to route, one a line), FRD_HELD_ECO_NETS (the nets that the ECO
+# changed), FRD_HELD_NEXT (nets at the markers), FRD_HELD_CELLS (new and resized cells),
 # FRD_HELD_OUT (routed database), FRD_HELD_DRC (router's marker report), FRD_HELD_RESULT (counts,
 # one "key value" a line), FRD_THREADS, FRD_HELD_ITERATIONS (router passes a run),
 # FRD_HELD_OVER_CELLS.
@@ -196,6 +198,17 @@ def main():
     for point in list(block.getAccessPoints()):
         odb.dbAccessPoint.destroy(point)
 
+    # Listed nets that still have wires (nets at the markers of an earlier run) lose them; their
+    # guides stay
+    cleared = 0
+    for name in sorted(changed):
+        net = block.findNet(name)
+        if net is None:
+            raise RuntimeError("eco: no net %s to route" % name)
+        if net.getWire() is not None:
+            odb.dbWire.destroy(net.getWire())
+            cleared += 1
+
     buckets = cell_boxes(block, [line.strip() for line in open(os.environ["FRD_HELD_CELLS"]) if line.strip()])
 
     # Hold every other routed signal net, but those over the new cells
@@ -243,59 +256,26 @@ def main():
 
     marked_set = set(marked)
     design.evalTclString("set_thread_count %d" % threads)
-    attempts = 0
     begin = time.time()
     route(design, drc, iterations)
-    attempts += 1
     count, nets = markers(drc)
-    print("eco: held route in %.0f s, %d markers" % (time.time() - begin, count))
+    print("eco: held route of %d nets (%d had wires) in %.0f s, %d markers" % (len(changed), cleared, time.time() - begin, count))
     sys.stdout.flush()
 
-    # Markers that the passes leave: the routed nets at them lose their wires, and held nets at
-    # them are let go with their guides, and all of them are routed again, three times at most
-    for round_number in (1, 2, 3):
-        if not count:
-            break
-        cleared = set()
-        let_go = set()
-        for raw in nets:
-            # the report escapes a name's brackets and slashes, the database may not
-            name = next((n for n in (raw, raw.replace("\\", "")) if n in changed or n in held), raw)
-            if name in cleared or name in let_go:
-                continue
-            if name in changed:
-                net = block.findNet(name)
-                if net is not None and net.getWire() is not None:
-                    odb.dbWire.destroy(net.getWire())
-                    cleared.add(name)
-            elif name in held and held[name][0].getSigType() != "CLOCK":
-                net, wire = held.pop(name)
-                for swire in list(net.getSWires()):
-                    odb.dbSWire.destroy(swire)
-                net.clearSpecial()
-                for iterm in net.getITerms():
-                    if iterm.getId() in marked_set:
-                        iterm.clearSpecial()
-                for layer, via_layer, box, congested, jumper, to_term in guides[name]:
-                    guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
-                    guide.setIsJumper(jumper)
-                    guide.setIsConnectedToTerm(to_term)
-                odb.dbWire.destroy(wire)
-                let_go.add(name)
-                released.append(name)
-                changed.add(name)
-        if not cleared and not let_go:
-            print("eco: the markers touch no net that can be routed again, round %d not run" % round_number)
-            break
-        print("eco: round %d, %d routed nets at markers lose their wires, %d held nets are let go: %s"
-              % (round_number, len(cleared), len(let_go), " ".join(sorted(let_go)[:20])))
-        sys.stdout.flush()
-        begin = time.time()
-        route(design, drc, iterations)
-        attempts += 1
-        count, nets = markers(drc)
-        print("eco: round %d in %.0f s, %d markers" % (round_number, time.time() - begin, count))
-        sys.stdout.flush()
+    # The nets to route in a next run: those at the markers, but for clock nets that the ECO did
+    # not change, since the clock tree is frozen
+    eco_nets = set(line.strip() for line in open(os.environ["FRD_HELD_ECO_NETS"]) if line.strip())
+    following = set()
+    for raw in nets:
+        # the report escapes a name's brackets and slashes, the database may not
+        net = block.findNet(raw) or block.findNet(raw.replace("\\", ""))
+        if net is None or net.isSpecial() and net.getName() not in held:
+            continue
+        if net.getSigType() == "CLOCK" and net.getName() not in eco_nets:
+            continue
+        following.add(net.getName())
+    with open(os.environ["FRD_HELD_NEXT"], "w") as listing:
+        listing.write("".join(name + "\n" for name in sorted(following)))
 
     # Every changed net with two pins or more has wires now
     unrouted = [name for name in sorted(changed) if block.findNet(name) is not None
@@ -304,8 +284,8 @@ def main():
     if unrouted:
         raise RuntimeError("eco: %d changed nets have no wires after the route: %s" % (len(unrouted), " ".join(unrouted[:10])))
 
-    # The held nets get their own wires back
-    for net, wire in held.values():
+    # The held nets get their own wires and guides back
+    for name, (net, wire) in held.items():
         for swire in list(net.getSWires()):
             odb.dbSWire.destroy(swire)
         net.clearSpecial()
@@ -313,11 +293,15 @@ def main():
             if iterm.getId() in marked_set:
                 iterm.clearSpecial()
         wire.attach(net)
+        for layer, via_layer, box, congested, jumper, to_term in guides[name]:
+            guide = odb.dbGuide.create(net, layer, via_layer, box, congested)
+            guide.setIsJumper(jumper)
+            guide.setIsConnectedToTerm(to_term)
     design.writeDb(os.environ["FRD_HELD_OUT"])
     with open(os.environ["FRD_HELD_RESULT"], "w") as result:
-        result.write("markers %d\nattempts %d\nheld %d\nreleased %d\nseconds %d\n"
-                     % (count, attempts, len(held), len(released), time.time() - started))
-    print("eco: %d markers at the end, %d router runs, %.0f s" % (count, attempts, time.time() - started))
+        result.write("markers %d\nheld %d\nreleased %d\nnext %d\nseconds %d\n"
+                     % (count, len(held), len(released), len(following), time.time() - started))
+    print("eco: %d markers at the end, %d nets at them to route next, %.0f s" % (count, len(following), time.time() - started))
 
 
 main()
