@@ -659,9 +659,16 @@ switch $step {
             foreach file $edit_files {
                 source $file
             }
-            set counts [eco_finish eco]
+            if {$::eco_held_route} {
+                set counts [eco_place eco]
+                set counts [eco_route_held eco $counts $eco/held $out/eco.odb]
+            } else {
+                set counts [eco_finish eco]
+            }
         }
-        write_db $out/eco.odb
+        if {!$edits || !$::eco_held_route} {
+            write_db $out/eco.odb
+        }
         lappend times route [expr {[clock seconds] - $begin}]
 
         if {$edits} {

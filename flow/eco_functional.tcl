@@ -3,9 +3,6 @@
 source flow/common.tcl
 source flow/eco_route.tcl
 
-# Router passes of each run of the held route (scripts/eco_held_route.py): on this ECO the markers
-# stayed at 59 from the sixth pass, and the rounds on the nets at them take them out
-set ::eco_first_iterations 8
 set base $::env(FRD_ECO_BASE)
 set eco $out/eco
 file mkdir $eco $out/reports
@@ -188,7 +185,7 @@ switch $step {
         # 463 markers against the rails that five more passes did not mend (run
         # eco-functional-1)
         set counts [eco_place eco_functional]
-        set counts [eco_route_held eco_functional $counts $eco/routed.odb]
+        set counts [eco_route_held eco_functional $counts $eco $eco/routed.odb]
         set route_seconds [expr {[clock seconds] - $begin - $patch_seconds}]
 
         # Final database, netlist and parasitics from the routed database, in a session of its own

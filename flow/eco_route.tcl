@@ -101,6 +101,17 @@ proc eco_clone_driver {clone_name net_name driver_name load_pins x y} {
 # on the nets at them
 set ::eco_first_iterations 64
 
+# The changed nets route with every other net held (eco_route_held) rather than among the other
+# nets' wires in the ECO's own session (eco_route_in_session). In the session of the top's timing
+# ECO of run closure-4 (604 cells and 77 clock buffers added, 1,159 nets), the router read 749
+# markers from its fifth pass to its 64th, between the changed nets and wires of untouched nets
+# (the fabric bus, clock leaves) in the spine, as it had read 463 on the shard's functional ECO.
+set ::eco_held_route 1
+
+# Router passes of each held run: on the shard's functional ECO the markers stayed at 59 from the
+# sixth pass, and the next run on the nets at them takes them further
+set ::eco_held_iterations 8
+
 # Cells within this distance of a new or resized cell give up their nets' wires too (um); 0 takes
 # only the changed nets, and pins that the router then cannot reach are cleared as it reports them
 set ::eco_neighbour_reach 1.0
@@ -355,11 +366,11 @@ proc eco_route_in_session {name counts} {
 
 # Detailed route of the changed nets in a session of its own (scripts/eco_held_route.py) in which
 # every other signal net is held as special wires, so that the router cannot move them; the
-# routed database is written to $routed. Markers that a run leaves give the nets for the next
-# run on its result, three more runs at most. Returns the counts with the markers at the end.
-proc eco_route_held {name counts routed} {
+# routed database is written to $routed, the runs' files to $folder. Markers that a run leaves
+# give the nets for the next run on its result, three more runs at most. Returns the counts with
+# the markers at the end.
+proc eco_route_held {name counts folder routed} {
     global out
-    set folder [file dirname $routed]
     file mkdir $folder
     write_db $folder/placed.odb
     foreach {file names} [list held_nets.txt $::eco_rerouted held_cells.txt $::eco_free_cells] {
@@ -381,7 +392,7 @@ proc eco_route_held {name counts routed} {
         file delete -force $drc $result $next $output
         set environment [list FRD_HELD_IN=$input FRD_HELD_NETS=$nets FRD_HELD_ECO_NETS=$folder/held_nets.txt \
                              FRD_HELD_CELLS=$folder/held_cells.txt FRD_HELD_OUT=$output FRD_HELD_DRC=$drc \
-                             FRD_HELD_RESULT=$result FRD_HELD_NEXT=$next FRD_HELD_ITERATIONS=$::eco_first_iterations]
+                             FRD_HELD_RESULT=$result FRD_HELD_NEXT=$next FRD_HELD_ITERATIONS=$::eco_held_iterations]
         set log $folder/held_route_$run.log
         if {[catch {exec env {*}$environment openroad -python -no_init -no_splash scripts/eco_held_route.py >& $log} message]
             || ![file exists $result] || ![file exists $output]} {
