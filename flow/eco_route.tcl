@@ -367,7 +367,7 @@ proc eco_route_in_session {name counts} {
 # Detailed route of the changed nets in a session of its own (scripts/eco_held_route.py) in which
 # every other signal net is held as special wires, so that the router cannot move them; the
 # routed database is written to $routed, the runs' files to $folder. Markers that a run leaves
-# give the nets for the next run on its result, three more runs at most. Returns the counts with
+# give the nets for the next run on its result, five more runs at most. Returns the counts with
 # the markers at the end.
 proc eco_route_held {name counts folder routed} {
     global out
@@ -384,7 +384,7 @@ proc eco_route_held {name counts folder routed} {
     file delete -force $routed
     dict set counts attempts 0
     dict set counts released 0
-    for {set run 0} {$run <= 3} {incr run} {
+    for {set run 0} {$run <= 5} {incr run} {
         set begin [clock seconds]
         set result $folder/held_result_$run.txt
         set next $folder/held_next_$run.txt
