@@ -392,7 +392,8 @@ proc eco_route_held {name counts folder routed} {
         file delete -force $drc $result $next $output
         set environment [list FRD_HELD_IN=$input FRD_HELD_NETS=$nets FRD_HELD_ECO_NETS=$folder/held_nets.txt \
                              FRD_HELD_CELLS=$folder/held_cells.txt FRD_HELD_OUT=$output FRD_HELD_DRC=$drc \
-                             FRD_HELD_RESULT=$result FRD_HELD_NEXT=$next FRD_HELD_ITERATIONS=$::eco_held_iterations]
+                             FRD_HELD_RESULT=$result FRD_HELD_NEXT=$next FRD_HELD_ITERATIONS=$::eco_held_iterations \
+                             FRD_HELD_CLOCKS=[expr {$run >= 2}]]
         set log $folder/held_route_$run.log
         if {[catch {exec env {*}$environment openroad -python -no_init -no_splash scripts/eco_held_route.py >& $log} message]
             || ![file exists $result] || ![file exists $output]} {

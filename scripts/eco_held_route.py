@@ -10,16 +10,20 @@
 # stops the script.
 #
 # Markers that the router's passes leave sit between a changed net and a held one where the held
-# wire leaves the changed net no way. The nets at them are written out (FRD_HELD_NEXT), but clock
-# nets that the ECO did not change, since the clock tree is frozen, and flow/eco_route.tcl runs
-# the script again on its result with them as the nets to route: they lose their wires and keep
-# their guides. A second route in one session stopped with DRT-0218 on such nets. Letting go, from the start, every net with a wire on the pin layers over a new cell
+# wire leaves the changed net no way. The nets at them are written out (FRD_HELD_NEXT), and
+# flow/eco_route.tcl runs the script again on its result with them as the nets to route: they lose
+# their wires and keep their guides. A second route in one session stopped with DRT-0218 on such
+# nets. Clock nets that the ECO did not change are left out of the list unless FRD_HELD_CLOCKS is
+# 1, which the later runs set: on the shard's functional ECO the last marker was a short between
+# a new net and a held clock leaf's wire over the new cell's pin, which no run of the new net
+# alone mended. Their cells and connections stay; only the wire is drawn again. Letting go, from the start, every net with a wire on the pin layers over a new cell
 # (FRD_HELD_OVER_CELLS=1, 921 nets on the shard's functional ECO) gave 4,099 markers after the
 # first pass against 761, so it is off by default.
 #
 # Environment: FRD_HELD_IN (database after the ECO's placement and incremental global route),
 # FRD_HELD_NETS (file of the nets to route, one a line), FRD_HELD_ECO_NETS (the nets that the ECO
-# changed), FRD_HELD_NEXT (nets at the markers), FRD_HELD_CELLS (new and resized cells),
+# changed), FRD_HELD_NEXT (nets at the markers), FRD_HELD_CLOCKS, FRD_HELD_CELLS (new and resized
+# cells),
 # FRD_HELD_OUT (routed database), FRD_HELD_DRC (router's marker report), FRD_HELD_RESULT (counts,
 # one "key value" a line), FRD_THREADS, FRD_HELD_ITERATIONS (router passes a run),
 # FRD_HELD_OVER_CELLS.
@@ -265,13 +269,14 @@ def main():
     # The nets to route in a next run: those at the markers, but for clock nets that the ECO did
     # not change, since the clock tree is frozen
     eco_nets = set(line.strip() for line in open(os.environ["FRD_HELD_ECO_NETS"]) if line.strip())
+    let_go_clocks = os.environ.get("FRD_HELD_CLOCKS", "0") == "1"
     following = set()
     for raw in nets:
         # the report escapes a name's brackets and slashes, the database may not
         net = block.findNet(raw) or block.findNet(raw.replace("\\", ""))
         if net is None or net.isSpecial() and net.getName() not in held:
             continue
-        if net.getSigType() == "CLOCK" and net.getName() not in eco_nets:
+        if net.getSigType() == "CLOCK" and net.getName() not in eco_nets and not let_go_clocks:
             continue
         following.add(net.getName())
     with open(os.environ["FRD_HELD_NEXT"], "w") as listing:
