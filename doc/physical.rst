@@ -279,7 +279,10 @@ eco                       timing ECO on the routed database (``flow/eco.tcl``), 
                           setup (45 ps on paths from the top's inputs, 15 ps into the shards'
                           pins), drivers sized for slew over 305 ps, delay buffers at the loads
                           to 4 ps of hold at FF in both modes (14 ps into the shards' pins);
-                          only new and resized cells placed, only changed nets routed, filler
+                          only new and resized cells placed, filler; only changed nets routed,
+                          in runs with every other signal net held as fixed shapes (as for
+                          ``eco_functional`` below), since routed among them in the ECO's
+                          session the top's router stuck at 749 markers (run closure-4)
 final                     database, DEF and netlists, extraction for the record
 gds                       KLayout stream of the final DEF with the cells' GDS (and the shard's at
                           the top)

@@ -13,17 +13,19 @@ top-place-3,frd_top,place,91.7,0,10.0,4786,,,33070,rows only in the spine; AXI p
 top-place-4,frd_top,place,89.2,0,10.1,0,,5361,33092,north and south pins spread over the gap; with the shard of shard-place-2
 floorplan-check-bad,frd_shard,check,,,,,,,,check_floorplan.tcl and ci_flow_checks.tcl fail on a macro turned to R0
 window-depth-1,frd_shard,bench,,,,,,,,WINDOW_DEPTH 12 and 14 miss 3.0 requests per cycle; 16 kept
-shard-route-1,frd_shard,signoff (full),-4.3,-11.0,-2.4,0,1,5256,35397,first full sign-off; gatesim checks before reset, IR 0.77% at the narrow SRAMs, one lockup latch clock slew 67 ps
-shard-route-2,frd_shard,signoff (full),-22.0,-57.3,0.0,0,1,,35809,checks start at reset (gatesim passes), SRAM M5 grid (VDD passes, VSS 0.64%), setup miss on req_desc inputs, 7 clock pins at 62.8 ps
+shard-route-1,frd_shard,signoff (full),-4.3,-11.0,-2.4,0,1,5256,35397,"first full sign-off; gatesim checks before reset, IR 0.77% at the narrow SRAMs, one lockup latch clock slew 67 ps"
+shard-route-2,frd_shard,signoff (full),-22.0,-57.3,0.0,0,1,,35809,"checks start at reset (gatesim passes), SRAM M5 grid (VDD passes, VSS 0.64%), setup miss on req_desc inputs, 7 clock pins at 62.8 ps"
 top-route-1,frd_top,signoff (full),-109.7,-1048,-89.6,0,0,,40183,first full sign-off on the shard-route-1 views; flat -266.8 ps across the spine; IR 5.9%; LEF and LVS against the moved shard pins
 shard-route-3,frd_shard,signoff (full),18.6,0,7.4,0,0,5374,35901,pins fixed at the floorplan; 256x32 macros under the M7 pair with a 2 um gap; clock slew 36.8 ps; IR 0.27%/0.26%; sdc config and mutants (25 of 30) miss
-top-route-2,frd_top,signoff (full),-41.2,-1319,-64.1,0,,,39274,tap registers and M7 channels: spine crossing closes (flat -41.2 ps at the west end), IR 1.49%/1.88%, LVS and gatesim pass; aclk hold -38.3 ps (FF), AXI input slew
+top-route-2,frd_top,signoff (full),-41.2,-1319,-64.1,0,,,39274,"tap registers and M7 channels: spine crossing closes (flat -41.2 ps at the west end), IR 1.49%/1.88%, LVS and gatesim pass; aclk hold -38.3 ps (FF), AXI input slew"
 closure-1,frd_shard,signoff (full),14.4,0,9.8,0,0,,36186,make from a clean checkout of f7870f1; only fail: 59 window pins at up to 349 ps slew (one BUFx10 with 54 loads); die 13718.26 um2
 closure-1,frd_top,route,-53.6,,-9.6,0,,,38808,make from f7870f1; router 0 violations; machine replaced during sign-off (verdict not recorded); flat func SS setup -38.2 ps
 eco-functional-1,frd_shard,eco detailed route (stopped),,,,,5224,,36194,READ pass ECO on the final database of 40f6d0c: 150 cells added (one flop) and 5 removed; 4492 nets lose their wires; 9936 markers after the first pass and 5224 at 60% of the second; stopped at 15.2 GB (limit 14)
 closure-2,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make from a clean clone (stage content of 07316ec); SIGNOFF PASS; timing ECO stage made no edit; slew 290.9 ps; IR 0.25%/0.27%
-closure-2,frd_top,signoff (full),6.4,0,-9.6,0,,150080,38933,timing ECO routed clean (98 hold buffers, 47 resized, 0 markers); slew and setup closed; hold -9.6 ps at 101 ingress inputs (ECO read SDC before SPEF); clock slew 86.4 ps at TT; sign-off at 38f7dff
+closure-2,frd_top,signoff (full),6.4,0,-9.6,0,,150080,38933,"timing ECO routed clean (98 hold buffers, 47 resized, 0 markers); slew and setup closed; hold -9.6 ps at 101 ingress inputs (ECO read SDC before SPEF); clock slew 86.4 ps at TT; sign-off at 38f7dff"
 closure-3a,frd_top,eco and checks,6.1,,2.1,0,,,39245,fourth timing ECO on the closure-2 route database at 38f7dff (SPEF before SDC): 320 hold buffers; 47 resized; 668 nets; 0 markers; shift hold +4.2 ps; port clocks 36.0/32.8 ps; flat func SS setup -9.3 ps and FF hold -10.2 ps; sign-off stopped for closure-3
 closure-3,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make at 54c7130 from the closure-2 build; shard ECO without edit; SIGNOFF PASS
 closure-3,frd_top,signoff (full),4.9,0,-7.6,0,0,150080,39281,make at 54c7130: ECO clock steps (4 delay buffers; 8 driver copies) and 344 hold buffers; 736 nets; 0 markers; clock slew TT 49.1 ps; hold -7.6 ps at 6 scan inputs behind changed clocks; SIGNOFF FAIL (stale clock slew pending row; hold open); port clocks 23.6/25.3 ps pass; flat FF hold -10.4 ps into shard 7 (shard views too light)
 closure-4,frd_top,route (stopped by the kernel),17.4,0,4.6,,,,,make at 82d4568 with views from the SPEF (shard insertion 277.3 ps): global route after repair; two earlier route tries (0e7358a and 6497eda) stopped at setup -79.2 and -83.2 ps after hold repair on a tree with four shards on each first-level net; the third route stopped for memory in its second detailed pass (25033 markers after the first)
+closure-4,frd_top,eco (held route running),-16.1,-31.5,-10.1,0,,,,make at 7d7ab32 from the kept tree database (82d4568 tap buffers): global route +17.4/+4.6 ps after repair; detailed route 25033/5709/4156/159/7/0 markers in 2 h 07; on its extraction setup -16.1 ps and FF hold -10.1 (func) and -103.6 ps (shift) with 47 slew pins; timing ECO (77 clock delay buffers for ingress port registers 27 to 45 ps early; 9 driver copies; 58 SLVT; 527 hold buffers) stuck at 749 markers routing in its own session (passes 5 to 64 and a marker round); ECO again with the held route at 2213882
+eco-functional-2,frd_shard,eco route (trial),,,,,,,37794,functional ECO (READ pass bit) on the closure-2 shard: held route of 341 changed nets with every other net held as special wires; runs of 31/4/2/1 markers then 0 with a clock leaf drawn again (last two runs by hand); 26 untouched nets drawn again; 35959 as before; 21.7 GB

@@ -1,0 +1,103 @@
+closure-4: the top on the shard's views from the SPEF
+=====================================================
+
+Run closure-4 builds the top again from its floorplan on the shard views that
+are written from the shard's SPEF (commit 0e7358a), in the clean clone
+``/work/rel6`` with its own build folder, ``FLOW_THREADS=8``. The shard of
+the same clone gives SIGNOFF PASS (``signoff run signoff/frd_shard.toml``,
+not recorded, at commit 7d7ab32). The record of the earlier route tries is
+in the closure-3 record, section closure-4; this record takes the run from
+the kept tree database of commit 82d4568 (tap buffers per shard) on, by
+``make top FLOW_THREADS=8`` at commit 7d7ab32.
+
+Route
+-----
+
+Global route and its repairs, from the stage's reports:
+
+=====================================  ==========  ==========
+Point                                  setup (ps)  hold (ps)
+=====================================  ==========  ==========
+global route, SDC read again                -17.9       -23.2
+after setup repair                           -0.5       -23.2
+after hold repair (1,109 buffers)           +17.4        +4.6
+=====================================  ==========  ==========
+
+Detailed route on eight threads took 2 h 07 min (peak 19.0 GB) and read
+25,033, 5,709, 4,156, 159, 7 and 0 markers in its passes. On the routed
+database the timing ECO's first session (SPEF from the stage's extraction,
+read before the SDC) measured:
+
+=====================================  ==========
+Figure                                 value
+=====================================  ==========
+setup, SS, ``func``                    -16.1 ps (TNS -31.5 ps)
+hold, SS, ``func``                     +26.0 ps
+hold, FF, ``func``                     -10.1 ps
+hold, FF, ``shift``                    -103.6 ps
+pins over the slew limit, SS           47
+=====================================  ==========
+
+So setup reads 33.5 ps worse after detailed routing than on the global
+route's parasitics, where closure-3 had gained.
+
+Timing ECO
+----------
+
+The ECO's sessions made these edits (``eco/*.tcl`` of the stage):
+
+=====================================  ==========
+Step                                   edits
+=====================================  ==========
+``clock_skew``: delay buffers ahead    77
+of port registers >20 ps early (SS)
+``clock_slew``: copies of leaf         9
+drivers
+setup: cells to SLVT                   58 (and 52 drivers sized for slew)
+hold, ``func``: delay buffers          268
+hold, ``shift``: delay buffers         259
+=====================================  ==========
+
+The port registers that the ``clock_skew`` step found early are the ingress
+lanes' (``u_ingress0`` to ``u_ingress3``: ``ing_ready``, ``accepted``,
+``count``, ``slot_busy``, ``first_valid``, ``second_valid``), at 481 to
+500 ps against a mean of 526.4 ps at SS, 27 to 45 ps early. In closure-3
+only four registers were early. The tree stage had placed them on leaves
+near the mean on its estimates (mean 542.5 ps); after routing the shards'
+longer insertion delay moves the mean, which the ingress leaves do not
+follow. Setup after the edits read +19.2 ps and hold +4.0 ps (``func``)
+and +5.1 ps (``shift``) at FF on the route's extraction.
+
+Placement moved only the 613 new cells and the 52 sized drivers, and 1,159 nets lost
+their wires. The
+detailed route in the ECO's own session stopped once with DRT-1231 on an
+untouched net (``u_column_fifo1/_0141_``, whose wires then went too) and
+then read 3,736, 1,450, 1,408 and 758 markers in its first passes and 749
+from its fifth pass to its 64th (5,595 s). The markers lie in the spine
+between y = 120 and 160 um, between the changed nets and wires that the
+ECO had not touched (fabric bus ``bus_desc``, clock leaves of the ingress
+slots and of the ingress allocator's launch registers): 313 shorts, 213
+spacing, 178 end-of-line keep-out, 45 others. That is the pattern of the
+shard's functional ECO in run eco-functional-1 (463 markers that the
+router did not mend), where the held route of run eco-functional-2 took
+the markers down to 31 after its first run. The stage's marker round took
+the wires of 466 nets at the markers out and routed again; its first pass
+read 4,320 markers at 80%.
+
+What this run changed
+---------------------
+
+- The timing ECO routes its changed nets by the held route as well
+  (commit 279586f), each run eight passes, with the runs on the nets at
+  the markers after it.
+- Not yet changed: the tree stage's balance of the ingress lanes' port
+  registers against the mean after routing, which made 77 of the ECO's
+  clock buffers and, through the hold margin on paths at changed clocks
+  (15 ps), many of its hold buffers.
+
+Open
+----
+
+The ECO's marker round, the final stage, GDS, views, the top's sign-off and
+the project's checks of this run had not ended when this record was
+written; no figure of them is taken here.

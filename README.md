@@ -29,9 +29,15 @@ reads those paths as met. The views now come from the SPEF (commit 0e7358a), and
 being built again from its floorplan on them (run closure-4); its clock
 tree needed a tap buffer per shard for the larger insertion delay
 (commit 82d4568), after which its global route reads +17.4 ps of setup and
-+4.6 ps of hold. Its detailed route was stopped by the kernel for memory
-and runs again from the kept tree database. Run records: runs/closure-3.rst
-and the earlier ones in runs/.
++4.6 ps of hold. Its detailed route ends with no marker, at setup -16.1 ps
+and hold -10.1 ps (FF) on the route's extraction, but the timing ECO's
+router, routing 1,159 changed nets among the others in its own session,
+stuck at 749 markers from its fifth pass to its 64th. The functional ECO
+had met the same wall (463 markers), and routing the changed nets with
+every other net held as fixed shapes took it to 31 markers in one run
+(run eco-functional-2), so the timing ECO now routes that way too
+(commit 279586f). Run records: runs/closure-4.rst, runs/eco-functional-2.rst,
+runs/closure-3.rst and the earlier ones in runs/.
 
 ## RTL freeze
 
@@ -85,10 +91,16 @@ buffers add about 4,600 cells to the shard after placement.
   session and read its pins' hold constraints too light. The views now
   read the SPEF (commit 0e7358a). A sign-off against the old views is
   not taken as closure, so the top runs again from its floorplan on the
-  new views (run closure-4). Its global route passes (+17.4 ps setup,
-  +4.6 ps hold); its detailed route, stopped by the kernel for memory in
-  its second pass, the timing ECO, the final stage and both levels'
-  sign-off are still to run.
+  new views (run closure-4). Its route ends clean (setup -16.1 ps and
+  hold -10.1 ps at FF on its extraction, 47 slew pins, for the ECO to
+  mend); the ECO's edits (77 clock buffers ahead of the ingress lanes'
+  port registers, which came 27 to 45 ps early, 527 hold buffers) could
+  not be routed in the ECO's session (749 markers). The held route is the
+  next try; the final stage and both levels' sign-off of this run are
+  still to run.
+- The tree stage balances the ingress lanes' port registers on its
+  estimates; after routing they came 27 to 45 ps ahead of the mean at SS
+  in run closure-4, and the ECO had to delay them (77 clock buffers).
 - In run closure-3 the project's scan shift check failed at the top under
   `make checks`: Verilator's hierarchical build did not link, and run again
   under make it recursed into make until memory ran out. Verilator now
@@ -103,13 +115,15 @@ buffers add about 4,600 cells to the shard after placement.
 - The functional ECO of the ECO revision (the READ pass bit, `make
   eco-shard`) computes and places its patch (150 cells with one flop, 0.41%
   of the shard's cells) on the closure-2 shard. Routing only the changed
-  nets, its router came to 463 markers and stayed there for five passes
-  (run eco-functional-1). None of those markers stands where the router's
-  checker finds one on the base database (545 there), and 224 of them
-  touch gated-clock nets that the ECO had not ripped, most against the
-  supply rails, so the router moves untouched clock wires in the window.
-  Holding the other nets as fixed wires while the changed nets route is
-  the next try. The ECO revision's databases, its sign-off, the top of the
+  nets among the others, its router came to 463 markers and stayed there
+  for five passes (run eco-functional-1). Routed with every other signal
+  net held as fixed shapes (`scripts/eco_held_route.py`), the first run
+  ended at 31 markers, and runs on the nets at the markers took them to 4,
+  2, 1 and 0, the last one with a clock leaf over a new cell's pin drawn
+  again; 26 untouched nets were drawn again and 35,959 stayed as they were
+  (run eco-functional-2, the last two runs by hand). The held route needs
+  about 22 GB on the shard. The stage has not run end to end with these
+  runs yet, so the ECO revision's databases, its sign-off, the top of the
   ECO revision and release 1.0 are open.
 
 The project's own checks, which `signoff` does not make, are
@@ -153,4 +167,5 @@ flow through global placement of `frd_shard` with its constraint, macro and
 supply checks, `signoff run --early` at both levels, and the floorplan and
 scan check. `make bench` runs the testbench alone, `make model` the models,
 `make shard` and `make top` each level to GDS and its views, `make handoff`
-the hand-off views of both levels, and `make signoff` the whole sign-off.
+the hand-off views of both levels in both revisions (base and ECO; not run
+yet), and `make signoff` the whole sign-off.
