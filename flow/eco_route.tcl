@@ -108,9 +108,11 @@ set ::eco_first_iterations 64
 # (the fabric bus, clock leaves) in the spine, as it had read 463 on the shard's functional ECO.
 set ::eco_held_route 1
 
-# Router passes of each held run: on the shard's functional ECO the markers stayed at 59 from the
-# sixth pass, and the next run on the nets at them takes them further
-set ::eco_held_iterations 8
+# Last router pass of each held run. The router's seventh pass ("stubborn tiles") took the held
+# route from 17 to over 42 GB on the top (run closure-4, stopped by the kernel) and from 14 to
+# 22 GB on the shard, where the markers stood at 59 from the sixth pass on; so each run ends
+# after its sixth pass, and the next run on the nets at the markers takes them further.
+set ::eco_held_iterations 5
 
 # Cells within this distance of a new or resized cell give up their nets' wires too (um); 0 takes
 # only the changed nets, and pins that the router then cannot reach are cleared as it reports them
