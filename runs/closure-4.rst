@@ -84,12 +84,29 @@ the markers down to 31 after its first run. The stage's marker round took
 the wires of 466 nets at the markers out and routed again; its first pass
 read 4,320 markers at 80%.
 
+The timing ECO with the held route
+----------------------------------
+
+The stage ran again at commit 2213882, with the changed nets routed by the
+held route (41,314 nets held as fixed shapes, 515,858 rectangles and
+525,493 vias, 1,159 nets to route). The shard's stages ran again before it
+since their scripts had changed; its views came out byte for byte as
+before, so the top kept its route. The first held run read 1,415, 228, 205,
+100, 88 and 88 markers in its first six passes (in place of 3,736, 1,450,
+1,408, 758 and 749 in the ECO's session), and in its seventh pass, the
+router's first on stubborn tiles, its memory rose from 16.9 GB to 29.8 GB
+within four minutes and on to 42 GB, where the kernel stopped it. On the
+shard's functional ECO the same pass had taken the held route from 14 to
+22 GB. Each held run now ends after its sixth pass (commit 1ccccd3) and the
+next run routes the nets at the markers, and the stage runs again at that
+commit.
+
 What this run changed
 ---------------------
 
 - The timing ECO routes its changed nets by the held route as well
-  (commit 279586f), each run eight passes, with the runs on the nets at
-  the markers after it.
+  (commit 279586f), each run six passes (commit 1ccccd3), with the runs on
+  the nets at the markers after it.
 - Not yet changed: the tree stage's balance of the ingress lanes' port
   registers against the mean after routing, which made 77 of the ECO's
   clock buffers and, through the hold margin on paths at changed clocks

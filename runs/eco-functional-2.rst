@@ -85,7 +85,12 @@ Run  nets to route                                time     markers after each ro
      by hand
 ===  ===========================================  =======  =================================
 
-Each run is limited to eight router passes (``-droute_end_iter 8``).
+Each run was limited by ``-droute_end_iter 8``. The memory of run 0 rose
+from 14 to 22 GB in its seventh pass (the router's first on stubborn
+tiles), which gained no marker (59 before and after it; the eighth pass
+gave 31); on the top the same pass went past 42 GB (run closure-4), so the
+runs now end after the sixth pass (commit 1ccccd3) and leave the rest to
+the next run.
 
 The marker that runs 3 and 4 left was a short on M2 between the new net and
 the held clock leaf ``clknet_4_13__leaf_u_window/g_entry[2].gated_clk``'s wire over the new cell's pin; with the leaf's wire

@@ -34,9 +34,9 @@ and hold -10.1 ps (FF) on the route's extraction, but the timing ECO's
 router, routing 1,159 changed nets among the others in its own session,
 stuck at 749 markers from its fifth pass to its 64th. The functional ECO
 had met the same wall (463 markers), and routing the changed nets with
-every other net held as fixed shapes took it to 31 markers in one run
+every other net held as fixed shapes took it to 0 markers in five runs
 (run eco-functional-2), so the timing ECO now routes that way too
-(commit 279586f). Run records: runs/closure-4.rst, runs/eco-functional-2.rst,
+(commits 279586f and 1ccccd3) and runs again. Run records: runs/closure-4.rst, runs/eco-functional-2.rst,
 runs/closure-3.rst and the earlier ones in runs/.
 
 ## RTL freeze
@@ -95,9 +95,12 @@ buffers add about 4,600 cells to the shard after placement.
   hold -10.1 ps at FF on its extraction, 47 slew pins, for the ECO to
   mend); the ECO's edits (77 clock buffers ahead of the ingress lanes'
   port registers, which came 27 to 45 ps early, 527 hold buffers) could
-  not be routed in the ECO's session (749 markers). The held route is the
-  next try; the final stage and both levels' sign-off of this run are
-  still to run.
+  not be routed in the ECO's session (749 markers). With the held route
+  the first run came to 88 markers in six passes, and then the router's
+  pass on stubborn tiles took it past 42 GB, where the kernel stopped it;
+  the runs now end after six passes (commit 1ccccd3) and the ECO runs
+  again. The final stage and both levels' sign-off of this run are still
+  to run.
 - The tree stage balances the ingress lanes' port registers on its
   estimates; after routing they came 27 to 45 ps ahead of the mean at SS
   in run closure-4, and the ECO had to delay them (77 clock buffers).
