@@ -610,7 +610,7 @@ switch $step {
         # The stage: each session in a process of its own, then placement and routing here
         set started [clock seconds]
         foreach file [glob -nocomplain $eco/*] {
-            file delete $file
+            file delete -force $file
         }
         set times {}
         proc session {name settings} {
