@@ -98,8 +98,16 @@ router's first on stubborn tiles, its memory rose from 16.9 GB to 29.8 GB
 within four minutes and on to 42 GB, where the kernel stopped it. On the
 shard's functional ECO the same pass had taken the held route from 14 to
 22 GB. Each held run now ends after its sixth pass (commit 1ccccd3) and the
-next run routes the nets at the markers, and the stage runs again at that
-commit.
+next run routes the nets at the markers. The stage's rerun at that commit
+stopped at once, because its start did not clear the held route's
+subfolder (mended in commit cbd8c96), and it runs again at that commit.
+
+The shard of this clone, whose stages had run again with the changed ECO
+scripts (no edit, views byte for byte as before), gives SIGNOFF PASS at
+commit 2213882 (``signoff run signoff/frd_shard.toml --record``, four
+jobs: 28 passed; not applicable frozen, antenna, rebuilt, levels, faults,
+record), at setup +12.4 ps (SS) and hold +10.1 ps (FF), IR drop 0.27%,
+power 23.2 mW, as in closure-3.
 
 What this run changed
 ---------------------

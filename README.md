@@ -11,7 +11,7 @@ configuration bus.
 ![the top of run closure-3 with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-3-top.png)
 
 The shard partition is signed off: `signoff run` gives SIGNOFF PASS on
-`frd_shard` (runs closure-2 and closure-3), at +12.4 ps of setup slack at
+`frd_shard` (runs closure-2, closure-3 and closure-4), at +12.4 ps of setup slack at
 SS and +10.1 ps of hold slack at FF, within its outline goal of 13,720 um2
 (13,718 um2). The top is not signed off. In run closure-3 (commit 54c7130)
 its timing ECO stage took the routed closure-2 top to setup +4.9 ps, no
