@@ -101,6 +101,11 @@ shard's functional ECO the same pass had taken the held route from 14 to
 next run routes the nets at the markers. The stage's rerun at that commit
 stopped at once, because its start did not clear the held route's
 subfolder (mended in commit cbd8c96), and it runs again at that commit.
+There its first held run read the same 1,415, 228, 205, 100, 88 and 88
+markers and ended after the sixth pass at 88 markers in 1,548 s, with a
+peak of 13.2 GB, and named 141 nets at them; the second run, on those
+nets, read 365 markers after its first pass. It had not ended when this
+record was written.
 
 The shard of this clone, whose stages had run again with the changed ECO
 scripts (no edit, views byte for byte as before), gives SIGNOFF PASS at
