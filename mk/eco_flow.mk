@@ -67,6 +67,8 @@ eco-views-shard: eco-shard
 eco-gds-top: eco-gds-shard eco-views-shard
 	@mkdir -p $(ECO_DIR)/flow/frd_top
 	@for file in final.def final.odb final.spef final.v; do ln -sfn $(abspath $(TOP))/$$file $(ECO_DIR)/flow/frd_top/$$file; done
+	@mkdir -p $(ECO_DIR)/flow/frd_top/reports
+	@ln -sfn $(abspath $(TOP))/reports/scan_chains.rpt $(ECO_DIR)/flow/frd_top/reports/scan_chains.rpt
 	FRD_COMMAND="scripts/write_gds.sh frd_top" FRD_PRODUCT=build/flow/frd_top/final.gds \
 	    $(ECO_STAGE) frd_top gds $(abspath $(TOP))/final.stamp build/flow/frd_shard/gds.stamp \
 	    build/flow/frd_shard/views/frd_shard.lef scripts/write_gds.sh
@@ -109,5 +111,49 @@ eco-scan-shift: eco-shard
 	@cd $(ECO_ROOT) && diff build/flow/frd_shard/reports/scan_chains.rpt $(BASE_SHARD)/reports/scan_chains.rpt | grep '^[<>]' || true
 	cd $(ECO_ROOT) && CHECK_OUT=build/checks FRD_THREADS=$(FLOW_THREADS) scripts/scan_shift_sim.sh frd_shard
 
+# Sign-off of the ECO revision's two levels, each in a folder of its own under ECO_SIGNOFF_OUT
+ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/eco
+
+.PHONY: eco-signoff-top eco-checks eco-signoff
+
 eco-signoff-shard: eco-gds-shard eco-tb
-	signoff run signoff/frd_shard_eco.toml --out $(SIGNOFF_OUT)/frd_shard_eco
+	signoff run signoff/frd_shard_eco.toml --out $(ECO_SIGNOFF_OUT)/frd_shard
+
+eco-signoff-top: eco-gds-top eco-tb
+	signoff run signoff/frd_top_eco.toml --out $(ECO_SIGNOFF_OUT)/frd_top
+
+# The project's own checks on the ECO revision, run in its root folder, where build/flow/frd_shard
+# is the ECO shard and build/flow/frd_top holds the base top's final files: flat timing in both
+# modes at SS and FF, port register clocks, scan shift through every chain and four-state reset at
+# both levels, the level figures, and both levels' IR drop added from the revision's sign-off.
+# Each part runs even when an earlier one fails, and the target fails if any did.
+eco-checks: eco-gds-top eco-views-shard
+	@status=0; \
+	for mode in func shift; do for corner in slow fast; do \
+	    log=build/flow/flat_$${mode}_$$corner.log; \
+	    (cd $(ECO_ROOT) && FRD_MODE=$$mode FRD_CORNER=$$corner sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1) || status=1; \
+	    grep -E '^FLAT (PASS|FAIL)' $(ECO_ROOT)/$$log | sed 's/^/ECO /' || { echo "FLAT FAIL: ECO $$mode $$corner did not finish"; status=1; }; \
+	done; done; \
+	for level in frd_shard frd_top; do \
+	    for corner in slow fast; do \
+	        log=build/flow/$$level/port_clocks_$$corner.log; \
+	        (cd $(ECO_ROOT) && FRD_LEVEL=$$level FRD_CORNER=$$corner FRD_THREADS=$(FLOW_THREADS) $(OPENROAD_SCRIPT) scripts/port_clocks.tcl > $$log 2>&1) || status=1; \
+	        grep -E '^PORT CLOCKS (PASS|FAIL)' $(ECO_ROOT)/$$log | sed 's/^/ECO /' || { echo "PORT CLOCKS FAIL: ECO $$level $$corner did not finish"; status=1; }; \
+	    done; \
+	    (cd $(ECO_ROOT) && CHECK_OUT=build/checks FRD_THREADS=$(FLOW_THREADS) scripts/scan_shift_sim.sh $$level) || status=1; \
+	    (cd $(ECO_ROOT) && CHECK_OUT=build/checks scripts/four_state_sim.sh $$level) || status=1; \
+	    log=build/flow/$$level/level_figures.log; \
+	    (cd $(ECO_ROOT) && FRD_LEVEL=$$level $(OPENROAD_SCRIPT) scripts/level_figures.tcl > $$log 2>&1) || status=1; \
+	    grep -v '^\[' $(ECO_ROOT)/$$log; \
+	done; \
+	scripts/ir_sum.py $(ECO_SIGNOFF_OUT) || status=1; \
+	exit $$status
+
+# The ECO revision from its patch to sign-off: both levels through the command, the cell count
+# against the base and the project's own checks
+eco-signoff:
+	@status=0; \
+	$(MAKE) eco-signoff-shard || status=1; \
+	$(MAKE) eco-signoff-top || status=1; \
+	$(MAKE) -k eco-count eco-checks || status=1; \
+	exit $$status

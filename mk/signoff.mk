@@ -97,11 +97,13 @@ ir-sum:
 
 checks: ir-sources ir-sum flat-timing port-clocks scan-shift four-state level-figures
 
-# Every level from a clean checkout, the command at both levels, then the project's own checks.
-# Each part runs even when an earlier one fails, and the target fails if any did.
+# Every level of both revisions from a clean checkout: the base revision's levels through the
+# command and the project's own checks, then the ECO revision's (eco-signoff). Each part runs even
+# when an earlier one fails, and the target fails if any did.
 signoff:
 	@status=0; \
 	$(MAKE) signoff-shard || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status

@@ -171,4 +171,8 @@ supply checks, `signoff run --early` at both levels, and the floorplan and
 scan check. `make bench` runs the testbench alone, `make model` the models,
 `make shard` and `make top` each level to GDS and its views, `make handoff`
 the hand-off views of both levels in both revisions (base and ECO; not run
-yet), and `make signoff` the whole sign-off.
+yet), and `make signoff` the whole sign-off: both levels of the base
+revision through the command and the project's own checks (`make checks`),
+then the ECO revision's (`make eco-signoff`: both levels through the
+command, the ECO's cell count against the base and the same checks, in
+the revision's own folder, `build/eco/root`).
