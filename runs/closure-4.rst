@@ -114,6 +114,83 @@ jobs: 28 passed; not applicable frozen, antenna, rebuilt, levels, faults,
 record), at setup +12.4 ps (SS) and hold +10.1 ps (FF), IR drop 0.27%,
 power 23.2 mW, as in closure-3.
 
+The timing ECO to the end, and the top's sign-off
+------------------------------------------------
+
+The stage ran again from the kept route database at commit cbd8c96
+(``make top FLOW_THREADS=8``, then ``signoff run signoff/frd_top.toml
+--record``). Its edits came out as before, and the held route took the
+1,159 changed nets to no marker in four runs:
+
+=====  ==============  ===========  ==================  =========
+Run    nets to route   markers      nets at markers     seconds
+=====  ==============  ===========  ==================  =========
+0      1,159           88           141                 1,470
+1      141             11           12                  877
+2      12              4            8                   314
+3      8               0            0                   162
+=====  ==============  ===========  ==================  =========
+
+The peak was 21.0 GB (run 1). The stage's own report on the extraction of
+the ECO's result:
+
+=====================================  ==========  ==========
+Figure                                 before      after
+=====================================  ==========  ==========
+setup, SS, ``func``                    -16.1 ps    +6.4 ps
+hold, SS, ``func``                     +26.0 ps    +27.1 ps
+hold, FF, ``func``                     -10.1 ps    +0.7 ps
+hold, FF, ``shift``                    -103.6 ps   -10.3 ps
+pins over the slew limit, SS           47          20
+=====================================  ==========  ==========
+
+It added 613 cells (hold and clock buffers), swapped 58 to SLVT, sized 48,
+moved 10 and routed 1,320 nets again, 1.53% of the top's 40,807 cells.
+Sign-off of the result (``signoff run signoff/frd_top.toml --record`` at
+commit cbd8c96, eight jobs)
+gives SIGNOFF FAIL:
+
+=====================================  ====================================
+Check                                  result
+=====================================  ====================================
+setup, SS                              +6.4 ps (``func``), no miss
+hold, SS / TT / FF                     +11.7 / -9.8 / -21.4 ps, 14
+                                       endpoints at FF in both modes
+slew, SS / TT / FF                     20 / 21 / 24 pins over 320 ps
+clocks, skew, clock slew               pass
+LVS, equivalence, power, IR drop       pass
+routing                                183 corner-spacing pairs (71 on
+                                       M2, 111 on M3, 1 on M4)
+=====================================  ====================================
+
+Three causes:
+
+- Slew. Every pin over the limit is an A2 input of ``u_tap7``'s 47
+  AO222 multiplexers (the tap register beside shard 7), on
+  ``u_tap7/net14097`` of the placement's BUFx12 ``place14097``: 0.354 ns at
+  SS and 0.375 ns at FF, where the pins' capacitance is larger. The ECO's
+  slew step only sizes a driver, and BUFx12 is the largest, so it left
+  them; the net needs a second driver for half of its loads.
+- Hold at FF. The worst endpoints are scan inputs in the tap registers
+  (``u_tap3/req_desc[38]`` to ``req_desc[42]/SI``, -21.4 ps) and
+  ``scan_in[36]`` into the AXI4-Lite read data (-15.6 ps). The ECO's hold
+  step measured its buffers on estimated parasitics of their new nets and
+  ended at +5.1 ps (``shift``), which read -10.3 ps on the extraction after
+  the route and -21.4 ps at sign-off. A second ECO round on the routed
+  parasitics is needed.
+- Corner spacing. Each pair is a wire of a rerouted net against a held
+  one (``bus_desc[318]`` and ``u_ingress3/_0667_`` at 115.800, 129.663 um,
+  for example). In the held route the router never reported a corner
+  spacing marker in any pass (no ``Corner Spacing`` row in its tables),
+  so it did not keep new wires 20 nm corner to corner from the held
+  wires. The shard's functional ECO shows the same, and a short where a
+  new cell's pin lies under a held wire (run eco-functional-3).
+
+The held route is therefore not yet a sign-off route: the router reads
+the held nets as fixed shapes, and a corner or a pin access against them
+goes unchecked. The best top result stays that of run closure-3 (one hold
+miss of 7.6 ps, on the older views).
+
 What this run changed
 ---------------------
 
@@ -128,6 +205,8 @@ What this run changed
 Open
 ----
 
-The ECO's marker round, the final stage, GDS, views, the top's sign-off and
-the project's checks of this run had not ended when this record was
-written; no figure of them is taken here.
+- A route of the ECO's changed nets that the router checks against the
+  untouched wires, corner spacing included.
+- A second ECO round on the routed parasitics (hold), and a second driver
+  for loads that the largest buffer cannot reach within the slew limit.
+- The tree stage's balance of the ingress lanes' port registers.

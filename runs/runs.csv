@@ -29,3 +29,5 @@ closure-3,frd_top,signoff (full),4.9,0,-7.6,0,0,150080,39281,make at 54c7130: EC
 closure-4,frd_top,route (stopped by the kernel),17.4,0,4.6,,,,,make at 82d4568 with views from the SPEF (shard insertion 277.3 ps): global route after repair; two earlier route tries (0e7358a and 6497eda) stopped at setup -79.2 and -83.2 ps after hold repair on a tree with four shards on each first-level net; the third route stopped for memory in its second detailed pass (25033 markers after the first)
 closure-4,frd_top,eco (held route running),-16.1,-31.5,-10.1,0,,,,make at 7d7ab32 from the kept tree database (82d4568 tap buffers): global route +17.4/+4.6 ps after repair; detailed route 25033/5709/4156/159/7/0 markers in 2 h 07; on its extraction setup -16.1 ps and FF hold -10.1 (func) and -103.6 ps (shift) with 47 slew pins; timing ECO (77 clock delay buffers for ingress port registers 27 to 45 ps early; 9 driver copies; 58 SLVT; 527 hold buffers) stuck at 749 markers routing in its own session (passes 5 to 64 and a marker round); ECO again with the held route at 2213882
 eco-functional-2,frd_shard,eco route (trial),,,,,,,37794,functional ECO (READ pass bit) on the closure-2 shard: held route of 341 changed nets with every other net held as special wires; runs of 31/4/2/1 markers then 0 with a clock leaf drawn again (last two runs by hand); 26 untouched nets drawn again; 35959 as before; 21.7 GB
+closure-4,frd_top,signoff (full),6.4,0,-21.4,0,183,150080,40807,make at cbd8c96: timing ECO with the held route (1159 nets; runs of 88/11/4/0 markers; 21.0 GB); 613 added; 58 SLVT; 48 sized; setup +6.4 ps; hold -21.4 ps at FF (14 endpoints; buffers measured on estimated parasitics); 20-24 slew pins on one u_tap7 net behind a BUFx12; 183 corner-spacing pairs between rerouted and held wires (the router does not report corner spacing against held wires); LVS; equivalence; IR and power pass; SIGNOFF FAIL
+eco-functional-3,frd_shard,signoff (full),-12.8,,,,143,13718,36336,functional ECO at 761d440 on the closure-4 base shard: 150 cells (0.41%); held route 59/3/3/0 markers; sign-off FAIL: equivalence (42 dependency registers differ from the ECO netlist; the patch proves replacement points but only simulates register inputs); RTL check 4714 registers; 3 shorts at a new cell under held wires; 143 corner-spacing pairs; 46 slew pins behind the new register; setup -12.8 ps; frozen list named added cells

@@ -16,10 +16,9 @@ start = "build/flow/frd_shard/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "u_regs/read_pass$_SDFF_PP0_",
-    "patch_*",
     "u_window/_19272_", "u_window/_19274_", "u_window/_19379_", "u_window/_19380_", "u_window/_19381_",
 ]
-reason = "read_pass is the ECO's one new register, a sink of the CTRL clock gate's leaf beside issue_enable; the patch_ cells are the gates that scripts/eco_patch.py adds in front of the changed registers, and the five u_window gates are the base's, left without a load by it and removed (eco/patch.tcl of the stage)"
+reason = "read_pass is the ECO's one new register, a sink of the CTRL clock gate's leaf beside issue_enable; the five u_window gates are the base's, left without a load by the patch of scripts/eco_patch.py and removed (eco/patch.tcl of the stage). Added cells are no change to the kept placement, so the patch_ gates need no entry"
 
 [[mode]]
 name = "func"
