@@ -180,6 +180,20 @@ switch $step {
         }
         close $channel
 
+        # Slew of the patch's nets
+        # The new register (SDFHx1) drives about twenty OR gates across the window, 0.52 ns at SS
+        # after routing (run eco-functional-3). Buffers go on the patch's nets only: the base's
+        # cells are kept from sizing, so that the frozen placement holds.
+        foreach inst [$block getInsts] {
+            if {[dict exists $::eco_cells [$inst getName]]} { $inst setDoNotTouch 1 }
+        }
+        set_max_transition 305 [current_design]
+        estimate_parasitics -placement
+        repair_design
+        foreach inst [$block getInsts] {
+            $inst setDoNotTouch 0
+        }
+
         # Routed with every other net held as special wires: routed among the other nets' wires
         # in this session, the router moved untouched gated-clock wires of the window and left
         # 463 markers against the rails that five more passes did not mend (run

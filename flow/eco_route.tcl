@@ -114,6 +114,12 @@ set ::eco_held_route 1
 # after its sixth pass, and the next run on the nets at the markers takes them further.
 set ::eco_held_iterations 5
 
+# Nets with wires on the pin layers over a new or resized cell are routed again in the first held
+# run. Held, they kept the router from seeing its pin vias and their corners against them: the
+# functional ECO of run eco-functional-3 came out with three shorts at new cells and 143
+# corner-spacing pairs, all at new cells' pins, that no held run had reported.
+set ::eco_held_over_cells 1
+
 # Cells within this distance of a new or resized cell give up their nets' wires too (um); 0 takes
 # only the changed nets, and pins that the router then cannot reach are cleared as it reports them
 set ::eco_neighbour_reach 1.0
@@ -395,7 +401,7 @@ proc eco_route_held {name counts folder routed} {
         set environment [list FRD_HELD_IN=$input FRD_HELD_NETS=$nets FRD_HELD_ECO_NETS=$folder/held_nets.txt \
                              FRD_HELD_CELLS=$folder/held_cells.txt FRD_HELD_OUT=$output FRD_HELD_DRC=$drc \
                              FRD_HELD_RESULT=$result FRD_HELD_NEXT=$next FRD_HELD_ITERATIONS=$::eco_held_iterations \
-                             FRD_HELD_CLOCKS=[expr {$run >= 2}]]
+                             FRD_HELD_CLOCKS=[expr {$run >= 2}] FRD_HELD_OVER_CELLS=[expr {$run == 0 && $::eco_held_over_cells}]]
         set log $folder/held_route_$run.log
         if {[catch {exec env {*}$environment openroad -python -no_init -no_splash scripts/eco_held_route.py >& $log} message]
             || ![file exists $result] || ![file exists $output]} {

@@ -16,9 +16,13 @@
 # nets. Clock nets that the ECO did not change are left out of the list unless FRD_HELD_CLOCKS is
 # 1, which the later runs set: on the shard's functional ECO the last marker was a short between
 # a new net and a held clock leaf's wire over the new cell's pin, which no run of the new net
-# alone mended. Their cells and connections stay; only the wire is drawn again. Letting go, from the start, every net with a wire on the pin layers over a new cell
-# (FRD_HELD_OVER_CELLS=1, 921 nets on the shard's functional ECO) gave 4,099 markers after the
-# first pass against 761, so it is off by default.
+# alone mended. Their cells and connections stay; only the wire is drawn again.
+#
+# The router does not report its pin vias or their corners against held wires: with the nets over
+# the new cells held, sign-off found shorts and corner-spacing pairs at new cells' pins that no run
+# had reported (run eco-functional-3). So with FRD_HELD_OVER_CELLS=1, which flow/eco_route.tcl sets
+# for its first run, every net with a wire on the pin layers over a new cell is routed again as
+# well (921 nets on the shard's functional ECO, 4,099 markers after the first pass against 761).
 #
 # Environment: FRD_HELD_IN (database after the ECO's placement and incremental global route),
 # FRD_HELD_NETS (file of the nets to route, one a line), FRD_HELD_ECO_NETS (the nets that the ECO
