@@ -473,6 +473,7 @@ switch $step {
         set slew_limit 320.0
         set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
         set slew_sized 0
+        set split {}
         for {set round 0} {$round < 4} {incr round} {
             set pins [slew_violators]
             set sized {}
@@ -493,12 +494,28 @@ switch $step {
                     }
                     if {$larger ne ""} break
                 }
+                if {$larger eq "" && [string match BUF* $base] && [lsearch -exact $split $net] < 0} {
+                    # A buffer of the largest size gets a copy beside the farther half of its loads
+                    # (u_tap7's 47 multiplexer selects behind a BUFx12, 354 ps at SS in run closure-4)
+                    set loads {}
+                    foreach iterm [$net getITerms] {
+                        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+                    }
+                    lassign [$driver getAvgXY] - dx dy
+                    set far [lindex [clock_groups $loads $dx $dy [expr {([llength $loads] + 1) / 2}] 1e9] 0]
+                    lassign [centre $far] x y
+                    eco_clone_driver eco_slew_split_[llength $split] eco_slew_split_net_[llength $split] [$inst getName] \
+                        [lmap iterm $far {pin_of $iterm}] $x $y
+                    lappend split $net
+                    lappend sized $inst
+                    continue
+                }
                 if {$larger eq ""} continue
                 eco_swap [$inst getName] $larger
                 lappend sized $inst
             }
             incr slew_sized [llength $sized]
-            puts "eco: slew round $round, [dict size $pins] pins over [format %.0f [expr {$slew_limit - $slew_margin}]] ps, [llength $sized] drivers sized"
+            puts "eco: slew round $round, [dict size $pins] pins over [format %.0f [expr {$slew_limit - $slew_margin}]] ps, [llength $sized] drivers sized or split"
             if {![llength $sized]} break
         }
         set left [slew_violators]

@@ -161,6 +161,11 @@ clocks, skew, clock slew               pass
 LVS, equivalence, power, IR drop       pass
 routing                                183 corner-spacing pairs (71 on
                                        M2, 111 on M3, 1 on M4)
+DRC (308 of 1,540 windows)             68 of M2.S.6 and 107 of M3.S.6
+                                       (corner to corner, 20 nm)
+levels                                 the shard's GDS, written again by
+                                       its rerun stages, has no sign-off
+                                       run of its own
 =====================================  ====================================
 
 Three causes:

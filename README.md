@@ -13,31 +13,30 @@ configuration bus.
 The shard partition is signed off: `signoff run` gives SIGNOFF PASS on
 `frd_shard` (runs closure-2, closure-3 and closure-4), at +12.4 ps of setup slack at
 SS and +10.1 ps of hold slack at FF, within its outline goal of 13,720 um2
-(13,718 um2). The top is not signed off. In run closure-3 (commit 54c7130)
-its timing ECO stage took the routed closure-2 top to setup +4.9 ps, no
-slew miss, clock slew at TT 49.1 ps (was 86.4 ps) and all port skews
-within their limits, with DRC, LVS, levels, power (205.9 mW) and IR
-clean. One miss is open there: hold at FF 7.6 ps short at six scan inputs
-of registers whose clock the ECO's clock steps had changed, which the next
-ECO keeps a margin for (commit 04a0434).
+(13,718 um2). The top is not signed off. Its best result is that of run
+closure-3 (commit 54c7130): setup +4.9 ps, no slew miss, clock slew at TT
+49.1 ps, port skews within their limits, DRC, LVS, power (205.9 mW) and IR
+clean, and one miss, hold at FF 7.6 ps short at six scan inputs. That run
+used shard timing views that were too light (the fast view read 57.9 ps of
+hold at a completion pin where the shard times 93.5 ps), so flat timing
+missed hold by 10.4 ps into shard 7.
 
-The same run showed that the shard's timing views were too light: written
-from parasitics extracted in their own session, the fast view read 57.9 ps
-of hold at a completion pin where the shard times 93.5 ps, so flat timing
-of the whole hierarchy misses hold by 10.4 ps into shard 7 while the top
-reads those paths as met. The views now come from the SPEF (commit 0e7358a), and the top is
-being built again from its floorplan on them (run closure-4); its clock
-tree needed a tap buffer per shard for the larger insertion delay
-(commit 82d4568), after which its global route reads +17.4 ps of setup and
-+4.6 ps of hold. Its detailed route ends with no marker, at setup -16.1 ps
-and hold -10.1 ps (FF) on the route's extraction, but the timing ECO's
-router, routing 1,159 changed nets among the others in its own session,
-stuck at 749 markers from its fifth pass to its 64th. The functional ECO
-had met the same wall (463 markers), and routing the changed nets with
-every other net held as fixed shapes took it to 0 markers in five runs
-(run eco-functional-2), so the timing ECO now routes that way too
-(commits 279586f and 1ccccd3) and runs again. Run records: runs/closure-4.rst, runs/eco-functional-2.rst,
-runs/closure-3.rst and the earlier ones in runs/.
+Run closure-4 (commit cbd8c96) built the top again on views written from
+the shard's SPEF. Its timing ECO routed its 1,159 changed nets with every
+other net held as fixed shapes (`scripts/eco_held_route.py`) to no router
+marker, and sign-off reads setup +6.4 ps, LVS, equivalence, power and IR
+clean, but hold -21.4 ps at FF (the ECO measured its buffers on estimated
+parasitics), 20 to 24 slew pins on one tap net behind a BUFx12, and 183
+corner-spacing pairs between rerouted and held wires, which the router had
+never reported. The functional ECO of the ECO revision ran end to end on the
+closure-4 shard for the first time (run eco-functional-3): 150 cells, 0.41%
+of the shard, scan shift through all chains, but its sign-off fails on
+equivalence (42 registers that the patch script had only simulated), shorts
+and corner spacing at the new cells' pins, and slew behind the new register.
+The flow now routes again the nets over new cells in the first held run and
+buffers the patch's nets (commit 9121ea6). Run records: runs/closure-4.rst,
+runs/eco-functional-3.rst, runs/eco-functional-2.rst, runs/closure-3.rst and
+the earlier ones in runs/.
 
 ## RTL freeze
 
@@ -54,14 +53,14 @@ review or a failing test, stated in its commit.
 |---|---|---|---|
 | throughput, bench workload | at least 3.0 requests per cycle | 3.116 | closure-2 sign-off bench, 07316ec |
 | ingress to dispatch, idle | at most 14 cycles | 13 | closure-2 sign-off bench |
-| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +4.9 ps | closure-3 sign-off, 54c7130 |
-| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -7.6 ps at FF in both modes, 6 scan inputs (pending) | closure-3 sign-off, 54c7130 |
-| slew at SS | at most 320 ps | shard 290.9 ps; top 311.5 ps, no pin over | closure-3 sign-off |
+| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +4.9 ps (closure-3), +6.4 ps (closure-4) | closure-3 sign-off, 54c7130; closure-4 sign-off, cbd8c96 |
+| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -7.6 ps at FF in both modes, 6 scan inputs (closure-3, pending), -21.4 ps at FF, 14 endpoints (closure-4) | closure-3 sign-off, 54c7130; closure-4 sign-off, cbd8c96 |
+| slew at SS | at most 320 ps | shard 290.9 ps; top 311.5 ps, no pin over (closure-3), 20 pins over, worst 354 ps (closure-4) | closure-3 and closure-4 sign-off |
 | clock slew at TT | at most 60 ps | shard 46.9 ps; top 49.1 ps | closure-3 sign-off |
 | port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 23.6 ps (SS) and 25.3 ps (FF), by `scripts/port_clocks.tcl` | closure-3 checks |
 | static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.88%, both levels added 1.75% and 2.16% | closure-3 sign-off and checks |
 | die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-2 floorplan stages |
-| DRC, LVS, routing | clean | shard and top clean, 0 router markers after the top's timing ECO (LVS by tracing, no deck for ASAP7) | closure-3 sign-off |
+| DRC, LVS, routing | clean | shard and top clean, 0 router markers after the top's timing ECO (LVS by tracing, no deck for ASAP7) in closure-3; in closure-4 LVS clean and 183 corner-spacing pairs at the top | closure-3 and closure-4 sign-off |
 | gate-level simulation, equivalence | pass | shard and top pass | closure-3 sign-off |
 | cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis | closure-2 |
 | cells in the top, after its tree | about 18,000 | 38,808 (34,227 placed) | closure-2 |
