@@ -191,6 +191,27 @@ Three causes:
   wires. The shard's functional ECO shows the same, and a short where a
   new cell's pin lies under a held wire (run eco-functional-3).
 
+The project's checks on the same databases (``make -k checks``):
+
+=====================================  ====================================
+Check                                  result
+=====================================  ====================================
+flat timing, ``func``, SS / FF         setup +6.4 ps, hold +11.7 / -21.4 ps
+flat timing, ``shift``, SS / FF        hold +18.1 / -10.3 ps
+port register clocks, top SS / FF      22.2 ps / 31.2 ps (limit 30 ps, at
+                                       ``u_ingress1/second_valid``)
+port register clocks, shard SS / FF    29.6 ps / 20.6 ps
+scan shift, four-state reset, figures  pass at both levels
+IR drop, both levels added             VDD 0.27%, VSS 0.32%
+=====================================  ====================================
+
+Flat timing now reads the same worst hold as the top's sign-off on the
+views (-21.4 ps at FF in ``func``), where closure-3's views read the shards'
+pins 10.4 ps too light. The IR sum and the top's power (21.1 mW) leave
+the shards out: the top's sign-off found no run of the shard's own that had
+judged the shard's GDS written again, and counted no power for the shards.
+A new sign-off of the shard (SIGNOFF PASS) judges that GDS now.
+
 The held route is therefore not yet a sign-off route: the router reads
 the held nets as fixed shapes, and a corner or a pin access against them
 goes unchecked. The best top result stays that of run closure-3 (one hold

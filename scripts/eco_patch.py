@@ -20,10 +20,12 @@ lane. A point without such a form takes a copy of the new netlist's cone, down t
 database has, and logic that several copies share is copied once. The loads of m move to the new
 net, and gates left without a load are removed.
 
-The patched netlist is simulated against the new one on fresh stimulus. Points at register inputs
-are left to this check, because the points in front of them usually give them the new function
-already. A register input that still differs gets a point of its own, against the patched
-netlist, and the script fails if any difference is left after four rounds.
+Every register input and output port that the new register or a changed cell reaches is then
+proved equal to the new netlist by SAT, with register outputs and inputs free and scan_en at 0.
+Points at register inputs are left to these proofs, because the points in front of them usually
+give them the new function already. A register input that differs, or whose proof is undecided,
+gets a point of its own against the patched netlist, and the script fails if any such point is
+left after four rounds.
 
 Usage: eco_patch.py BASE.net ECO.net PATCH.tcl REPORT LIBERTY...
 """
@@ -312,11 +314,13 @@ def simulate(netlist, stimulus, forced=None, constants=None):
 # equality that the patch relies on is proved by SAT over both cones down to the shared leaves.
 # A side whose netlist has a parent holds only its own cells and reads every other net there.
 class Prover:
-    def __init__(self, netlists, constants, fixed, candidates):
+    def __init__(self, netlists, constants, fixed, candidates, local=False):
         self.netlists = netlists
         self.parents = {}
         self.candidates = candidates
         self.alias = {}
+        self.local = local
+        self.cuts = set()
         self.settled = set()
         self.cut_tries = 0
         self.cut_unknown = 0
@@ -390,13 +394,15 @@ class Prover:
             self.clauses[key] = clauses
         return self.clauses[key]
 
-    def cone(self, side, net):
+    def cone(self, side, net, stops=frozenset()):
         gates = set()
         stack = [(side, net)]
         while stack:
             start_side, current = stack.pop()
             if start_side == "eco" and current in self.alias:
                 start_side, current = "base", self.alias[current][0]
+            if start_side == "base" and current in stops and (start_side, current) != (side, net):
+                continue
             owner, (inst, pin) = self.owner(start_side, current)
             netlist = self.netlists[owner]
             if inst in netlist.logic and (owner, inst) not in gates:
@@ -419,7 +425,7 @@ class Prover:
                 continue
             seen.add(current)
             inst = eco.driving_cell(current)
-            if inst not in eco.logic:
+            if inst not in eco.logic or current in self.alias:
                 continue
             stack.append((current, True))
             stack.extend((input_net, False) for pin, input_net in eco.inputs(inst))
@@ -431,6 +437,7 @@ class Prover:
             self.cut_tries += 1
             if self.equal(("base", candidate[0]), ("eco", current), False, candidate[1], limit=CUT_EFFORT):
                 self.alias[current] = candidate
+                self.cuts.add(candidate[0])
             elif self.model is None:
                 self.cut_unknown += 1
 
@@ -440,18 +447,99 @@ class Prover:
             if side == "eco" and net not in self.settled:
                 self.settle(net)
         self.proofs += 1
-        clauses = self.constant_units + (self.reset_units if reset else [])
-        gates = self.cone(*left) | self.cone(*right)
-        for owner, inst in sorted(gates):
-            clauses.extend(self.gate_clauses(owner, inst))
-        first = self.net_variable(*left)
-        second = self.net_variable(*right)
-        if inverted:
-            second = -second
-        clauses += [[first, second], [-first, -second]]
-        solution = pycosat.solve(clauses, prop_limit=limit)
+
+        # A local prover first tries with the proved cut points as free inputs, which can only
+        # miss an equality, and then with the whole cones
+        for stops in ([self.cuts, frozenset()] if self.local else [frozenset()]):
+            clauses = self.constant_units + (self.reset_units if reset else [])
+            gates = self.cone(*left, stops) | self.cone(*right, stops)
+            for owner, inst in sorted(gates):
+                clauses.extend(self.gate_clauses(owner, inst))
+            first = self.net_variable(*left)
+            second = self.net_variable(*right)
+            if inverted:
+                second = -second
+            clauses += [[first, second], [-first, -second]]
+            solution = pycosat.solve(clauses, prop_limit=limit)
+            if solution == "UNSAT":
+                break
         self.model = solution if isinstance(solution, list) else None
         return solution == "UNSAT"
+
+
+def fan_out(netlist, nets):
+    """Gates whose outputs depend on any of the nets, and those nets and outputs."""
+    reached = set(nets)
+    gates = set()
+    for inst in netlist.order:
+        if any(net in reached for pin, net in netlist.inputs(inst)):
+            gates.add(inst)
+            reached.update(netlist.pins[inst][pin] for pin in netlist.logic[inst] if pin in netlist.pins[inst])
+    return gates, reached
+
+
+def prove_patch(base, eco, patched, constants, known=None):
+    """Register inputs and output ports that the new register or the patch reaches, proved by SAT.
+
+    Register outputs and inputs are free, and nothing is taken from simulation: signatures only
+    propose the cut points, each of which is proved before it stands in for a net. Known cut points
+    (new net to database net, proved on the database) are taken where no changed cell reaches the
+    database net. Returns the points proved, those that differ and those left undecided, and the
+    prover, whose cut points hold in the patched netlist.
+    """
+    stimuli = [Stimulus(1), Stimulus(3)]
+    eco_values = [simulate(eco, stimulus, constants=constants) for stimulus in stimuli]
+    patched_values = [simulate(patched, stimulus, constants=constants) for stimulus in stimuli]
+
+    # Points reached from the new register in the new netlist, or from changed cells in the patched one
+    changed = [inst for inst, pins in patched.pins.items()
+               if base.pins.get(inst) != pins or base.master.get(inst) != patched.master[inst]]
+    starts = {net for inst in changed for pin, net in patched.pins[inst].items()
+              if is_output(patched.master[inst], pin)}
+    new_outputs = {eco.pins[inst]["QN"] for inst in eco.pins
+                   if inst not in eco.logic and inst not in base.pins and "QN" in eco.pins[inst]}
+    eco_reached = fan_out(eco, new_outputs)[1]
+    patched_reached = fan_out(patched, starts)[1]
+    eco_points = eco.observed()
+    patched_points = patched.observed()
+    keys = sorted(key for key, net in eco_points.items()
+                  if net in eco_reached or patched_points.get(key) in patched_reached)
+
+    # Cut points from both stimuli, dependent nets included
+    by_value = defaultdict(list)
+    for net, value in patched_values[0].items():
+        by_value[value].append(net)
+    for nets in by_value.values():
+        nets.sort(key=lambda net: (transparent(patched.master.get(patched.driving_cell(net), "")), net))
+    candidates = {}
+    for net, value in eco_values[0].items():
+        ones = value.bit_count()
+        if eco.driving_cell(net) not in eco.logic or min(ones, WIDTH - ones) < SMALLEST_SIDE:
+            continue
+        for inverted in (False, True):
+            flip = MASK if inverted else 0
+            other = next((other for other in by_value.get(value ^ flip, [])
+                          if patched_values[1][other] == eco_values[1][net] ^ flip), None)
+            if other is not None:
+                candidates[net] = (other, inverted)
+                break
+    prover = Prover({"base": patched, "eco": eco}, constants, [], candidates, local=True)
+    for net, (other, inverted) in (known or {}).items():
+        if other in patched.driver and other not in patched_reached:
+            prover.alias[net] = (other, inverted)
+            prover.cuts.add(other)
+
+    proved, differing, undecided = [], [], []
+    for key in keys:
+        if key not in patched_points:
+            differing.append(key)
+        elif prover.equal(("base", patched_points[key]), ("eco", eco_points[key]), False, limit=PROOF_EFFORT):
+            proved.append(key)
+        elif prover.model is None:
+            undecided.append(key)
+        else:
+            differing.append(key)
+    return proved, differing, undecided, prover
 
 
 def transparent(master):
@@ -481,6 +569,7 @@ MOST_LITERALS = 6
 MOST_ATTEMPTS = 24
 POOL_DEPTH = 3
 CUT_EFFORT = 2000000
+PROOF_EFFORT = 50000000
 
 
 def main():
@@ -661,9 +750,9 @@ def main():
         gates.append((f"{prefix}_{kind}_cell", table[len(inputs)], {**dict(zip("ABCDE", inputs)), "Y": output}))
         return gates, output
 
-    def literal_pool(net, kept, netlist, values_set):
+    def literal_pool(net, kept, netlist, values_set, checker):
         pool = {}
-        for side, inst in sorted(prover.cone("eco", net)):
+        for side, inst in sorted(checker.cone("eco", net)):
             if side != "eco":
                 continue
             for pin, input_net in eco.inputs(inst):
@@ -672,8 +761,8 @@ def main():
                     pool[netlist.pins[driver][driver_pin]] = True
                 # Database nets that stand for nets of the cone, such as a decoded write select,
                 # which no few register outputs can stand for
-                elif input_net in prover.alias:
-                    pool[prover.alias[input_net][0]] = True
+                elif input_net in checker.alias:
+                    pool[checker.alias[input_net][0]] = True
         layer = [kept]
         for depth in range(POOL_DEPTH):
             following = []
@@ -721,13 +810,14 @@ def main():
 
     # The reference is the database, or the last patched netlist for a point behind other
     # replacements, with its nets' values at the register set. Since the template is the kept net
-    # while the register is clear, only its value with the register set matters.
-    def template(net, targets, number, reference=("base", base, base_value)):
+    # while the register is clear, only its value with the register set matters. Proofs against a
+    # patched netlist go to the prover of its own proofs, whose cut points hold there.
+    def template(net, targets, number, reference=("base", base, base_value), checker=prover):
         side, netlist, values_set = reference
         kept = targets[0]
         at_reset = values_set[kept]
         at_set = eco_set[net]
-        support = literal_pool(net, kept, netlist, values_set)
+        support = literal_pool(net, kept, netlist, values_set, checker)
         inverse_of = inverses_in(netlist)
         extra = []
         prefix = f"patch_{number}"
@@ -735,17 +825,17 @@ def main():
                    (register, "SDFHx1_ASAP7_75t_L", {"QN": register_net})]
 
         def lane_of(output_side, output):
-            values = set(prover.model)
+            values = set(checker.model)
             leaf_values = {}
             for literal in support:
                 name = literal if isinstance(literal, str) else literal[1]
-                bit = prover.net_variable(side, name) in values
+                bit = checker.net_variable(side, name) in values
                 leaf_values[literal] = bit if isinstance(literal, str) else not bit
-            return (leaf_values, prover.net_variable("eco", net) in values,
-                    prover.net_variable(output_side, output) in values)
+            return (leaf_values, checker.net_variable("eco", net) in values,
+                    checker.net_variable(output_side, output) in values)
 
         if at_set == at_reset:
-            if prover.equal((side, kept), ("eco", net), False):
+            if checker.equal((side, kept), ("eco", net), False):
                 return []
             leaf_values, new_value, old_value = lane_of(side, kept)
             extra.append((leaf_values, new_value))
@@ -800,20 +890,24 @@ def main():
                         gates += more + [(f"{prefix}_and_or_cell", AND_OR_GATE,
                                           {"A1": "patch_read_set", "A2": term, "B": kept, "Y": output})]
                     trial = overlay(cells, gates + setting)
-                    prover.add("trial", trial, side)
-                    if prover.equal(("trial", output), ("eco", net), False):
+                    checker.add("trial", trial, side)
+                    if checker.equal(("trial", output), ("eco", net), False):
                         return gates
                     lanes.append(lane_of("trial", output)[:2])
         return None
 
-    # The cells of a patched netlist that differ from the database, for the prover, which takes
-    # every other net from the database
+    # The cells of a patched netlist that differ from the database, and the gates behind them, for
+    # the prover, which takes every other net from the database. A database gate that reads a
+    # changed net must come along, or the prover would read the database's version of its output.
     def changes(patched):
         netlist = Netlist(cells)
-        for inst, pins in patched.pins.items():
-            if base.pins.get(inst) != pins or base.master.get(inst) != patched.master[inst]:
-                netlist.master[inst] = patched.master[inst]
-                netlist.pins[inst] = dict(pins)
+        changed = [inst for inst, pins in patched.pins.items()
+                   if base.pins.get(inst) != pins or base.master.get(inst) != patched.master[inst]]
+        starts = {net for inst in changed for pin, net in patched.pins[inst].items()
+                  if is_output(patched.master[inst], pin)}
+        for inst in set(changed) | fan_out(patched, starts)[0]:
+            netlist.master[inst] = patched.master[inst]
+            netlist.pins[inst] = dict(patched.pins[inst])
         netlist.index()
         netlist.driver = {net: driver for net, driver in netlist.driver.items() if driver[0] != "port"}
         return netlist
@@ -891,6 +985,13 @@ def main():
     def copy_cone(item, add_cell, shared):
         kind, net, targets, reference, number = item
         names = {**shared, new_output: register_net}
+
+        # A database net holds its proved function in a patched netlist only outside the changes
+        def unchanged(other):
+            if other is None or reference[0] == "base" or other not in prover.netlists[reference[0]].driver:
+                return other
+            return None
+
         inverters = {}
         order = []
         stack = [net]
@@ -902,13 +1003,13 @@ def main():
             if reference and reference[0] != "base":
                 cut = equal_in(reference[1], reference[0], current, False)
             if cut is None and current in prover.alias and not prover.alias[current][1]:
-                cut = prover.alias[current][0]
+                cut = unchanged(prover.alias[current][0])
             if cut is None and current not in dependent:
-                cut = equal_in(by_value, "base", current, False)
+                cut = unchanged(equal_in(by_value, "base", current, False))
             if cut is not None:
                 names[current] = cut
                 continue
-            if current not in dependent and equal_in(by_value, "base", current, True):
+            if current not in dependent and unchanged(equal_in(by_value, "base", current, True)):
                 other = equal_in(by_value, "base", current, True)
                 names[current] = inverters.setdefault(other, f"patch_{number}_inverted_{len(inverters)}")
                 continue
@@ -935,7 +1036,7 @@ def main():
     items = []
     templates = 0
     numbers = len(points)
-    # A point at a register input is left to the check below, since the replacements in front of
+    # A point at a register input is left to the proofs below, since the replacements in front of
     # it often give it the new function already, and otherwise it is patched against the patched
     # netlist, which has those replacements to build on
     register_inputs = set(eco_points.values())
@@ -957,18 +1058,17 @@ def main():
     items.append(("register", eco.pins[register]["D"], [], ("base", by_value), numbers))
     say(f"points: {templates} by template, {sum(1 for item in items if item[0] == 'copy')} by copy")
 
-    # The new register's input, and points where the database's own logic after a replacement does
-    # not give the new function: those take the new logic at the point itself, copied down to nets
-    # of the last patched netlist
+    # The new register's input, and register inputs where the database's own logic after a
+    # replacement does not give the new function: those take the new logic at the point itself,
+    # built against the last patched netlist. Random stimulus missed 42 of them in run
+    # eco-functional-3, so every round is settled by proofs alone.
     for attempt in range(4):
         patched, new_cells, moves, removed = build(items)
-        check = Stimulus(2)
-        patched_value = simulate(patched, check, constants=constants)
-        eco_check = simulate(eco, check, constants=constants)
-        patched_points = patched.observed()
-        wrong = [key for key, net in eco_points.items()
-                 if key not in patched_points or eco_check[net] != patched_value[patched_points[key]]]
-        say(f"check on fresh stimulus, round {attempt}: {len(eco_points)} points, {len(wrong)} differ; "
+        proved, differing, undecided, checker = prove_patch(base, eco, patched, constants, prover.alias)
+        wrong = differing + undecided
+        registers_proved = sum(1 for key in proved if not key.startswith("port "))
+        say(f"proofs against the new netlist, round {attempt}: {registers_proved} register inputs and "
+            f"{len(proved) - registers_proved} ports proved, {len(differing)} differ, {len(undecided)} undecided; "
             f"{len(new_cells)} cells added, {len(removed)} removed")
         if not wrong:
             break
@@ -984,13 +1084,20 @@ def main():
                 target = base.pins[base.driving_cell(target)]["A"]
             items = [item for item in items if target not in item[2]]
             numbers += 1
-            gates = template(eco_points[key], [target], numbers, (side, patched, patched_set))
+            begin = time.time()
+            gates = template(eco_points[key], [target], numbers, ("base", patched, patched_set), checker)
+            print(f"eco_patch: point {numbers} at {eco_points[key]}: {'template' if gates else 'copy'} "
+                  f"in {time.time() - begin:.1f} s", flush=True)
             if gates:
                 items.append(("template", eco_points[key], [target], gates))
             else:
                 items.append(("copy", eco_points[key], [target], (side, patched_by_value), numbers))
-    if wrong:
-        raise SystemExit(f"eco_patch: the patched database differs from the new netlist at {wrong[:8]}")
+    if differing:
+        raise SystemExit(f"eco_patch: the patched database differs from the new netlist at {len(differing)} "
+                         f"points, first {differing[:8]}")
+    if undecided:
+        raise SystemExit(f"eco_patch: {len(undecided)} points of the patched database are undecided, "
+                         f"first {undecided[:8]}")
 
     # Places: the middle of the database cells that each new cell is wired to
     def centre(points):

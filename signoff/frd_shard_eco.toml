@@ -16,9 +16,24 @@ start = "build/flow/frd_shard/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = [
     "u_regs/read_pass$_SDFF_PP0_",
-    "u_window/_19272_", "u_window/_19274_", "u_window/_19379_", "u_window/_19380_", "u_window/_19381_",
+    "u_window/_15813_", "u_window/_19709_", "u_window/_19728_", "u_window/_19731_",
+    "u_window/_19732_", "u_window/_19733_", "u_window/_19735_", "u_window/_19736_",
+    "u_window/_19744_", "u_window/_19762_", "u_window/_19765_", "u_window/_19766_",
+    "u_window/_19767_", "u_window/_19768_", "u_window/_19769_", "u_window/_19795_",
+    "u_window/_19798_", "u_window/_19799_", "u_window/_19800_", "u_window/_19801_",
+    "u_window/_19802_", "u_window/_19848_", "u_window/_19867_", "u_window/_19868_",
+    "u_window/_19870_", "u_window/_19871_", "u_window/_19872_", "u_window/_19883_",
+    "u_window/_19933_", "u_window/_19969_", "u_window/_19970_", "u_window/_19971_",
+    "u_window/_19972_", "u_window/_19973_", "u_window/_19985_", "u_window/_20004_",
+    "u_window/_20005_", "u_window/_20006_", "u_window/_20007_", "u_window/_20008_",
+    "u_window/_20019_", "u_window/_20039_", "u_window/_20040_", "u_window/_20041_",
+    "u_window/_20042_", "u_window/_20043_", "u_window/_20073_", "u_window/_20074_",
+    "u_window/_20075_", "u_window/_20076_", "u_window/_20077_", "u_window/_20103_",
+    "u_window/_20106_", "u_window/_20107_", "u_window/_20108_", "u_window/_20109_",
+    "u_window/_20110_", "u_window/_20120_", "u_window/_20172_", "u_window/_20173_",
+    "u_window/_20174_", "u_window/_20175_", "u_window/_20176_", "u_window/_20177_",
 ]
-reason = "read_pass is the ECO's one new register, a sink of the CTRL clock gate's leaf beside issue_enable; the five u_window gates are the base's, left without a load by the patch of scripts/eco_patch.py and removed (eco/patch.tcl of the stage). Added cells are no change to the kept placement, so the patch_ gates need no entry"
+reason = "read_pass is the ECO's one new register, a sink of the CTRL clock gate's leaf beside issue_enable; the 64 u_window gates are the base's, left without a load by the patch of scripts/eco_patch.py and removed (eco/patch.tcl of the stage). Added cells are no change to the kept placement, so the patch's gates need no entry"
 
 [[mode]]
 name = "func"
