@@ -190,6 +190,17 @@ switch $step {
         set_max_transition 305 [current_design]
         estimate_parasitics -placement
         repair_design
+
+        # Setup through the patch
+        # Two patch gates at the end of the completion lanes' path into u_window/dependency left
+        # it 13 ps short at SS (run eco-functional-3). Only the patch's own cells and nets change.
+        foreach net [$block getNets] {
+            if {[dict exists $::eco_nets [$net getName]]} { $net setDoNotTouch 1 }
+        }
+        repair_timing -setup -setup_margin 5
+        foreach net [$block getNets] {
+            $net setDoNotTouch 0
+        }
         foreach inst [$block getInsts] {
             $inst setDoNotTouch 0
         }
