@@ -78,10 +78,55 @@ Causes, as far as they are known:
 - The RTL check's figure is far above the equivalence check's and is not
   yet understood.
 
+Second try: nets over new cells routed again, patch nets buffered
+-----------------------------------------------------------------
+
+The stage ran again at commit 9121ea6 with two changes: the first held run
+routes again every net with a wire on the pin layers over a new cell (996
+nets beside the 348 changed ones), and the patch's nets get buffers
+against the slew limit with the base's cells kept from sizing
+(``repair_design``: 3 nets, 7 buffers, 2 patch cells resized). The held
+runs read 4,254, 792, 554, 32, 16 and 16 markers in the first run's six
+passes, then 4 and 0 (1,943, 668 and 50 s). Sign-off (same patch):
+
+=====================================  ====================================
+Check                                  result
+=====================================  ====================================
+LVS                                    pass (was 3 shorts)
+slew                                   pass (was 46 pins)
+frozen                                 pass
+setup, SS                              -13.0 ps, 2 endpoints (two patch
+                                       gates, ``patch_55_or_cell`` and
+                                       ``patch_55_and_cell``, at the end of
+                                       the completion lanes' path into
+                                       ``u_window/dependency[0][29]``)
+routing, DRC                           503 corner-spacing pairs (137 M2,
+                                       362 M3, 2 M4, 2 M5); 50 and 113
+                                       M2.S.6 and M3.S.6 markers
+equivalence, RTL                       as before (same patch)
+record                                 no row for ``frd_shard-eco`` in
+                                       runs/signoff.csv yet
+=====================================  ====================================
+
+So the shorts were at the new cells' pins, and routing the nets over the
+new cells mends them. The corner-spacing pairs are not limited to the new
+cells: they stand between any rerouted wire and a held one, and grow with
+the nets routed again (1,344 here, 415 before). The router reports no
+corner spacing in a held run at all, so the held route cannot be a
+sign-off route on ASAP7 as it stands.
+
+The patch script now proves every register input that the new register or
+a changed cell reaches (commit 2dd6172). On the same dumps, its proof
+fails the old patch at exactly the 42 registers that sign-off listed, and
+the new patch proves 296 register inputs with none differing or undecided,
+for 451 cells added and 64 removed (11 min 52 s). Its run through the
+stage is under way.
+
 Open
 ----
 
-The patch's register inputs proved by SAT, a route that the router checks
-against the held wires, a slew and timing repair of the patch's nets, and
-the RTL check's difference. The ECO revision of the top waits on a shard
-that passes.
+A route that the router checks against the held wires (corner spacing),
+the setup of the patch's path (a repair on the patch's own cells is in the
+stage since commit 5e630c4, not yet run), the RTL check's difference, and
+the sign-off of the patch that proves. The ECO revision of the top waits
+on a shard that passes.
