@@ -297,7 +297,13 @@ ECO revision)             (``flow/eco_functional.tcl``): the patch computed from
                           (``scripts/eco_held_route.py``) in which every other signal net is a
                           special net with its wires as fixed shapes, and given back its own
                           wires afterwards; markers left after the passes take the changed
-                          nets at them and let go the held nets at them, three rounds at most
+                          nets at them and let go the held nets at them, five runs at most;
+                          the first run also routes again every net with a wire on the pin
+                          layers over a new cell. The patch's nets get buffers against the
+                          slew limit and a setup repair on the patch's own cells. The router
+                          reports no corner spacing against held wires, so the held route
+                          leaves corner-spacing pairs that sign-off finds (run
+                          eco-functional-3)
 ========================  =======================================================================
 
 The shard's placement density is 0.62 against a 52% start, which leaves the

@@ -79,54 +79,38 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-- The top is not signed off. Run closure-3 leaves one miss in
-  `signoff/pending`: hold at FF 7.6 ps short at six scan inputs of
-  registers whose clock the timing ECO's clock steps changed, since the
-  ECO's sessions have no parasitics for those nets. The ECO now keeps
-  15 ps more hold on such paths (commit 04a0434), not yet run.
-- Flat timing of the whole hierarchy reads hold 10.4 ps short at FF from
-  the completion lanes into shard 7 (both modes), because the shard's
-  timing views were written from parasitics extracted in their own
-  session and read its pins' hold constraints too light. The views now
-  read the SPEF (commit 0e7358a). A sign-off against the old views is
-  not taken as closure, so the top runs again from its floorplan on the
-  new views (run closure-4). Its route ends clean (setup -16.1 ps and
-  hold -10.1 ps at FF on its extraction, 47 slew pins, for the ECO to
-  mend); the ECO's edits (77 clock buffers ahead of the ingress lanes'
-  port registers, which came 27 to 45 ps early, 527 hold buffers) could
-  not be routed in the ECO's session (749 markers). With the held route
-  the first run came to 88 markers in six passes, and then the router's
-  pass on stubborn tiles took it past 42 GB, where the kernel stopped it;
-  the runs now end after six passes (commit 1ccccd3) and the ECO runs
-  again. The final stage and both levels' sign-off of this run are still
-  to run.
+- The top is not signed off. In run closure-4 (commit cbd8c96) its sign-off
+  reads hold -21.4 ps at FF at 14 endpoints (`signoff/pending`), because
+  the timing ECO measured its hold buffers on estimated parasitics of
+  their new nets; a second ECO round on the routed parasitics is the next
+  step. Slew misses 20 to 24 pins on one tap net behind a BUFx12, which
+  the ECO now splits (commit fc51831, not yet run). Flat timing reads the
+  same hold misses, and the port register clocks at the top miss the
+  plan's 30 ps by 1.2 ps at FF (`u_ingress1/second_valid`).
+- The held route, which routes an ECO's changed nets with every other
+  signal net held as fixed shapes, is not a sign-off route on ASAP7: the
+  router reports no corner spacing against held wires, and sign-off finds
+  corner-to-corner pairs between rerouted and held wires (183 at the top
+  in closure-4, 503 on the shard in eco-functional-3). Routed among the
+  other nets' wires in one session instead, the router stuck at 749
+  (top) and 463 (shard) markers. This blocks both ECO stages.
 - The tree stage balances the ingress lanes' port registers on its
   estimates; after routing they came 27 to 45 ps ahead of the mean at SS
   in run closure-4, and the ECO had to delay them (77 clock buffers).
-- In run closure-3 the project's scan shift check failed at the top under
-  `make checks`: Verilator's hierarchical build did not link, and run again
-  under make it recursed into make until memory ran out. Verilator now
-  gets a clean environment (commit abc9660), and the same check under
-  make then passed through all 37 chains; a whole `make checks` on that
-  commit has not run yet.
+- The functional ECO (the READ pass bit) runs end to end (run
+  eco-functional-3): its cell count (0.41%), scan shift and LVS pass, but
+  its sign-off failed on equivalence (42 registers that the patch script
+  had only simulated; the script now proves every reached register input,
+  commit 2dd6172, 451 cells), on corner spacing (above), on setup through
+  two patch gates (-13.0 ps; a repair on the patch's cells is in the
+  stage, commit 5e630c4, not yet run), and on the RTL check (4,714
+  registers, not yet understood). The ECO revision of the top, the
+  hand-off and release 1.0 wait on it.
 - The views are nominal: they leave out the shard's own 5% derates at its
   pins (about 10 ps of hold at FF), for which the top's ECO keeps a margin.
 - The shards' input pins see slews up to 682 ps at SS on the routed top
   (run closure-2). Sign-off sets no limit at a partition's pins, so no
   check fails.
-- The functional ECO of the ECO revision (the READ pass bit, `make
-  eco-shard`) computes and places its patch (150 cells with one flop, 0.41%
-  of the shard's cells) on the closure-2 shard. Routing only the changed
-  nets among the others, its router came to 463 markers and stayed there
-  for five passes (run eco-functional-1). Routed with every other signal
-  net held as fixed shapes (`scripts/eco_held_route.py`), the first run
-  ended at 31 markers, and runs on the nets at the markers took them to 4,
-  2, 1 and 0, the last one with a clock leaf over a new cell's pin drawn
-  again; 26 untouched nets were drawn again and 35,959 stayed as they were
-  (run eco-functional-2, the last two runs by hand). The held route needs
-  about 22 GB on the shard. The stage has not run end to end with these
-  runs yet, so the ECO revision's databases, its sign-off, the top of the
-  ECO revision and release 1.0 are open.
 
 The project's own checks, which `signoff` does not make, are
 `scripts/scan_shift_sim.sh` (scan shift through every chain, Verilator),
