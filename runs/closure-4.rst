@@ -158,7 +158,8 @@ hold, SS / TT / FF                     +11.7 / -9.8 / -21.4 ps, 14
                                        endpoints at FF in both modes
 slew, SS / TT / FF                     20 / 21 / 24 pins over 320 ps
 clocks, skew, clock slew               pass
-LVS, equivalence, power, IR drop       pass
+LVS, equivalence, power, IR drop       pass (power and IR drop without
+                                       the shards, see below)
 routing                                183 corner-spacing pairs (71 on
                                        M2, 111 on M3, 1 on M4)
 DRC (308 of 1,540 windows)             68 of M2.S.6 and 107 of M3.S.6
@@ -210,7 +211,13 @@ views (-21.4 ps at FF in ``func``), where closure-3's views read the shards'
 pins 10.4 ps too light. The IR sum and the top's power (21.1 mW) leave
 the shards out: the top's sign-off found no run of the shard's own that had
 judged the shard's GDS written again, and counted no power for the shards.
-A new sign-off of the shard (SIGNOFF PASS) judges that GDS now.
+A new sign-off of the shard (``signoff run signoff/frd_shard.toml
+--record``, SIGNOFF PASS, 28 passed) judges that GDS now, and the top's
+``levels``, ``power`` and ``ir`` run again alone (``--only``, its own
+output folder) then pass: 206.9 mW at TT with each shard at its own
+23.22 mW, IR drop 1.50% (VDD) and 1.89% (VSS) at the top, and
+``scripts/ir_sum.py`` on the two runs adds 1.75% and 2.16% against 3%, as
+in closure-3.
 
 The held route is therefore not yet a sign-off route: the router reads
 the held nets as fixed shapes, and a corner or a pin access against them
