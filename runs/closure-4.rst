@@ -230,6 +230,10 @@ What this run changed
 - The timing ECO routes its changed nets by the held route as well
   (commit 279586f), each run six passes (commit 1ccccd3), with the runs on
   the nets at the markers after it.
+- After the run: a buffer of the largest size over the slew limit gets a
+  copy beside the farther half of its loads (commit fc51831), and the
+  first held run routes again the nets over new cells (commit 9121ea6).
+  Neither has run at the top.
 - Not yet changed: the tree stage's balance of the ingress lanes' port
   registers against the mean after routing, which made 77 of the ECO's
   clock buffers and, through the hold margin on paths at changed clocks
