@@ -119,8 +119,41 @@ The patch script now proves every register input that the new register or
 a changed cell reaches (commit 2dd6172). On the same dumps, its proof
 fails the old patch at exactly the 42 registers that sign-off listed, and
 the new patch proves 296 register inputs with none differing or undecided,
-for 451 cells added and 64 removed (11 min 52 s). Its run through the
-stage is under way.
+for 451 cells added and 64 removed (11 min 52 s).
+
+Third try: the patch that proves
+--------------------------------
+
+The stage ran at commit 2dd6172 in a second clean clone on the same base:
+460 cells added (the patch and 9 slew buffers), 64 removed, 1.27% of the
+shard's cells (``ECO COUNT PASS``), the new register in chain 0 (1,619
+flops, scan shift passes). The first held run routed 1,083 changed nets
+and 2,414 nets over the new cells; the runs read 44, 4 and 0 markers
+(2,850, 690 and 56 s), and the whole stage took 4,524 s.
+
+=====================================  ====================================
+Check                                  result
+=====================================  ====================================
+equivalence with the ECO netlist       pass (was 42 registers)
+LVS, frozen, gate-level simulation     pass
+power, IR drop, mutants, bench         pass
+slew, SS                               7 pins over, worst 0.338 ns at
+                                       ``patch_60_or_cell/C``
+setup, SS                              -43.2 ps, 11 endpoints (the
+                                       completion lanes into
+                                       ``u_window/dependency``)
+routing, DRC                           751 corner-spacing pairs (201 M2,
+                                       544 M3, 4 M4, 2 M5); 101 and 224
+                                       M2.S.6 and M3.S.6 markers
+=====================================  ====================================
+
+The proved patch closes equivalence, but its copied cones put more logic
+at the end of the completion lanes' path into the dependency registers,
+which the base had timed at +12.4 ps: setup there needs the repair on the
+patch's cells that the stage now makes (commit 5e630c4), or a patch that
+takes the new term at the register's input rather than in front of the
+existing cone. The corner-spacing pairs grow with the nets that the held
+route draws again (3,526 here).
 
 Open
 ----
