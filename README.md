@@ -29,12 +29,13 @@ clean, but hold -21.4 ps at FF (the ECO measured its buffers on estimated
 parasitics), 20 to 24 slew pins on one tap net behind a BUFx12, and 183
 corner-spacing pairs between rerouted and held wires, which the router had
 never reported. The functional ECO of the ECO revision ran end to end on the
-closure-4 shard for the first time (run eco-functional-3): 150 cells, 0.41%
-of the shard, scan shift through all chains, but its sign-off fails on
-equivalence (42 registers that the patch script had only simulated), shorts
-and corner spacing at the new cells' pins, and slew behind the new register.
-The flow now routes again the nets over new cells in the first held run and
-buffers the patch's nets (commit 9121ea6). Run records: runs/closure-4.rst,
+closure-4 shard for the first time (run eco-functional-3). Its first patch
+failed equivalence at 42 registers that the patch script had only
+simulated; the script now proves them (commit 2dd6172), and with the nets
+over new cells routed again and the patch's nets buffered (commit 9121ea6)
+the ECO shard passes equivalence, LVS, the frozen placement and gate-level
+simulation, but still fails on setup through the patch (-43.2 ps) and on
+corner spacing. Run records: runs/closure-4.rst,
 runs/eco-functional-3.rst, runs/eco-functional-2.rst, runs/closure-3.rst and
 the earlier ones in runs/.
 
@@ -98,14 +99,17 @@ buffers add about 4,600 cells to the shard after placement.
   estimates; after routing they came 27 to 45 ps ahead of the mean at SS
   in run closure-4, and the ECO had to delay them (77 clock buffers).
 - The functional ECO (the READ pass bit) runs end to end (run
-  eco-functional-3): its cell count (0.41%), scan shift and LVS pass, but
-  its sign-off failed on equivalence (42 registers that the patch script
-  had only simulated; the script now proves every reached register input,
-  commit 2dd6172, 451 cells), on corner spacing (above), on setup through
-  two patch gates (-13.0 ps; a repair on the patch's cells is in the
-  stage, commit 5e630c4, not yet run), and on the RTL check (4,714
-  registers, not yet understood). The ECO revision of the top, the
-  hand-off and release 1.0 wait on it.
+  eco-functional-3). With the patch script now proving every register
+  input that the new register or a changed cell reaches (commit 2dd6172),
+  the ECO shard passes equivalence, LVS, the frozen placement, gate-level
+  simulation, power and IR drop, with 460 cells added (1.27%) and the new
+  register in chain 0. It fails on corner spacing (above, 751 pairs), on
+  setup through the copied cones (-43.2 ps at 11 endpoints into
+  `u_window/dependency`; a repair on the patch's cells is in the stage,
+  commit 5e630c4, not yet run) and on 7 slew pins at patch gates. The RTL
+  check read 4,714 registers different on the first patch and is not
+  understood. The ECO revision of the top, the hand-off and release 1.0
+  wait on it.
 - The views are nominal: they leave out the shard's own 5% derates at its
   pins (about 10 ps of hold at FF), for which the top's ECO keeps a margin.
 - The shards' input pins see slews up to 682 ps at SS on the routed top
