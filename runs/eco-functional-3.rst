@@ -75,8 +75,9 @@ Causes, as far as they are known:
   window, and the stage makes no repair after the patch.
 - The frozen list named the added ``patch_`` cells, which are no change
   to the kept placement; the entry is gone from the configuration.
-- The RTL check's figure is far above the equivalence check's and is not
-  yet understood.
+- The RTL check's figure (4,714 registers) came from the same unsound
+  patch: with the patch that proves (third try below) the RTL check
+  passes.
 
 Second try: nets over new cells routed again, patch nets buffered
 -----------------------------------------------------------------
@@ -135,6 +136,7 @@ and 2,414 nets over the new cells; the runs read 44, 4 and 0 markers
 Check                                  result
 =====================================  ====================================
 equivalence with the ECO netlist       pass (was 42 registers)
+RTL                                    pass (was 4,714 registers)
 LVS, frozen, gate-level simulation     pass
 power, IR drop, mutants, bench         pass
 slew, SS                               7 pins over, worst 0.338 ns at
@@ -160,6 +162,7 @@ Open
 
 A route that the router checks against the held wires (corner spacing),
 the setup of the patch's path (a repair on the patch's own cells is in the
-stage since commit 5e630c4, not yet run), the RTL check's difference, and
-the sign-off of the patch that proves. The ECO revision of the top waits
-on a shard that passes.
+stage since commit 5e630c4, not yet run) and the slew at 7 patch gates.
+The third try's figures are recorded in runs/signoff.csv
+(``frd_shard-eco``, ``--record``). The ECO revision of the top waits on a
+shard that passes.

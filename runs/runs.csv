@@ -32,4 +32,4 @@ eco-functional-2,frd_shard,eco route (trial),,,,,,,37794,functional ECO (READ pa
 closure-4,frd_top,signoff (full),6.4,0,-21.4,0,183,150080,40807,make at cbd8c96: timing ECO with the held route (1159 nets; runs of 88/11/4/0 markers; 21.0 GB); 613 added; 58 SLVT; 48 sized; setup +6.4 ps; hold -21.4 ps at FF (14 endpoints; buffers measured on estimated parasitics); 20-24 slew pins on one u_tap7 net behind a BUFx12; 183 corner-spacing pairs between rerouted and held wires (the router does not report corner spacing against held wires); LVS; equivalence; IR and power pass; SIGNOFF FAIL
 eco-functional-3,frd_shard,signoff (full),-12.8,,,,143,13718,36336,functional ECO at 761d440 on the closure-4 base shard: 150 cells (0.41%); held route 59/3/3/0 markers; sign-off FAIL: equivalence (42 dependency registers differ from the ECO netlist; the patch proves replacement points but only simulates register inputs); RTL check 4714 registers; 3 shorts at a new cell under held wires; 143 corner-spacing pairs; 46 slew pins behind the new register; setup -12.8 ps; frozen list named added cells
 eco-functional-3b,frd_shard,signoff (full),-13.0,,,,503,13718,,functional ECO at 9121ea6 (same patch): nets over new cells routed again in the first held run (996); patch nets buffered; held runs 16/4/0; LVS; slew and frozen now pass; 503 corner-spacing pairs between rerouted and held wires; setup -13.0 ps through two patch gates; equivalence and RTL as before
-eco-functional-3c,frd_shard,signoff (full),-43.2,,,,751,13718,36587,functional ECO at 2dd6172 with the patch that proves every reached register input: 460 added (1.27%); 64 removed; held runs 44/4/0 over 3526 nets; equivalence; LVS; frozen; gate-level simulation; power and IR pass; 7 slew pins at patch OR inputs; setup -43.2 ps (11 endpoints; completion lanes into u_window/dependency); 751 corner-spacing pairs between rerouted and held wires
+eco-functional-3c,frd_shard,signoff (full),-43.2,,,,751,13718,36587,functional ECO at 2dd6172 with the patch that proves every reached register input: 460 added (1.27%); 64 removed; held runs 44/4/0 over 3526 nets; equivalence; RTL; LVS; frozen; gate-level simulation; power and IR pass; 7 slew pins at patch OR inputs; setup -43.2 ps (11 endpoints; completion lanes into u_window/dependency); 751 corner-spacing pairs between rerouted and held wires

@@ -33,8 +33,8 @@ closure-4 shard for the first time (run eco-functional-3). Its first patch
 failed equivalence at 42 registers that the patch script had only
 simulated; the script now proves them (commit 2dd6172), and with the nets
 over new cells routed again and the patch's nets buffered (commit 9121ea6)
-the ECO shard passes equivalence, LVS, the frozen placement and gate-level
-simulation, but still fails on setup through the patch (-43.2 ps) and on
+the ECO shard passes equivalence, the RTL check, LVS, the frozen placement
+and gate-level simulation, but still fails on setup through the patch (-43.2 ps) and on
 corner spacing. Run records: runs/closure-4.rst,
 runs/eco-functional-3.rst, runs/eco-functional-2.rst, runs/closure-3.rst and
 the earlier ones in runs/.
@@ -107,8 +107,8 @@ buffers add about 4,600 cells to the shard after placement.
   setup through the copied cones (-43.2 ps at 11 endpoints into
   `u_window/dependency`; a repair on the patch's cells is in the stage,
   commit 5e630c4, not yet run) and on 7 slew pins at patch gates. The RTL
-  check read 4,714 registers different on the first patch and is not
-  understood. The ECO revision of the top, the hand-off and release 1.0
+  check passes with this patch (it read 4,714 registers different on the
+  first one). The ECO revision of the top, the hand-off and release 1.0
   wait on it.
 - The views are nominal: they leave out the shard's own 5% derates at its
   pins (about 10 ps of hold at FF), for which the top's ECO keeps a margin.
