@@ -25,10 +25,16 @@ proc open_session {corner mode database {spef ""}} {
     }
     set ::clock_tree_built 1
     read_constraints $mode
-    # With scan_en held low no flop captures SI, but OpenSTA keeps the checks at SI, which then
-    # read up to 22 ps of false hold misses at SS from the scan inputs
-    if {$mode eq "func"} {
-        set_disable_timing -from CLK -to SI [get_lib_cells */SDFH*]
+    # Sign-off times the scan inputs' paths in both modes, and the registers behind every clock
+    # gate. The sessions did neither until run closure-5: in func the checks at SI were disabled,
+    # and in shift, with scan_en held at 1, OpenSTA passes no rising edge through a clock gate whose
+    # SE is 1, which left the gated registers untimed. The tap registers' scan inputs then read
+    # +2.7 ps or better here and -21.4 ps at sign-off (run closure-4). In shift the constant now
+    # holds the scan flops' SE pins, and the clock gates' SE stays free; both modes then read the
+    # sign-off's worst hold path on the closure-4 database to 0.1 ps.
+    if {$mode eq "shift"} {
+        unset_case_analysis [get_ports scan_en]
+        set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name=~SDFH*"] -filter "name==SE"]
     }
 }
 
@@ -407,7 +413,10 @@ switch $step {
         # Vt swaps to SLVT, worst stages first
         # Each path swaps only its longest stages, until the estimated gain covers what it lacks
         # of the margin; a swap to SLVT takes about a quarter off a stage at SS.
-        set setup_margin 5.0
+        # The top's ECO routes every signal net again (::eco_route_mode all), which moves slack by up
+        # to about 7 ps either way, so the top keeps more; the shard's ECO makes no edit and keeps
+        # its sign-off database
+        set setup_margin [dict get {frd_shard 5.0 frd_top 10.0} $level]
         set swap_gain 0.25
         set swaps 0
         for {set round 0} {$round < 8} {incr round} {
@@ -555,8 +564,8 @@ switch $step {
         # Loads of one net within a few microns share a buffer at their centre. A load takes no
         # buffer that would cost setup below its margin; a BUFx2 is about 30 ps at SS.
         # The stage's extraction read hold within 2 ps of sign-off on the shard (run closure-2), so the
-        # margin stays small to keep the edits few
-        set hold_margin 4.0
+        # shard's margin stays small to keep the edits few; the top's covers the route of every net
+        set hold_margin [dict get {frd_shard 4.0 frd_top 8.0} $level]
         set hold_buffer BUFx2_ASAP7_75t_R
         set buffer_delay_slow 30.0
         set reach [ord::microns_to_dbu 10.0]
@@ -676,14 +685,9 @@ switch $step {
             foreach file $edit_files {
                 source $file
             }
-            if {$::eco_held_route} {
-                set counts [eco_place eco]
-                set counts [eco_route_held eco $counts $eco/held $out/eco.odb]
-            } else {
-                set counts [eco_finish eco]
-            }
-        }
-        if {!$edits || !$::eco_held_route} {
+            set counts [eco_place eco]
+            set counts [eco_route eco $counts $eco/held $out/eco.odb]
+        } else {
             write_db $out/eco.odb
         }
         lappend times route [expr {[clock seconds] - $begin}]

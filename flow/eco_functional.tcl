@@ -80,6 +80,25 @@ proc scan_loads {net} {
     return $loads
 }
 
+proc pin_of {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Cells of a path with the delay of their own stage, longest first
+proc path_stages {path_end} {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path_end points] {
+        set arrival [get_property $point arrival]
+        set pin [get_property $point pin]
+        if {![catch {sta::sta_to_db_pin $pin} iterm] && $iterm ne "" && $iterm ne "NULL" && [$iterm isOutputSignal] && $previous ne ""} {
+            lappend stages [list [$iterm getInst] [expr {$arrival - $previous}]]
+        }
+        set previous $arrival
+    }
+    return [lsort -real -decreasing -index 1 $stages]
+}
+
 # The scan output at the end of the chain that a net lies on
 proc scan_port {net} {
     for {set step 0} {$step < 20000} {incr step} {
@@ -187,7 +206,9 @@ switch $step {
         foreach inst [$block getInsts] {
             if {[dict exists $::eco_cells [$inst getName]]} { $inst setDoNotTouch 1 }
         }
-        set_max_transition 305 [current_design]
+        # At 305 ps on placement estimates, seven pins of patch gates read 338 ps at sign-off (run
+        # eco-functional-3)
+        set_max_transition 270 [current_design]
         estimate_parasitics -placement
         repair_design
 
@@ -205,12 +226,63 @@ switch $step {
             $inst setDoNotTouch 0
         }
 
-        # Routed with every other net held as special wires: routed among the other nets' wires
-        # in this session, the router moved untouched gated-clock wires of the window and left
-        # 463 markers against the rails that five more passes did not mend (run
-        # eco-functional-1)
+        # Vt swaps on the paths through the patch
+        # At sign-off the patch's OR5 and AND2 behind u_window's AND3 left the completion lanes'
+        # path into u_window/dependency 43 ps short at SS (run eco-functional-3), more than sizing
+        # the patch's own cells can give. The cells of each such path, base cells too, go to SLVT,
+        # longest stage first, until the estimated gain covers the margin: a swap keeps the cell's
+        # footprint and place, and takes about a quarter off its stage. Only endpoints that a patch
+        # cell reaches are taken, against a margin that covers the placement estimate of the
+        # patch's nets.
+        set patch_ends {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $::eco_cells [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend patch_ends {*}[get_fanout -from [get_pins [pin_of $iterm]] -endpoints_only -flat]
+                }
+            }
+        }
+        set patch_ends [lsort -unique $patch_ends]
+        if {![llength $patch_ends]} { error "eco: the patch reaches no endpoint" }
+        set swap_margin 25.0
+        set swapped {}
+        for {set round 0} {$round < 6} {incr round} {
+            set count 0
+            foreach path_end [find_timing_paths -to $patch_ends -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_margin] {
+                set missing [expr {$swap_margin - [get_property $path_end slack]}]
+                foreach stage [path_stages $path_end] {
+                    if {$missing <= 0} break
+                    lassign $stage inst delay
+                    set name [[$inst getMaster] getName]
+                    if {[regexp {^(SDF|DFF|DLL|ICG)} $name] || ![regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL faster]} continue
+                    if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+                    $inst swapMaster [[ord::get_db] findMaster $faster]
+                    lappend swapped [$inst getName]
+                    incr count
+                    set missing [expr {$missing - 0.25 * $delay}]
+                }
+            }
+            puts "eco: setup round $round through the patch, $count cells to SLVT"
+            if {!$count} break
+        }
+        set channel [open $out/reports/eco_functional.swapped.rpt w]
+        puts $channel [join [lsort $swapped] \n]
+        close $channel
+        set base_swapped 0
+        foreach name $swapped {
+            if {[dict exists $::eco_cells $name]} { incr base_swapped }
+        }
+        puts "eco: [llength $swapped] cells to SLVT on paths through the patch, $base_swapped of them base cells"
+        report_checks -path_delay max -to $patch_ends -format end -group_path_count 10
+
+        # Routed in the mode of ::eco_route_mode (flow/eco_route.tcl). Among the other nets' wires
+        # in this session the router moved untouched gated-clock wires of the window and left 463
+        # markers against the rails (run eco-functional-1); with every other net held it left 751
+        # corner-spacing pairs that it had not checked (run eco-functional-3). Every signal net
+        # routes again from its guides.
         set counts [eco_place eco_functional]
-        set counts [eco_route_held eco_functional $counts $eco $eco/routed.odb]
+        set counts [eco_route eco_functional $counts $eco $eco/routed.odb]
         set route_seconds [expr {[clock seconds] - $begin - $patch_seconds}]
 
         # Final database, netlist and parasitics from the routed database, in a session of its own
@@ -262,6 +334,10 @@ switch $step {
         read_constraints func
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $out/final.spef
+        # The report reads the SPEF, as flow/finish.tcl does: on the extraction's own annotation it
+        # read pin loads only (+48.5 ps of setup where sign-off read -43.2 ps, run eco-functional-3)
+        read_constraints func
+        read_spef $out/final.spef
         report_stage eco_functional
     }
 }

@@ -101,12 +101,23 @@ proc eco_clone_driver {clone_name net_name driver_name load_pins x y} {
 # on the nets at them
 set ::eco_first_iterations 64
 
-# The changed nets route with every other net held (eco_route_held) rather than among the other
-# nets' wires in the ECO's own session (eco_route_in_session). In the session of the top's timing
-# ECO of run closure-4 (604 cells and 77 clock buffers added, 1,159 nets), the router read 749
-# markers from its fifth pass to its 64th, between the changed nets and wires of untouched nets
-# (the fabric bus, clock leaves) in the spine, as it had read 463 on the shard's functional ECO.
-set ::eco_held_route 1
+# How the ECO routes (eco_route):
+# - session: the changed nets among the other nets' wires, in the ECO's own session
+#   (eco_route_in_session). In the top's timing ECO of run closure-4 (604 cells and 77 clock
+#   buffers added, 1,159 nets) the router read 749 markers from its fifth pass to its 64th, between
+#   the changed nets and wires of untouched nets (the fabric bus, clock leaves) in the spine, as it
+#   had read 463 on the shard's functional ECO.
+# - held: the changed nets with every other net held as special wires, in sessions of their own
+#   (eco_route_held). It ends with no router marker, but the router checks no corner spacing
+#   against the held wires: sign-off read 183 corner-spacing pairs on the top (run closure-4) and
+#   751 on the shard's functional ECO (run eco-functional-3), each a rerouted wire against a held
+#   one, with as many M2.S.6 and M3.S.6 corner errors in the GDS.
+# - all: every signal net loses its wires and routes again from its guides in the ECO's session
+#   (eco_route_all). Placement, cells and the guides of untouched nets stay; the router then
+#   checks every pair of wires, as in the route stage, whose routes pass sign-off's routing check.
+#   It takes as long as the route stage's detailed route (77 min for the shard, 127 min for the top
+#   on eight threads, run closure-4).
+set ::eco_route_mode all
 
 # Last router pass of each held run. The router's seventh pass ("stubborn tiles") took the held
 # route from 17 to over 42 GB on the top (run closure-4, stopped by the kernel) and from 14 to
@@ -368,6 +379,55 @@ proc eco_route_in_session {name counts} {
         set markers [eco_markers $drc]
         puts "eco: round $round of detailed route in [expr {[clock seconds] - $begin}] s, $markers markers"
     }
+    dict set counts markers $markers
+    return $counts
+}
+
+# Detailed route after eco_place in the mode of ::eco_route_mode; the routed database is written to
+# $routed. Returns the counts with the markers at the end.
+proc eco_route {name counts folder routed} {
+    switch $::eco_route_mode {
+        held {
+            return [eco_route_held $name $counts $folder $routed]
+        }
+        session {
+            set counts [eco_route_in_session $name $counts]
+        }
+        all {
+            set counts [eco_route_all $name $counts]
+        }
+        default {
+            error "eco: no route mode $::eco_route_mode"
+        }
+    }
+    write_db $routed
+    return $counts
+}
+
+# Detailed route of every signal net from its guides
+# The changed nets have new guides from the incremental global route of eco_place, the others keep
+# those of the route stage.
+proc eco_route_all {name counts} {
+    global out
+    set block [ord::get_db_block]
+    set cleared 0
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} { incr unguided }
+    }
+    puts "eco: every signal net routes again, $cleared nets lose their wires, $unguided nets of two pins or more have no guide"
+    dict set counts nets $cleared
+    set drc $out/reports/$name.drc.rpt
+    set begin [clock seconds]
+    dict incr counts attempts
+    detailed_route -output_drc $drc -droute_end_iter 64 -or_seed 1 -verbose 1
+    set markers [eco_markers $drc]
+    puts "eco: detailed route of every net in [expr {[clock seconds] - $begin}] s, $markers markers"
     dict set counts markers $markers
     return $counts
 }
