@@ -285,12 +285,15 @@ switch $step {
         # Port registers on clock branches that come early
         # The tree builder gave a few small leaves of the completion lanes' valid registers 36 ps
         # less insertion delay than the mean over the port registers at SS (run closure-2), against
-        # the 30 ps of the plan. Pins of a net that are over 20 ps early go behind a clock buffer of
+        # the 30 ps of the plan. Pins of a net that are over 15 ps early go behind a clock buffer of
         # their own at their centre, which adds about 15 ps at SS.
         open_session slow func $out/route.odb $eco/route.spef
         set block [ord::get_db_block]
         set ::eco_record [open $eco/clock_skew.tcl w]
-        set early_limit 20.0
+        # At 20 ps the ingress lanes' registers that were 17.3 ps early at SS kept no buffer, and read
+        # 31.2 ps early at FF (u_ingress1/second_valid, run closure-4), where the branches' delays
+        # differ more; 15 ps at SS covers both corners.
+        set early_limit 15.0
         set delay_buffer BUFx4_ASAP7_75t_L
         set arrivals [dict create]
         set sum 0.0
