@@ -226,55 +226,6 @@ switch $step {
             $inst setDoNotTouch 0
         }
 
-        # Vt swaps on the paths through the patch
-        # At sign-off the patch's OR5 and AND2 behind u_window's AND3 left the completion lanes'
-        # path into u_window/dependency 43 ps short at SS (run eco-functional-3), more than sizing
-        # the patch's own cells can give. The cells of each such path, base cells too, go to SLVT,
-        # longest stage first, until the estimated gain covers the margin: a swap keeps the cell's
-        # footprint and place, and takes about a quarter off its stage. Only endpoints that a patch
-        # cell reaches are taken, against a margin that covers the placement estimate of the
-        # patch's nets.
-        set patch_ends {}
-        foreach inst [$block getInsts] {
-            if {[dict exists $::eco_cells [$inst getName]]} continue
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                    lappend patch_ends {*}[get_fanout -from [get_pins [pin_of $iterm]] -endpoints_only -flat]
-                }
-            }
-        }
-        set patch_ends [lsort -unique $patch_ends]
-        if {![llength $patch_ends]} { error "eco: the patch reaches no endpoint" }
-        set swap_margin 25.0
-        set swapped {}
-        for {set round 0} {$round < 6} {incr round} {
-            set count 0
-            foreach path_end [find_timing_paths -to $patch_ends -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_margin] {
-                set missing [expr {$swap_margin - [get_property $path_end slack]}]
-                foreach stage [path_stages $path_end] {
-                    if {$missing <= 0} break
-                    lassign $stage inst delay
-                    set name [[$inst getMaster] getName]
-                    if {[regexp {^(SDF|DFF|DLL|ICG)} $name] || ![regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL faster]} continue
-                    if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
-                    $inst swapMaster [[ord::get_db] findMaster $faster]
-                    lappend swapped [$inst getName]
-                    incr count
-                    set missing [expr {$missing - 0.25 * $delay}]
-                }
-            }
-            puts "eco: setup round $round through the patch, $count cells to SLVT"
-            if {!$count} break
-        }
-        set channel [open $out/reports/eco_functional.swapped.rpt w]
-        puts $channel [join [lsort $swapped] \n]
-        close $channel
-        set base_swapped 0
-        foreach name $swapped {
-            if {[dict exists $::eco_cells $name]} { incr base_swapped }
-        }
-        puts "eco: [llength $swapped] cells to SLVT on paths through the patch, $base_swapped of them base cells"
-        report_checks -path_delay max -to $patch_ends -format end -group_path_count 10
 
         # Routed in the mode of ::eco_route_mode (flow/eco_route.tcl). Among the other nets' wires
         # in this session the router moved untouched gated-clock wires of the window and left 463
@@ -285,12 +236,16 @@ switch $step {
         set counts [eco_route eco_functional $counts $eco $eco/routed.odb]
         set route_seconds [expr {[clock seconds] - $begin - $patch_seconds}]
 
-        # Final database, netlist and parasitics from the routed database, in a session of its own
-        set ::env(FRD_ECO_STEP) finish
+        # Parasitics of the routed database, then the final database, netlist and parasitics, each
+        # in a session of its own
         set ::env(FRD_ECO_ROUTED) $eco/routed.odb
-        set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(FRD_THREADS) $script >& $eco/finish.log} message]
-        unset ::env(FRD_ECO_STEP)
-        if {$failed} { error "eco: the final step failed, log in $eco/finish.log: $message" }
+        set ::env(FRD_ECO_SPEF) $eco/routed.spef
+        foreach step {extract finish} {
+            set ::env(FRD_ECO_STEP) $step
+            set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(FRD_THREADS) $script >& $eco/$step.log} message]
+            unset ::env(FRD_ECO_STEP)
+            if {$failed} { error "eco: the $step step failed, log in $eco/$step.log: $message" }
+        }
 
         # Report
         set cells 0
@@ -320,9 +275,82 @@ switch $step {
         }
     }
 
+    extract {
+        read_views {slow}
+        read_db $::env(FRD_ECO_ROUTED)
+        set ::clock_tree_built 1
+        read_constraints func
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $::env(FRD_ECO_SPEF)
+    }
+
     finish {
         read_views {slow}
         read_db $::env(FRD_ECO_ROUTED)
+        set block [ord::get_db_block]
+        set ::clock_tree_built 1
+        read_constraints func
+
+        # Vt swaps on the paths through the patch, on the routed parasitics
+        # At sign-off the patch's OR5 and AND2 behind u_window's AND3 left the completion lanes'
+        # path into u_window/dependency 43 ps short at SS (run eco-functional-3), more than sizing
+        # the patch's own cells could give. On placement estimates the same path read +26.9 ps
+        # (run eco-functional-4), so the swaps are made here, on the extraction of the routed
+        # database: the cells of each such path, base cells too, go to SLVT, longest stage first,
+        # until the estimated gain covers the margin. A swap keeps the cell's footprint, place and
+        # wires, and takes about a quarter off its stage. Only endpoints that a new cell reaches are
+        # taken. The extraction runs in a session of its own (the extract step), since it drops the
+        # router's patches from the database it runs on.
+        set base_cells [dict create]
+        set channel [open $eco/base.net]
+        foreach line [split [read $channel] \n] {
+            if {[lindex $line 0] eq "C"} { dict set base_cells [lindex $line 1] 1 }
+        }
+        close $channel
+        read_spef $::env(FRD_ECO_SPEF)
+        set patch_ends {}
+        foreach inst [$block getInsts] {
+            if {[dict exists $base_cells [$inst getName]] || [regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend patch_ends {*}[get_fanout -from [get_pins [pin_of $iterm]] -endpoints_only -flat]
+                }
+            }
+        }
+        set patch_ends [lsort -unique $patch_ends]
+        if {![llength $patch_ends]} { error "eco: the patch reaches no endpoint" }
+        report_checks -path_delay max -to $patch_ends -format end -group_path_count 10
+        set swap_margin 10.0
+        set swapped {}
+        for {set round 0} {$round < 6} {incr round} {
+            set count 0
+            foreach path_end [find_timing_paths -to $patch_ends -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $swap_margin] {
+                set missing [expr {$swap_margin - [get_property $path_end slack]}]
+                foreach stage [path_stages $path_end] {
+                    if {$missing <= 0} break
+                    lassign $stage inst delay
+                    set name [[$inst getMaster] getName]
+                    if {[regexp {^(SDF|DFF|DLL|ICG)} $name] || ![regsub {_ASAP7_75t_(R|L)$} $name _ASAP7_75t_SL faster]} continue
+                    if {[[ord::get_db] findMaster $faster] eq "NULL"} continue
+                    $inst swapMaster [[ord::get_db] findMaster $faster]
+                    lappend swapped [$inst getName]
+                    incr count
+                    set missing [expr {$missing - 0.25 * $delay}]
+                }
+            }
+            puts "eco: setup round $round through the patch, $count cells to SLVT"
+            if {!$count} break
+        }
+        set base_swapped 0
+        foreach name $swapped {
+            if {[dict exists $base_cells $name]} { incr base_swapped }
+        }
+        set channel [open $out/reports/eco_functional.swapped.rpt w]
+        puts $channel [join [lsort $swapped] \n]
+        close $channel
+        puts "eco: [llength $swapped] cells to SLVT on paths through the patch, $base_swapped of them base cells"
+        report_checks -path_delay max -to $patch_ends -format end -group_path_count 10
+
         write_db $out/final.odb
         write_def $out/final.def
         write_verilog $out/final.v
@@ -330,8 +358,6 @@ switch $step {
 
         # Extracted for the record and the views; the database is written first, since extraction
         # drops the router's patches
-        set ::clock_tree_built 1
-        read_constraints func
         extract_parasitics -ext_model_file $platform/rcx_patterns.rules
         write_spef $out/final.spef
         # The report reads the SPEF, as flow/finish.tcl does: on the extraction's own annotation it
