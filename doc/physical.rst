@@ -273,16 +273,21 @@ route                     global route, repair at its parasitics (the top's on t
                           filler and decap, detailed route on M1 to M6 (shard) or M7 (top)
 eco                       timing ECO on the routed database (``flow/eco.tcl``), each step a
                           session of its own on the stage's extraction with the SPEF read before
-                          the SDC: at the top, clock buffers ahead of port registers more than
-                          20 ps early at SS and copies of a leaf's driver where its registers
-                          read over 50 ps of clock slew at TT; Vt swaps and sizing to 5 ps of
-                          setup (45 ps on paths from the top's inputs, 15 ps into the shards'
-                          pins), drivers sized for slew over 305 ps, delay buffers at the loads
-                          to 4 ps of hold at FF in both modes (14 ps into the shards' pins);
-                          only new and resized cells placed, filler; only changed nets routed,
-                          in runs with every other signal net held as fixed shapes (as for
-                          ``eco_functional`` below), since routed among them in the ECO's
-                          session the top's router stuck at 749 markers (run closure-4)
+                          the SDC, timing the scan inputs in both modes and the registers behind
+                          clock gates in ``shift`` (the constant on the scan flops' SE pins) as
+                          sign-off does: at the top, clock buffers ahead of port registers more
+                          than 15 ps early at SS and copies of a leaf's driver where its
+                          registers read over 50 ps of clock slew at TT; Vt swaps and sizing to
+                          5 ps of setup at the shard and 10 ps at the top (40 ps more on paths
+                          from the top's inputs, 10 ps more into the shards' pins), drivers
+                          sized, or a largest buffer's farther loads given a copy of it, for
+                          slew over 305 ps, delay buffers at the loads to 4 ps (shard) and 8 ps
+                          (top) of hold at FF in both modes; only new and resized cells placed,
+                          filler; every signal net then routed again from its guides in the
+                          ECO's session (``::eco_route_mode all``), since routed among the
+                          untouched wires the top's router stuck at 749 markers, and routed
+                          with them held as fixed shapes it checked no corner spacing against
+                          them (183 pairs at sign-off, run closure-4)
 final                     database, DEF and netlists, extraction for the record
 gds                       KLayout stream of the final DEF with the cells' GDS (and the shard's at
                           the top)
@@ -293,17 +298,14 @@ eco_functional (shard,    the ECO revision on the base's final database
 ECO revision)             (``flow/eco_functional.tcl``): the patch computed from the two
                           netlists (``scripts/eco_patch.py``), the new register on the
                           ``CTRL`` gate's leaf and in its scan chain, only new cells placed;
-                          the changed nets routed in a session of their own
-                          (``scripts/eco_held_route.py``) in which every other signal net is a
-                          special net with its wires as fixed shapes, and given back its own
-                          wires afterwards; markers left after the passes take the changed
-                          nets at them and let go the held nets at them, five runs at most;
-                          the first run also routes again every net with a wire on the pin
-                          layers over a new cell. The patch's nets get buffers against the
-                          slew limit and a setup repair on the patch's own cells. The router
-                          reports no corner spacing against held wires, so the held route
-                          leaves corner-spacing pairs that sign-off finds (run
-                          eco-functional-3)
+                          the patch's nets buffered against the slew limit (270 ps on the
+                          placement estimate) and a setup repair on the patch's own cells;
+                          every signal net routed again from its guides, as in the timing ECO
+                          (the held route of run eco-functional-3 left 751 corner-spacing
+                          pairs); then, on the extraction of the routed database, the cells of
+                          paths through the patch with less than 10 ps of setup swapped to SLVT
+                          in place (the placement estimate had read the worst of them 70 ps
+                          better than sign-off)
 ========================  =======================================================================
 
 The shard's placement density is 0.62 against a 52% start, which leaves the
