@@ -1,7 +1,8 @@
 # Final database, netlist and parasitics, at either level
 source flow/common.tcl
 read_views {slow fast}
-read_db $out/eco.odb
+# The top's timing ECO takes a second round (flow/eco_round2.tcl), the shard's one
+read_db [expr {[info exists ::env(FRD_FINISH_FROM)] ? $::env(FRD_FINISH_FROM) : "$out/eco.odb"}]
 set ::clock_tree_built 1
 read_constraints func
 

@@ -14,7 +14,7 @@ COMMON = flow/common.tcl
 
 .PHONY: synth-shard floorplan-shard pdn-shard scan-shard global-place-shard place-shard views-shard
 .PHONY: cts-shard route-shard eco-timing-shard finish-shard gds-shard shard
-.PHONY: cts-top route-top eco-timing-top finish-top gds-top views-top top handoff
+.PHONY: cts-top route-top eco-timing-top eco2-timing-top finish-top gds-top views-top top handoff
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top
 .PHONY: ci-flow ci-early ci-floorplan
 
@@ -108,8 +108,14 @@ eco-timing-top: route-top
 	FRD_SCRIPT=flow/eco.tcl FRD_PRODUCT=$(TOP)/eco.odb $(STAGE) frd_top eco $(TOP)/route.stamp $(ECO_STAGE_FILES) \
 	    constraints/frd_top_func.sdc constraints/frd_top_shift.sdc
 
-finish-top: eco-timing-top
-	FRD_SCRIPT=flow/finish.tcl FRD_PRODUCT=$(TOP)/final.odb $(STAGE) frd_top final $(TOP)/eco.stamp $(COMMON) flow/finish.tcl
+# Second round of the timing ECO on the first round's routed database; reports/eco2.rpt
+eco2-timing-top: eco-timing-top
+	FRD_SCRIPT=flow/eco_round2.tcl FRD_PRODUCT=$(TOP)/eco2.odb $(STAGE) frd_top eco2 $(TOP)/eco.stamp $(ECO_STAGE_FILES) \
+	    flow/eco_round2.tcl constraints/frd_top_func.sdc constraints/frd_top_shift.sdc
+
+finish-top: eco2-timing-top
+	FRD_SCRIPT=flow/finish.tcl FRD_FINISH_FROM=$(TOP)/eco2.odb FRD_PRODUCT=$(TOP)/final.odb \
+	    $(STAGE) frd_top final $(TOP)/eco2.stamp $(COMMON) flow/finish.tcl
 
 gds-top: finish-top gds-shard
 	FRD_COMMAND="scripts/write_gds.sh frd_top" FRD_PRODUCT=$(TOP)/final.gds \
