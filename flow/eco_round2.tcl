@@ -20,23 +20,132 @@ set ::eco_route_mode session
 set ::eco_clear_pins {}
 
 if {$level ne "frd_top"} { error "eco2: the second round is the top's" }
-set started [clock seconds]
-set round2 [file normalize $out/eco2]
-file delete -force $round2
-set root $round2/root
-set steps $root/build/flow/$level/eco
-file mkdir $steps $root/build/flow/$level/reports
-foreach link {flow constraints scripts} {
-    file link -symbolic $root/$link [file normalize $link]
+
+# What the round may change
+# - edits: the first round's steps (Vt swaps, sizing, slew, hold buffers), and the changed nets
+#   routed among the others' wires
+# - swaps: Vt swaps only, which keep every cell's footprint, place and wires: setup-critical and
+#   slew-driving cells to a faster flavour, hold-critical cells with setup to spare to a slower one
+# In run closure-5b the router, with 107 changed nets among the others' wires, read 1,150 markers
+# after its first pass (35 minutes), as many as with the first round's 1,159 nets (run closure-4),
+# so the round makes swaps only. On the closure-5 database the swaps took setup from -3.6 to +13.3
+# ps and hold at FF from -4.5 to -0.7 ps, the -0.7 ps at a scan input fed straight from a flop.
+set ::eco2_mode swaps
+set margins [dict create setup 10.0 hold 8.0 slew 305.0 spare 25.0]
+
+# Swap steps, each in a session of its own (FRD_ECO2_STEP)
+proc flavour {name} {
+    if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} { return $vt }
+    return ""
 }
-file link -symbolic $root/build/flow/frd_shard [file normalize build/flow/frd_shard]
-file link -symbolic $root/build/flow/$level/route.odb [file normalize $out/eco.odb]
-file link -symbolic $steps/route.spef [file normalize $eco/eco.spef]
-# No clock edits in this round
-foreach file {clock_skew.tcl clock_slew.tcl} {
-    close [open $steps/$file w]
+proc with_flavour {name vt} {
+    regsub {_ASAP7_75t_(R|L|SL)$} $name _ASAP7_75t_$vt other
+    if {[[ord::get_db] findMaster $other] eq "NULL"} { return "" }
+    return $other
+}
+proc swappable {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {![regexp {^(SDF|DFF|DLL|ICG|TAPCELL|FILLER|DECAP)} $name] && ![on_clock $inst] && [flavour $name] ne ""}]
+}
+# A scan flop may go slower for hold too (its clock-to-output), since a scan input fed straight
+# from the flop before it has no other cell to swap (run closure-5, u_completion_route's lane 3
+# slot register, -0.7 ps)
+proc slower_swappable {inst} {
+    set name [[$inst getMaster] getName]
+    return [expr {[swappable $inst] || ([regexp {^SDFH} $name] && [flavour $name] ne "")}]
+}
+if {[info exists ::env(FRD_ECO2_STEP)]} {
+    set round2 [file normalize $out/eco2]
+    switch $::env(FRD_ECO2_STEP) {
+        swap_slow {
+            open_session slow func $out/eco.odb $eco/eco.spef
+            set ::eco_record [open $round2/swap_slow.tcl w]
+            # Setup: the longest stages of paths under the margin to SLVT, a quarter off each
+            set swaps 0
+            for {set round 0} {$round < 6} {incr round} {
+                set count 0
+                foreach record [margin_ends max [dict get $margins setup]] {
+                    lassign $record - - slack need stages
+                    set missing [expr {$need - $slack}]
+                    foreach stage $stages {
+                        if {$missing <= 0} break
+                        lassign $stage inst delay
+                        if {![swappable $inst] || [flavour [[$inst getMaster] getName]] eq "SL"} continue
+                        eco_swap [$inst getName] [with_flavour [[$inst getMaster] getName] SL]
+                        incr count
+                        set missing [expr {$missing - 0.25 * $delay}]
+                    }
+                }
+                incr swaps $count
+                puts "eco2: setup round $round, $count cells to SLVT"
+                if {!$count} break
+            }
+            # Slew: drivers of nets with pins over the limit less the margin to SLVT
+            set_max_transition [dict get $margins slew] [current_design]
+            set drivers 0
+            dict for {name net} [slew_violators] {
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+                set driver [$net getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set inst [$driver getInst]
+                if {![swappable $inst] || [flavour [[$inst getMaster] getName]] eq "SL"} continue
+                eco_swap [$inst getName] [with_flavour [[$inst getMaster] getName] SL]
+                incr drivers
+            }
+            puts "eco2: $swaps cells to SLVT for setup, $drivers slew drivers to SLVT"
+            close $::eco_record
+            # Setup slack at SS through each logic cell's output, for the hold step's slower swaps
+            set ::eco_record ""
+            set spare [dict create]
+            foreach inst [[ord::get_db_block] getInsts] {
+                if {![slower_swappable $inst]} continue
+                foreach iterm [$inst getITerms] {
+                    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                    set slack [get_property [get_pins [pin_of $iterm]] slack_max]
+                    if {$slack ne "INF" && $slack < 1e6} { dict set spare [$inst getName] $slack }
+                }
+            }
+            set channel [open $round2/cell_spare.tcl w]
+            puts $channel [list set cell_spare $spare]
+            close $channel
+        }
+        swap_fast {
+            # Hold: the longest stage of each path under the margin goes one flavour slower, if every
+            # path through it keeps the spare setup slack at SS
+            set mode $::env(FRD_MODE)
+            open_session fast $mode $out/eco.odb $eco/eco.spef
+            foreach file $::env(FRD_ECO_EDITS) { source $file }
+            source $round2/cell_spare.tcl
+            set ::eco_record [open $round2/swap_fast_$mode.tcl w]
+            set slower {SL L L R}
+            set count 0
+            for {set round 0} {$round < 4} {incr round} {
+                set done 0
+                foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [dict get $margins hold]] {
+                    foreach stage [path_stages $path_end] {
+                        lassign $stage inst delay
+                        set name [[$inst getMaster] getName]
+                        if {![slower_swappable $inst] || ![dict exists $slower [flavour $name]]} continue
+                        if {![dict exists $cell_spare [$inst getName]] || [dict get $cell_spare [$inst getName]] < [dict get $margins spare]} continue
+                        eco_swap [$inst getName] [with_flavour $name [dict get $slower [flavour $name]]]
+                        dict set cell_spare [$inst getName] 0.0
+                        incr done
+                        break
+                    }
+                }
+                incr count $done
+                puts "eco2: hold round $round in $mode, $done cells one flavour slower"
+                if {!$done} break
+            }
+            close $::eco_record
+            puts "eco2: $count cells one flavour slower for hold in $mode"
+        }
+    }
+    exit
 }
 
+set started [clock seconds]
+set round2 [file normalize $out/eco2]
 set times {}
 proc round_session {name folder settings} {
     global times round2
@@ -50,6 +159,54 @@ proc round_session {name folder settings} {
     if {$failed} { error "eco2: session $name failed, log in $round2/$name.log: $message" }
     lappend times $name [expr {[clock seconds] - $begin}]
     puts "eco2: session $name done in [expr {[clock seconds] - $begin}] s"
+}
+
+if {$::eco2_mode eq "swaps"} {
+    file delete -force $round2
+    file mkdir $round2
+    set times {}
+    proc swap_session {name settings} {
+        global times round2
+        set begin [clock seconds]
+        foreach {key value} $settings { set ::env($key) $value }
+        set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(FRD_THREADS) flow/eco_round2.tcl >& $round2/$name.log} message]
+        foreach {key value} $settings { unset ::env($key) }
+        if {$failed} { error "eco2: session $name failed, log in $round2/$name.log: $message" }
+        lappend times $name [expr {[clock seconds] - $begin}]
+        puts "eco2: session $name done in [expr {[clock seconds] - $begin}] s"
+    }
+    swap_session swap_slow [list FRD_ECO2_STEP swap_slow]
+    swap_session swap_fast_func [list FRD_ECO2_STEP swap_fast FRD_MODE func FRD_ECO_EDITS [list $round2/swap_slow.tcl]]
+    swap_session swap_fast_shift [list FRD_ECO2_STEP swap_fast FRD_MODE shift \
+        FRD_ECO_EDITS [list $round2/swap_slow.tcl $round2/swap_fast_func.tcl]]
+    set edit_files [list $round2/swap_slow.tcl $round2/swap_fast_func.tcl $round2/swap_fast_shift.tcl]
+    # Swaps keep footprints, places and wires: the database takes them as they are
+    set begin [clock seconds]
+    open_session slow func $out/eco.odb
+    set swapped 0
+    foreach file $edit_files {
+        set channel [open $file]
+        incr swapped [llength [lsearch -all -regexp [split [read $channel] \n] {^eco_swap}]]
+        close $channel
+        source $file
+    }
+    write_db $out/eco2.odb
+    set counts [dict create added 0 swapped $swapped resized 0 moved 0 removed 0 nets 0 markers 0 attempts 0]
+    lappend times write [expr {[clock seconds] - $begin}]
+} else {
+file delete -force $round2
+set root $round2/root
+set steps $root/build/flow/$level/eco
+file mkdir $steps $root/build/flow/$level/reports
+foreach link {flow constraints scripts} {
+    file link -symbolic $root/$link [file normalize $link]
+}
+file link -symbolic $root/build/flow/frd_shard [file normalize build/flow/frd_shard]
+file link -symbolic $root/build/flow/$level/route.odb [file normalize $out/eco.odb]
+file link -symbolic $steps/route.spef [file normalize $eco/eco.spef]
+# No clock edits in this round
+foreach file {clock_skew.tcl clock_slew.tcl} {
+    close [open $steps/$file w]
 }
 
 # The edits, by the first round's steps on the first round's routed database
@@ -81,6 +238,7 @@ if {$edits} {
     write_db $out/eco2.odb
 }
 lappend times route [expr {[clock seconds] - $begin}]
+}
 
 # The result on its own extraction
 round_session extract_eco2 . [list FRD_ECO_STEP extract FRD_ECO_DB $out/eco2.odb FRD_ECO_SPEF $round2/eco2.spef]
@@ -104,7 +262,7 @@ set report [open $out/reports/eco2.rpt w]
 puts $report "Timing ECO of $level, second round, eco.odb to eco2.odb"
 puts $report ""
 puts $report [format "%-34s %8s" "cells" "count"]
-foreach {label key} {"router runs" attempts "added (hold buffers)" added "Vt swapped to SLVT" swapped "resized" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
+foreach {label key} {"router runs" attempts "added (hold buffers)" added "Vt swapped" swapped "resized" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
     puts $report [format "%-34s %8d" $label [dict get $counts $key]]
 }
 puts $report ""
