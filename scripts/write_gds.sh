@@ -34,4 +34,20 @@ GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
     -rd layer_map="" \
     -r "$FLOW_HOME/util/def2stream.py" > "$out/gds.log" 2>&1 || { tail -20 "$out/gds.log"; exit 1; }
 grep -E "ERROR|WARNING" "$out/gds.log" | head -20 || true
+
+# Written again without the stream's date stamps, so that a rerun of an unchanged layout gives the
+# same bytes: a hardened block's sign-off judges its GDS by content, and the top's levels check
+# failed in run closure-5 on a shard GDS that a rerun had written again with a new date
+"${PYTHON_EXE:-python3}" - "$out/final.gds" <<'PYTHON'
+import os
+import sys
+import klayout.db as db
+path = sys.argv[1]
+layout = db.Layout()
+layout.read(path)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(path + ".tmp", options)
+os.replace(path + ".tmp", path)
+PYTHON
 echo "$level: $out/final.gds"
