@@ -33,3 +33,6 @@ closure-4,frd_top,signoff (full),6.4,0,-21.4,0,183,150080,40807,make at cbd8c96:
 eco-functional-3,frd_shard,signoff (full),-12.8,,,,143,13718,36336,functional ECO at 761d440 on the closure-4 base shard: 150 cells (0.41%); held route 59/3/3/0 markers; sign-off FAIL: equivalence (42 dependency registers differ from the ECO netlist; the patch proves replacement points but only simulates register inputs); RTL check 4714 registers; 3 shorts at a new cell under held wires; 143 corner-spacing pairs; 46 slew pins behind the new register; setup -12.8 ps; frozen list named added cells
 eco-functional-3b,frd_shard,signoff (full),-13.0,,,,503,13718,,functional ECO at 9121ea6 (same patch): nets over new cells routed again in the first held run (996); patch nets buffered; held runs 16/4/0; LVS; slew and frozen now pass; 503 corner-spacing pairs between rerouted and held wires; setup -13.0 ps through two patch gates; equivalence and RTL as before
 eco-functional-3c,frd_shard,signoff (full),-43.2,,,,751,13718,36587,functional ECO at 2dd6172 with the patch that proves every reached register input: 460 added (1.27%); 64 removed; held runs 44/4/0 over 3526 nets; equivalence; RTL; LVS; frozen; gate-level simulation; power and IR pass; 7 slew pins at patch OR inputs; setup -43.2 ps (11 endpoints; completion lanes into u_window/dependency); 751 corner-spacing pairs between rerouted and held wires
+closure-5,frd_top,signoff (full),-3.6,-3.6,-4.5,0,0,150080,42708,make at 2998c02 from closure-4's route: the ECO's sessions time the scan inputs in func and the gated registers in shift as sign-off does (closure-4's -21.4 ps read here exactly); 2514 added (1614+814 hold buffers; 77 clock delay buffers); every signal net (39895) routed again from its guides in 7863 s to 0 markers; sign-off: setup -3.6 ps (2 endpoints); hold -4.5 ps at FF (2); 14 slew pins on u_tap7; routing (no corner-spacing pair); DRC; LVS pass; levels failed (the shard's GDS written again with a new date); SIGNOFF FAIL
+closure-5b,frd_top,eco round 2 (swaps),13.3,0,-0.7,0,,150080,42708,make at 2791bdc on a copy of closure-5's build: second ECO round of Vt swaps only on the routed extraction (9 to SLVT for setup; 3 slew drivers to SLVT; 15 one flavour slower for hold); no route; the first form of the round (51 hold buffers; 107 nets routed in session) read 1150 markers after its first pass and was stopped; figures from the stage's extraction; sign-off in the record
+eco-functional-4,frd_shard,signoff (full),14.2,0,11.0,0,0,13718,36589,functional ECO at 44d086d: every signal net routed again from its guides (35450; 0 markers; 5426 s); 18 base cells to SLVT on the routed extraction; 462 added; 64 removed; 1.28%; chain 0 of 1619 flops; sign-off: 29 checks pass (equivalence; RTL; LVS; routing; DRC; frozen; slack; electrical; gate-level simulation; mutants; power 23.29 mW; IR); record failed against eco-functional-3's row

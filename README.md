@@ -8,36 +8,34 @@ identical shard partitions (`frd_shard`, three SRAM macros each) under one
 top (`frd_top`) that holds the crossbars, the AXI4-Lite registers and the
 configuration bus.
 
-![the top of run closure-3 with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-3-top.png)
+![the top of run closure-5b with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-5b-top.png)
 
 The shard partition is signed off: `signoff run` gives SIGNOFF PASS on
 `frd_shard` (runs closure-2, closure-3 and closure-4), at +12.4 ps of setup slack at
 SS and +10.1 ps of hold slack at FF, within its outline goal of 13,720 um2
-(13,718 um2). The top is not signed off. Its best result is that of run
-closure-3 (commit 54c7130): setup +4.9 ps, no slew miss, clock slew at TT
-49.1 ps, port skews within their limits, DRC, LVS, power (205.9 mW) and IR
-clean, and one miss, hold at FF 7.6 ps short at six scan inputs. That run
-used shard timing views that were too light (the fast view read 57.9 ps of
-hold at a completion pin where the shard times 93.5 ps), so flat timing
-missed hold by 10.4 ps into shard 7.
+(13,718 um2). The top is not signed off; its best result is that of run
+closure-5b (commit 2791bdc), given below with its sign-off.
 
-Run closure-4 (commit cbd8c96) built the top again on views written from
-the shard's SPEF. Its timing ECO routed its 1,159 changed nets with every
-other net held as fixed shapes (`scripts/eco_held_route.py`) to no router
-marker, and sign-off reads setup +6.4 ps, LVS, equivalence, power and IR
-clean, but hold -21.4 ps at FF (the ECO measured its buffers on estimated
-parasitics), 20 to 24 slew pins on one tap net behind a BUFx12, and 183
-corner-spacing pairs between rerouted and held wires, which the router had
-never reported. The functional ECO of the ECO revision ran end to end on the
-closure-4 shard for the first time (run eco-functional-3). Its first patch
-failed equivalence at 42 registers that the patch script had only
-simulated; the script now proves them (commit 2dd6172), and with the nets
-over new cells routed again and the patch's nets buffered (commit 9121ea6)
-the ECO shard passes equivalence, the RTL check, LVS, the frozen placement
-and gate-level simulation, but still fails on setup through the patch (-43.2 ps) and on
-corner spacing. Run records: runs/closure-4.rst,
-runs/eco-functional-3.rst, runs/eco-functional-2.rst, runs/closure-3.rst and
-the earlier ones in runs/.
+Run closure-5 found why the top's timing ECO had missed hold at sign-off
+(-21.4 ps in closure-4): its timing sessions left out the scan inputs in
+`func` and, in `shift`, every register behind a clock gate (OpenSTA passes
+no edge through a gate whose SE is held at 1). With both timed, the ECO's
+own measure equals sign-off's to 0.1 ps. The ECO now routes every signal
+net again from its guides after its edits, which leaves no corner-spacing
+pair at sign-off (the held route of closure-4 left 183), and a second round
+of Vt swaps only, on the routed extraction, takes the top to +13.3 ps of
+setup and -0.7 ps of hold at one scan input, with 12 slew pins over 320 ps
+on one tap net (`u_tap7`).
+
+The ECO revision's shard (the READ pass bit, run eco-functional-4, commit
+44d086d) passes every sign-off check of its own, with 462 cells added and
+64 removed (1.28% of the shard's cells, the limit is 2%), the new register
+on the CTRL clock gate's leaf and in scan chain 0 (1,619 flops), setup
++14.2 ps and hold +11.0 ps; the first run failed only the record check,
+against the figures of the failed run before it, and the run that records
+its figures is given below. Run records: runs/closure-5.rst,
+runs/eco-functional-4.rst, runs/closure-4.rst, runs/eco-functional-3.rst
+and the earlier ones in runs/.
 
 ## RTL freeze
 
