@@ -288,6 +288,14 @@ eco                       timing ECO on the routed database (``flow/eco.tcl``), 
                           untouched wires the top's router stuck at 749 markers, and routed
                           with them held as fixed shapes it checked no corner spacing against
                           them (183 pairs at sign-off, run closure-4)
+eco2 (top)                second round of the timing ECO (``flow/eco_round2.tcl``) on the first
+                          round's routed database and its extraction: Vt swaps only, which keep
+                          every footprint, place and wire (cells of paths under 10 ps of setup
+                          and drivers of pins over 305 ps to a faster flavour, the longest cell
+                          of each path under 8 ps of hold one flavour slower where every path
+                          through it keeps 25 ps of setup); its other form, the first round's
+                          edits with the changed nets routed among the others' wires, read
+                          1,150 router markers after one pass with 107 nets (run closure-5b)
 final                     database, DEF and netlists, extraction for the record
 gds                       KLayout stream of the final DEF with the cells' GDS (and the shard's at
                           the top)
