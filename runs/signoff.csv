@@ -37,15 +37,15 @@ frd_shard-eco,bench_read_pass_requests_per_cycle,3.139
 frd_shard-eco,bench_requests_per_cycle,3.116
 frd_shard-eco,bench_workload_end_ns,2747.7
 frd_shard-eco,bench_workload_start_ns,395.7
-frd_shard-eco,cell_area_um2,5449.42
+frd_shard-eco,cell_area_um2,5449.71
 frd_shard-eco,core_area_um2,13488.2
 frd_shard-eco,die_area_um2,13718.3
 frd_shard-eco,excepted_endpoints,0
 frd_shard-eco,exceptions,2
-frd_shard-eco,hold_slack_ns,0.009392
+frd_shard-eco,hold_slack_ns,0.010981
 frd_shard-eco,period_ns,1.176
-frd_shard-eco,power_mw,23.289
-frd_shard-eco,setup_slack_ns,-0.043191
+frd_shard-eco,power_mw,23.2858
+frd_shard-eco,setup_slack_ns,0.014175
 frd_shard-eco,synth_cells,31010
 frd_shard-eco,timed_endpoints,26882
-frd_shard-eco,wire_length_um,253946
+frd_shard-eco,wire_length_um,253184

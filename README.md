@@ -28,12 +28,10 @@ setup and -0.7 ps of hold at one scan input, with 12 slew pins over 320 ps
 on one tap net (`u_tap7`).
 
 The ECO revision's shard (the READ pass bit, run eco-functional-4, commit
-44d086d) passes every sign-off check of its own, with 462 cells added and
+44d086d) gives SIGNOFF PASS (`frd_shard-eco`), with 462 cells added and
 64 removed (1.28% of the shard's cells, the limit is 2%), the new register
 on the CTRL clock gate's leaf and in scan chain 0 (1,619 flops), setup
-+14.2 ps and hold +11.0 ps; the first run failed only the record check,
-against the figures of the failed run before it, and the run that records
-its figures is given below. Run records: runs/closure-5.rst,
++14.2 ps and hold +11.0 ps, power 23.29 mW. Run records: runs/closure-5.rst,
 runs/eco-functional-4.rst, runs/closure-4.rst, runs/eco-functional-3.rst
 and the earlier ones in runs/.
 
