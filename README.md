@@ -76,36 +76,31 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-- The top is not signed off. In run closure-4 (commit cbd8c96) its sign-off
-  reads hold -21.4 ps at FF at 14 endpoints (`signoff/pending`), because
-  the timing ECO measured its hold buffers on estimated parasitics of
-  their new nets; a second ECO round on the routed parasitics is the next
-  step. Slew misses 20 to 24 pins on one tap net behind a BUFx12, which
-  the ECO now splits (commit fc51831, not yet run). Flat timing reads the
-  same hold misses, and the port register clocks at the top miss the
-  plan's 30 ps by 1.2 ps at FF (`u_ingress1/second_valid`).
-- The held route, which routes an ECO's changed nets with every other
-  signal net held as fixed shapes, is not a sign-off route on ASAP7: the
-  router reports no corner spacing against held wires, and sign-off finds
-  corner-to-corner pairs between rerouted and held wires (183 at the top
-  in closure-4, 503 on the shard in eco-functional-3). Routed among the
-  other nets' wires in one session instead, the router stuck at 749
-  (top) and 463 (shard) markers. This blocks both ECO stages.
-- The tree stage balances the ingress lanes' port registers on its
-  estimates; after routing they came 27 to 45 ps ahead of the mean at SS
-  in run closure-4, and the ECO had to delay them (77 clock buffers).
-- The functional ECO (the READ pass bit) runs end to end (run
-  eco-functional-3). With the patch script now proving every register
-  input that the new register or a changed cell reaches (commit 2dd6172),
-  the ECO shard passes equivalence, LVS, the frozen placement, gate-level
-  simulation, power and IR drop, with 460 cells added (1.27%) and the new
-  register in chain 0. It fails on corner spacing (above, 751 pairs), on
-  setup through the copied cones (-43.2 ps at 11 endpoints into
-  `u_window/dependency`; a repair on the patch's cells is in the stage,
-  commit 5e630c4, not yet run) and on 7 slew pins at patch gates. The RTL
-  check passes with this patch (it read 4,714 registers different on the
-  first one). The ECO revision of the top, the hand-off and release 1.0
-  wait on it.
+- The top is not signed off. In run closure-5b (commit 2791bdc) hold at FF
+  misses by 0.7 ps at one scan input fed straight from a flop in another
+  module (`u_column_fifo1/read_pointer[0]` into `u_completion_route`'s lane 3
+  slot register), which needs a delay buffer, and 12 A2 pins of `u_tap7`'s
+  47 multiplexers on one select net read up to 0.334 ns against 0.32 at SS,
+  which needs a buffer tree; both stand in `signoff/pending` with their
+  attempts. Both need a routed ECO round: routed among the untouched wires
+  in its own session, the router read 1,150 markers after one pass with 107
+  changed nets, and the held route checks no corner spacing, so the only
+  clean route of an ECO so far is that of every signal net from its guides
+  (two hours at the top).
+- The top's sign-off reads the shard through the shard's own sign-off run
+  on the same GDS (levels). A rerun of the shard's stages wrote its GDS
+  again with a new date, so the top's levels check failed in closure-5; the
+  GDS is now written without date stamps (commit 5e3251f), and the shard's
+  sign-off runs again on the GDS of closure-5b.
+- Flat timing and the port register clocks have not run on closure-5b
+  (`flat_timing` in `signoff/pending` keeps closure-4's figures).
+- The ECO revision of the top (the base top's netlist over the ECO shards)
+  runs on closure-5b's top; `make handoff` and release 1.0 have not run.
+  Each stage's stamp counts the thread count, so the ECO revision's build
+  must run at the thread count it was built with (six).
+- The ECO shard's mutants leave two survivors (the link store's write
+  enable stuck at 1, and a reset value of `u_admission.last_was_write`),
+  which need better tests.
 - The views are nominal: they leave out the shard's own 5% derates at its
   pins (about 10 ps of hold at FF), for which the top's ECO keeps a margin.
 - The shards' input pins see slews up to 682 ps at SS on the routed top
