@@ -121,3 +121,55 @@ flavour slower for hold. Left: the lane 3 slot register's scan input, fed
 straight from ``u_column_fifo1/read_pointer[0]`` with no cell between
 (the flop itself was not swapped), and the u_tap7 net, whose loads need a
 further driver and so a route.
+
+Sign-off of closure-5b
+----------------------
+
+The second round in ``/work/rel7`` (commit 2791bdc) wrote the top's final
+database, GDS and views; its ``reports/eco2.rpt`` gives the figures above
+(27 swaps, 475 s). ``signoff run signoff/frd_top.toml --record`` (eight
+jobs):
+
+=====================================  ====================================
+Check                                  result
+=====================================  ====================================
+setup, SS                              +13.3 ps, no miss
+hold, FF, both modes                   -0.7 ps at one endpoint (the lane 3
+                                       slot register's scan input), on the
+                                       pending list
+slew, SS / TT / FF                     12 / 14 / 28 pins over 320 ps, all
+                                       on ``u_tap7``'s select net, worst
+                                       0.334 ns at SS
+routing, DRC (308 of 1,540 windows)    pass
+LVS, equivalence, RTL, gate-level      pass
+simulation, clocks, IR drop, mutants
+levels                                 failed: the shard's GDS had been
+                                       written again (the shard's final
+                                       stage ran again for the changed
+                                       ``flow/finish.tcl``) and had no
+                                       sign-off run of its own yet
+=====================================  ====================================
+
+Verdict: ``SIGNOFF FAIL frd_top (not signed off): 26 passed; failed:
+electrical, levels; open: slack``. The shard's sign-off of the same clone
+on that GDS then gave ``SIGNOFF PASS frd_shard: 29 passed``, and the top's
+``levels``, ``power`` and ``ir`` ran again in a folder of their own
+(``--only``, so PARTIAL by design); see the closing section.
+
+The project's checks on the same databases (``make -k flat-timing
+port-clocks``):
+
+=====================================  ====================================
+Check                                  result
+=====================================  ====================================
+flat timing, ``func``, SS / FF         setup +13.3 ps, hold +23.3 /
+                                       -0.7 ps (FAIL at FF)
+flat timing, ``shift``, SS / FF        hold +23.3 / -0.7 ps (FAIL at FF)
+port register clocks, shard            29.6 ps (SS), 20.6 ps (FF): pass
+port register clocks, top              29.9 ps (SS, at ``u_completion_route``
+                                       lane 1), 29.9 ps (FF, at
+                                       ``u_ingress1/second_valid``): pass
+                                       (31.2 ps at FF in closure-4)
+=====================================  ====================================
+
+Flat timing agrees with the top's sign-off on the one hold miss.
