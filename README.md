@@ -50,14 +50,14 @@ review or a failing test, stated in its commit.
 |---|---|---|---|
 | throughput, bench workload | at least 3.0 requests per cycle | 3.116 | closure-2 sign-off bench, 07316ec |
 | ingress to dispatch, idle | at most 14 cycles | 13 | closure-2 sign-off bench |
-| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +4.9 ps (closure-3), +6.4 ps (closure-4) | closure-3 sign-off, 54c7130; closure-4 sign-off, cbd8c96 |
-| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -7.6 ps at FF in both modes, 6 scan inputs (closure-3, pending), -21.4 ps at FF, 14 endpoints (closure-4) | closure-3 sign-off, 54c7130; closure-4 sign-off, cbd8c96 |
-| slew at SS | at most 320 ps | shard 290.9 ps; top 311.5 ps, no pin over (closure-3), 20 pins over, worst 354 ps (closure-4) | closure-3 and closure-4 sign-off |
+| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +13.3 ps; ECO shard +14.2 ps | closure-4 shard sign-off; closure-5b sign-off, 2791bdc; eco-functional-4 sign-off, 44d086d |
+| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -0.7 ps at FF at one scan input (pending); ECO shard +11.0 ps | closure-4 shard sign-off; closure-5b sign-off, 2791bdc; eco-functional-4 sign-off |
+| slew at SS | at most 320 ps | shard and ECO shard no pin over; top 12 pins over on one tap net, worst 334 ps (pending) | closure-5b and eco-functional-4 sign-off |
 | clock slew at TT | at most 60 ps | shard 46.9 ps; top 49.1 ps | closure-3 sign-off |
-| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 23.6 ps (SS) and 25.3 ps (FF), by `scripts/port_clocks.tcl` | closure-3 checks |
+| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 29.9 ps (SS) and 29.9 ps (FF), by `scripts/port_clocks.tcl` | closure-5b checks |
 | static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.88%, both levels added 1.75% and 2.16% | closure-3 sign-off and checks |
 | die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-2 floorplan stages |
-| DRC, LVS, routing | clean | shard and top clean, 0 router markers after the top's timing ECO (LVS by tracing, no deck for ASAP7) in closure-3; in closure-4 LVS clean and 183 corner-spacing pairs at the top | closure-3 and closure-4 sign-off |
+| DRC, LVS, routing | clean | shard, top and ECO shard clean (LVS by tracing, no deck for ASAP7), with every net routed again after each ECO's edits | closure-5b and eco-functional-4 sign-off |
 | gate-level simulation, equivalence | pass | shard and top pass | closure-3 sign-off |
 | cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis | closure-2 |
 | cells in the top, after its tree | about 18,000 | 38,808 (34,227 placed) | closure-2 |
