@@ -102,3 +102,26 @@ which the rerun had removed, was written again as the stage writes it
 (the hash of the same inputs at six threads). The rerun emptied
 ``reports/eco_patch.rpt`` and the stage's log; the figures above were read
 from them before.
+
+The ECO revision of the top
+---------------------------
+
+The top of the ECO revision is closure-5b's top (``/work/rel7``, commit
+2791bdc) over the ECO shards: in ``/work/eco-final2``,
+``build/flow/frd_top`` links to closure-5b's top folder, and ``make
+eco-gds-top eco-views-top FLOW_THREADS=6`` wrote its merged GDS and its
+views; then ``signoff run signoff/frd_top_eco.toml --record`` (six jobs).
+Its checks so far, at the time of this record:
+
+- LVS, routing, equivalence, RTL, power, IR drop, clocks, crossings pass.
+- slack and electrical fail as the base top's (hold -0.7 ps at one scan
+  input, 12 slew pins on ``u_tap7``'s select net).
+- bench, gate-level simulation, coverage and mutants fail on one test,
+  ``registers``: 10 reads of the shards' ``CTRL`` registers (0x100 + 0x20 *
+  s) return bit 1 set (0x3 and 0x2) where the bench's reference model
+  expects it clear (0x1 and 0x0). In the ECO revision ``CTRL`` bit 1 is
+  ``read_pass`` and reads back as written (Interface, section ECO
+  revision); the test writes that bit, and the model's register file of the
+  ECO revision (``eco/bench.patch``) does not hold it. The shard's own
+  bench passes. This is a miss of the ECO revision's bench and stays listed
+  until the model keeps the bit and the run passes.

@@ -94,8 +94,12 @@ buffers add about 4,600 cells to the shard after placement.
   sign-off runs again on the GDS of closure-5b.
 - Flat timing and the port register clocks have not run on closure-5b
   (`flat_timing` in `signoff/pending` keeps closure-4's figures).
-- The ECO revision of the top (the base top's netlist over the ECO shards)
-  runs on closure-5b's top; `make handoff` and release 1.0 have not run.
+- The ECO revision of the top (the base top's netlist over the ECO shards,
+  on closure-5b's top) fails its bench's `registers` test: 10 reads of the
+  shards' `CTRL` return the new `read_pass` bit (bit 1) as written, where
+  the ECO revision's reference model expects it clear; the model patch must
+  keep the bit (run eco-functional-4). Its other misses are the base top's.
+  `make handoff` and release 1.0 have not run.
   Each stage's stamp counts the thread count, so the ECO revision's build
   must run at the thread count it was built with (six).
 - The ECO shard's mutants leave two survivors (the link store's write
