@@ -121,7 +121,10 @@ Its checks so far, at the time of this record:
   s) return bit 1 set (0x3 and 0x2) where the bench's reference model
   expects it clear (0x1 and 0x0). In the ECO revision ``CTRL`` bit 1 is
   ``read_pass`` and reads back as written (Interface, section ECO
-  revision); the test writes that bit, and the model's register file of the
-  ECO revision (``eco/bench.patch``) does not hold it. The shard's own
-  bench passes. This is a miss of the ECO revision's bench and stays listed
-  until the model keeps the bit and the run passes.
+  revision). The test (``test_registers`` of the bench) writes 0xFFFFFFFF
+  and 0xFFFFFFFE and checks the base's single bit; the ECO revision's
+  bench patch (``eco/bench.patch``) keeps the bit in its model's
+  ``CTRL_BITS`` but leaves these expected values as the base's. The
+  shard's own bench passes. This is a miss of the ECO revision's bench and
+  stays listed until the test takes the revision's two bits and the run
+  passes.

@@ -97,8 +97,9 @@ buffers add about 4,600 cells to the shard after placement.
 - The ECO revision of the top (the base top's netlist over the ECO shards,
   on closure-5b's top) fails its bench's `registers` test: 10 reads of the
   shards' `CTRL` return the new `read_pass` bit (bit 1) as written, where
-  the ECO revision's reference model expects it clear; the model patch must
-  keep the bit (run eco-functional-4). Its other misses are the base top's.
+  the test, which writes all ones and checks the base's single bit, expects
+  it clear; the ECO bench patch must give the test the revision's two bits
+  (run eco-functional-4). Its other misses are the base top's.
   `make handoff` and release 1.0 have not run.
   Each stage's stamp counts the thread count, so the ECO revision's build
   must run at the thread count it was built with (six).
