@@ -416,10 +416,11 @@ switch $step {
         # Vt swaps to SLVT, worst stages first
         # Each path swaps only its longest stages, until the estimated gain covers what it lacks
         # of the margin; a swap to SLVT takes about a quarter off a stage at SS.
-        # The top's ECO routes every signal net again (::eco_route_mode all), which moves slack by up
-        # to about 7 ps either way, so the top keeps more; the shard's ECO makes no edit and keeps
-        # its sign-off database
-        set setup_margin [dict get {frd_shard 5.0 frd_top 10.0} $level]
+        # The top's ECO routes every signal net again (::eco_route_mode all), which moves slack either
+        # way, so the top keeps more; the shard's ECO makes no edit and keeps its sign-off database.
+        # Between the edits' estimate and the routed extraction of run closure-5, setup moved by up
+        # to 13.6 ps and hold by up to 12.5 ps, past the margins of 10 and 8 ps that it had.
+        set setup_margin [dict get {frd_shard 5.0 frd_top 14.0} $level]
         set swap_gain 0.25
         set swaps 0
         for {set round 0} {$round < 8} {incr round} {
@@ -486,6 +487,7 @@ switch $step {
         set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
         set slew_sized 0
         set split {}
+        set split_count 0
         for {set round 0} {$round < 4} {incr round} {
             set pins [slew_violators]
             set sized {}
@@ -507,17 +509,37 @@ switch $step {
                     if {$larger ne ""} break
                 }
                 if {$larger eq "" && [string match BUF* $base] && [lsearch -exact $split $net] < 0} {
-                    # A buffer of the largest size gets a copy beside the farther half of its loads
-                    # (u_tap7's 47 multiplexer selects behind a BUFx12, 354 ps at SS in run closure-4)
+                    # A buffer of the largest size gets copies on its input net, one at the centre
+                    # of each group of its loads but the group nearest to it. One copy beside the
+                    # farther half of u_tap7's 47 multiplexer selects behind a BUFx12 (354 ps at SS
+                    # in run closure-4) left 14 pins over the limit (338 ps, run closure-5): the
+                    # select wire runs along the whole tap, so its resistance, not the driver, sets
+                    # the slew. Groups of at most 12 loads within 20 um keep each copy's wire short.
                     set loads {}
                     foreach iterm [$net getITerms] {
                         if {![$iterm isOutputSignal]} { lappend loads $iterm }
                     }
                     lassign [$driver getAvgXY] - dx dy
-                    set far [lindex [clock_groups $loads $dx $dy [expr {([llength $loads] + 1) / 2}] 1e9] 0]
-                    lassign [centre $far] x y
-                    eco_clone_driver eco_slew_split_[llength $split] eco_slew_split_net_[llength $split] [$inst getName] \
-                        [lmap iterm $far {pin_of $iterm}] $x $y
+                    set groups [clock_groups $loads $dx $dy 12 [ord::microns_to_dbu 20.0]]
+                    set nearest -1
+                    set best 1e18
+                    for {set i 0} {$i < [llength $groups]} {incr i} {
+                        lassign [centre [lindex $groups $i]] x y
+                        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                        if {$distance < $best} {
+                            set best $distance
+                            set nearest $i
+                        }
+                    }
+                    for {set i 0} {$i < [llength $groups]} {incr i} {
+                        if {$i == $nearest} continue
+                        set group [lindex $groups $i]
+                        lassign [centre $group] x y
+                        eco_clone_driver eco_slew_split_$split_count eco_slew_split_net_$split_count [$inst getName] \
+                            [lmap iterm $group {pin_of $iterm}] $x $y
+                        incr split_count
+                    }
+                    puts "eco: slew net [$net getName], [llength $loads] loads in [llength $groups] groups, [expr {[llength $groups] - 1}] driver copies"
                     lappend split $net
                     lappend sized $inst
                     continue
@@ -567,8 +589,9 @@ switch $step {
         # Loads of one net within a few microns share a buffer at their centre. A load takes no
         # buffer that would cost setup below its margin; a BUFx2 is about 30 ps at SS.
         # The stage's extraction read hold within 2 ps of sign-off on the shard (run closure-2), so the
-        # shard's margin stays small to keep the edits few; the top's covers the route of every net
-        set hold_margin [dict get {frd_shard 4.0 frd_top 8.0} $level]
+        # shard's margin stays small to keep the edits few; the top's covers the route of every net,
+        # which moved hold by up to 12.5 ps in run closure-5
+        set hold_margin [dict get {frd_shard 4.0 frd_top 13.0} $level]
         set hold_buffer BUFx2_ASAP7_75t_R
         set buffer_delay_slow 30.0
         set reach [ord::microns_to_dbu 10.0]
