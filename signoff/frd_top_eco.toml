@@ -1,7 +1,7 @@
 # ECO revision of the top: the base's own netlist and database over the ECO shards
 include = ["signoff/frd_top.limits.toml", "signoff/frd_top.sources.toml"]
 name = "frd_top-eco"
-design = "build/eco/design.json"
+design = "build/eco/frd_top_eco.json"
 related_clocks = [["clk", "aclk"]]
 
 [files]
