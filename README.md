@@ -94,18 +94,24 @@ buffers add about 4,600 cells to the shard after placement.
   sign-off runs again on the GDS of closure-5b.
 - Flat timing and the port register clocks have not run on closure-5b
   (`flat_timing` in `signoff/pending` keeps closure-4's figures).
-- The ECO revision of the top (the base top's netlist over the ECO shards,
-  on closure-5b's top) fails its bench's `registers` test: 10 reads of the
-  shards' `CTRL` return the new `read_pass` bit (bit 1) as written, where
-  the test, which writes all ones and checks the base's single bit, expects
-  it clear; the ECO bench patch must give the test the revision's two bits
-  (run eco-functional-4). Its other misses are the base top's.
+- The ECO revision of the top failed its bench's `registers` test in run
+  eco-functional-4 because its sign-off configuration named the base
+  revision's design file, and so the base bench, whose expected `CTRL`
+  values have one bit; the ECO revision reads `read_pass` (bit 1) back as
+  written. The configuration now names the ECO revision's design file with
+  the patched bench (`build/eco/frd_top_eco.json`), and its bench passes
+  (16 of 16 runs, `signoff run signoff/frd_top_eco.toml --only
+  lock,design,bench`, commit 9998a6c). The ECO top's full sign-off has not
+  run since.
   `make handoff` and release 1.0 have not run.
-  Each stage's stamp counts the thread count, so the ECO revision's build
-  must run at the thread count it was built with (six).
-- The ECO shard's mutants leave two survivors (the link store's write
-  enable stuck at 1, and a reset value of `u_admission.last_was_write`),
-  which need better tests.
+- The ECO shard's mutants leave two survivors, the link store's write
+  enable stuck at 1 and the reset value of `u_admission.last_was_write`
+  (the bit that decides the SRAM turns). Neither changes an output: the
+  link macro returns the old word on a write and the slot so written is
+  read again only after a later append has written it, and the turn bit is
+  set by the first arrival's write before anything can be read after a
+  reset (doc/verification.rst, section What is not checked). No test can
+  catch them; the mutants check passes with them.
 - The views are nominal: they leave out the shard's own 5% derates at its
   pins (about 10 ps of hold at FF), for which the top's ECO keeps a margin.
 - The shards' input pins see slews up to 682 ps at SS on the routed top
