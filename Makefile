@@ -17,8 +17,16 @@ help:
 	@echo "make signoff         every level from a clean checkout, then signoff run and the project's own checks"
 
 # Function checks at both levels
-signoff-function:
+.PHONY: signoff-function-shard signoff-function-top
+signoff-function: signoff-function-shard signoff-function-top
+
+signoff-function-shard:
 	signoff run signoff/frd_shard.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_shard_function
+
+signoff-function-top:
 	signoff run signoff/frd_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top_function
 
-test: signoff-function ci-flow ci-early ci-floorplan
+# The function checks and the shard's flow to global placement side by side, each target's output
+# kept together: one after the other they took about 30 minutes on 15 cores
+test:
+	$(MAKE) --output-sync=target -j 3 signoff-function-shard signoff-function-top ci-flow ci-early ci-floorplan
