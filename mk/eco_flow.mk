@@ -32,8 +32,8 @@ eco-tools:
 # The base's scripts write build/flow/LEVEL of the folder that they run in, so the ECO revision's
 # stages run in a folder whose build is the revision's and whose sources are the checkout's
 ECO_ROOT = $(ECO_DIR)/root
-# The ECO revision's stages run on six threads, beside the base top's flow on eight (15 cores)
-ECO_THREADS ?= 6
+# The ECO revision's stages run on three threads, beside the base top's flow on twelve (15 cores)
+ECO_THREADS ?= 3
 ECO_STAGE = env -C $(ECO_ROOT) FRD_THREADS=$(ECO_THREADS) scripts/run_stage.sh
 BASE_SHARD = $(abspath $(SHARD))
 

@@ -5,6 +5,11 @@ ORFS = make -f $(FLOW_HOME)/Makefile NUM_CORES=$(FLOW_THREADS)
 # DFFHQx4 has no scan twin, and the platform's own list is replaced here, so it is repeated
 SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_SL
 STAGE = FRD_THREADS=$(FLOW_THREADS) scripts/run_stage.sh
+# The top's stages take most of a full build (detailed route twice, about two hours each on eight
+# threads), so they run on twelve, beside the ECO revision's shard on three (15 cores). Each
+# stage's stamp counts its thread count.
+TOP_THREADS ?= 12
+TOP_STAGE = FRD_THREADS=$(TOP_THREADS) scripts/run_stage.sh
 
 SHARD = $(BUILD)/flow/frd_shard
 TOP = $(BUILD)/flow/frd_top
@@ -82,53 +87,53 @@ synth-top:
 	$(SYNTH) frd_top $(abspath $(TOP_NETLIST))
 
 floorplan-top: synth-top views-shard
-	FRD_NETLIST=$(TOP_NETLIST) $(STAGE) frd_top floorplan $(TOP_NETLIST) $(SHARD_VIEWS) $(COMMON) \
+	FRD_NETLIST=$(TOP_NETLIST) $(TOP_STAGE) frd_top floorplan $(TOP_NETLIST) $(SHARD_VIEWS) $(COMMON) \
 	    flow/frd_top/pins.tcl flow/frd_top/floorplan.tcl constraints/frd_top_func.sdc
 
 pdn-top: floorplan-top
-	$(STAGE) frd_top pdn $(TOP)/floorplan.stamp $(COMMON) flow/frd_top/pdn.tcl
+	$(TOP_STAGE) frd_top pdn $(TOP)/floorplan.stamp $(COMMON) flow/frd_top/pdn.tcl
 
 scan-top: pdn-top
-	FRD_SCRIPT=flow/scan.tcl $(STAGE) frd_top scan $(TOP)/pdn.stamp $(COMMON) flow/scan.tcl
+	FRD_SCRIPT=flow/scan.tcl $(TOP_STAGE) frd_top scan $(TOP)/pdn.stamp $(COMMON) flow/scan.tcl
 
 global-place-top: scan-top
-	$(STAGE) frd_top global_place $(TOP)/scan.stamp $(COMMON) flow/scan_stitch.tcl flow/frd_top/pins.tcl flow/frd_top/global_place.tcl
+	$(TOP_STAGE) frd_top global_place $(TOP)/scan.stamp $(COMMON) flow/scan_stitch.tcl flow/frd_top/pins.tcl flow/frd_top/global_place.tcl
 
 place-top: global-place-top
-	$(STAGE) frd_top place $(TOP)/global_place.stamp $(COMMON) flow/frd_top/place.tcl
+	$(TOP_STAGE) frd_top place $(TOP)/global_place.stamp $(COMMON) flow/frd_top/place.tcl
 
 cts-top: place-top
-	FRD_SCRIPT=flow/cts.tcl $(STAGE) frd_top cts $(TOP)/place.stamp $(COMMON) flow/cts.tcl $(wildcard flow/frd_top/cts_*.tcl) \
+	FRD_SCRIPT=flow/cts.tcl $(TOP_STAGE) frd_top cts $(TOP)/place.stamp $(COMMON) flow/cts.tcl $(wildcard flow/frd_top/cts_*.tcl) \
 	    constraints/frd_top_func.sdc
 
 route-top: cts-top
-	FRD_SCRIPT=flow/frd_top/route.tcl $(STAGE) frd_top route $(TOP)/cts.stamp $(COMMON) flow/frd_top/route.tcl
+	FRD_SCRIPT=flow/frd_top/route.tcl $(TOP_STAGE) frd_top route $(TOP)/cts.stamp $(COMMON) flow/frd_top/route.tcl
 
 eco-timing-top: route-top
-	FRD_SCRIPT=flow/eco.tcl FRD_PRODUCT=$(TOP)/eco.odb $(STAGE) frd_top eco $(TOP)/route.stamp $(ECO_STAGE_FILES) \
+	FRD_SCRIPT=flow/eco.tcl FRD_PRODUCT=$(TOP)/eco.odb $(TOP_STAGE) frd_top eco $(TOP)/route.stamp $(ECO_STAGE_FILES) \
 	    constraints/frd_top_func.sdc constraints/frd_top_shift.sdc
 
 # Second round of the timing ECO on the first round's routed database; reports/eco2.rpt
 eco2-timing-top: eco-timing-top
-	FRD_SCRIPT=flow/eco_round2.tcl FRD_PRODUCT=$(TOP)/eco2.odb $(STAGE) frd_top eco2 $(TOP)/eco.stamp $(ECO_STAGE_FILES) \
+	FRD_SCRIPT=flow/eco_round2.tcl FRD_PRODUCT=$(TOP)/eco2.odb $(TOP_STAGE) frd_top eco2 $(TOP)/eco.stamp $(ECO_STAGE_FILES) \
 	    flow/eco_round2.tcl constraints/frd_top_func.sdc constraints/frd_top_shift.sdc
 
 finish-top: eco2-timing-top
 	FRD_SCRIPT=flow/finish.tcl FRD_FINISH_FROM=$(TOP)/eco2.odb FRD_PRODUCT=$(TOP)/final.odb \
-	    $(STAGE) frd_top final $(TOP)/eco2.stamp $(COMMON) flow/finish.tcl
+	    $(TOP_STAGE) frd_top final $(TOP)/eco2.stamp $(COMMON) flow/finish.tcl
 
 gds-top: finish-top gds-shard
 	FRD_COMMAND="scripts/write_gds.sh frd_top" FRD_PRODUCT=$(TOP)/final.gds \
-	    $(STAGE) frd_top gds $(TOP)/final.stamp $(SHARD)/gds.stamp scripts/write_gds.sh
+	    $(TOP_STAGE) frd_top gds $(TOP)/final.stamp $(SHARD)/gds.stamp scripts/write_gds.sh
 
 # Timing models of the routed top, one corner a session
 views-top: finish-top
 	FRD_CORNER=slow FRD_SCRIPT=flow/frd_top/views.tcl FRD_PRODUCT=$(TOP)/views/frd_top_slow.lib \
-	    $(STAGE) frd_top views_slow $(TOP)/final.stamp $(COMMON) flow/frd_top/views.tcl constraints/frd_top_func.sdc
+	    $(TOP_STAGE) frd_top views_slow $(TOP)/final.stamp $(COMMON) flow/frd_top/views.tcl constraints/frd_top_func.sdc
 	FRD_CORNER=fast FRD_SCRIPT=flow/frd_top/views.tcl FRD_PRODUCT=$(TOP)/views/frd_top_fast.lib \
-	    $(STAGE) frd_top views_fast $(TOP)/final.stamp $(COMMON) flow/frd_top/views.tcl constraints/frd_top_func.sdc
+	    $(TOP_STAGE) frd_top views_fast $(TOP)/final.stamp $(COMMON) flow/frd_top/views.tcl constraints/frd_top_func.sdc
 	FRD_CORNER=typical FRD_SCRIPT=flow/frd_top/views.tcl FRD_PRODUCT=$(TOP)/views/frd_top_typical.lib \
-	    $(STAGE) frd_top views_typical $(TOP)/final.stamp $(COMMON) flow/frd_top/views.tcl constraints/frd_top_func.sdc
+	    $(TOP_STAGE) frd_top views_typical $(TOP)/final.stamp $(COMMON) flow/frd_top/views.tcl constraints/frd_top_func.sdc
 
 top: gds-top views-top
 
