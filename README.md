@@ -165,3 +165,10 @@ revision through the command and the project's own checks (`make checks`),
 then the ECO revision's (`make eco-signoff`: both levels through the
 command, the ECO's cell count against the base and the same checks, in
 the revision's own folder, `build/eco/root`).
+
+Each stage runs again only when the content of its inputs changes, and its
+stamp counts the thread count, since a run repeats exactly only at a fixed
+count: the shard's stages run on eight threads (`FLOW_THREADS`), the top's
+on twelve (`TOP_THREADS`) and the ECO revision's on three (`ECO_THREADS`),
+so that the top and the ECO shard run side by side on 15 cores. A build
+with other counts is another run.
