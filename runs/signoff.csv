@@ -3,35 +3,18 @@ frd_shard,bench_idle_latency_cycles,13
 frd_shard,bench_requests_per_cycle,3.116
 frd_shard,bench_workload_end_ns,2747.7
 frd_shard,bench_workload_start_ns,395.7
-frd_shard,cell_area_um2,5374.06
+frd_shard,cell_area_um2,5410.86
 frd_shard,core_area_um2,13488.2
 frd_shard,die_area_um2,13718.3
 frd_shard,excepted_endpoints,0
 frd_shard,exceptions,2
-frd_shard,hold_slack_ns,0.00737
+frd_shard,hold_slack_ns,0.010079
 frd_shard,period_ns,1.176
-frd_shard,power_mw,23.1701
-frd_shard,setup_slack_ns,0.018593
-frd_shard,synth_cells,31318
+frd_shard,power_mw,23.2237
+frd_shard,setup_slack_ns,0.012367
+frd_shard,synth_cells,31428
 frd_shard,timed_endpoints,26878
-frd_shard,wire_length_um,237347
-frd_top,bench_idle_latency_cycles,13
-frd_top,bench_requests_per_cycle,3.116
-frd_top,bench_workload_end_ns,2747.7
-frd_top,bench_workload_start_ns,395.7
-frd_top,cell_area_um2,6561.22
-frd_top,core_area_um2,149256
-frd_top,die_area_um2,150080
-frd_top,excepted_endpoints,8
-frd_top,exceptions,8
-frd_top,hold_slack_ns,-0.000725
-frd_top,max_delays_ns,3.528
-frd_top,period_ns,1.176
-frd_top,power_mw,21.4057
-frd_top,setup_slack_ns,0.013303
-frd_top,synth_cells,29212
-frd_top,timed_endpoints,40010
-frd_top,wire_length_um,919280
+frd_shard,wire_length_um,239626
 frd_shard-eco,bench_idle_latency_cycles,13
 frd_shard-eco,bench_read_pass_requests_per_cycle,3.139
 frd_shard-eco,bench_requests_per_cycle,3.116
@@ -49,3 +32,20 @@ frd_shard-eco,setup_slack_ns,0.014175
 frd_shard-eco,synth_cells,31010
 frd_shard-eco,timed_endpoints,26882
 frd_shard-eco,wire_length_um,253184
+frd_top,bench_idle_latency_cycles,13
+frd_top,bench_requests_per_cycle,3.116
+frd_top,bench_workload_end_ns,2747.7
+frd_top,bench_workload_start_ns,395.7
+frd_top,cell_area_um2,6561.22
+frd_top,core_area_um2,149256
+frd_top,die_area_um2,150080
+frd_top,excepted_endpoints,8
+frd_top,exceptions,8
+frd_top,hold_slack_ns,-0.000725
+frd_top,max_delays_ns,3.528
+frd_top,period_ns,1.176
+frd_top,power_mw,21.4057
+frd_top,setup_slack_ns,0.013303
+frd_top,synth_cells,29212
+frd_top,timed_endpoints,40010
+frd_top,wire_length_um,919280
