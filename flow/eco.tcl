@@ -261,6 +261,37 @@ proc register_clock_net {iterm} {
     return [[$clock getNet] getName]
 }
 
+# A buffer's copies on its input net, one at the centre of each group of its loads (at most 12
+# within 20 um) but the group nearest to the buffer, which stays on it
+proc split_driver {net inst prefix count_var} {
+    upvar $count_var count
+    set driver [$net getFirstOutput]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set groups [clock_groups $loads $dx $dy 12 [ord::microns_to_dbu 20.0]]
+    set nearest -1
+    set best 1e18
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        lassign [centre [lindex $groups $i]] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $i
+        }
+    }
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+        if {$i == $nearest} continue
+        set group [lindex $groups $i]
+        lassign [centre $group] x y
+        eco_clone_driver ${prefix}_$count ${prefix}_net_$count [$inst getName] [lmap iterm $group {pin_of $iterm}] $x $y
+        incr count
+    }
+    puts "eco: slew net [$net getName], [llength $loads] loads in [llength $groups] groups, [expr {[llength $groups] - 1}] driver copies"
+}
+
 switch $step {
     extract {
         # Parasitics of the routed wires, into a file
@@ -509,37 +540,12 @@ switch $step {
                     if {$larger ne ""} break
                 }
                 if {$larger eq "" && [string match BUF* $base] && [lsearch -exact $split $net] < 0} {
-                    # A buffer of the largest size gets copies on its input net, one at the centre
-                    # of each group of its loads but the group nearest to it. One copy beside the
+                    # A buffer of the largest size gets copies on its input net. One copy beside the
                     # farther half of u_tap7's 47 multiplexer selects behind a BUFx12 (354 ps at SS
                     # in run closure-4) left 14 pins over the limit (338 ps, run closure-5): the
                     # select wire runs along the whole tap, so its resistance, not the driver, sets
-                    # the slew. Groups of at most 12 loads within 20 um keep each copy's wire short.
-                    set loads {}
-                    foreach iterm [$net getITerms] {
-                        if {![$iterm isOutputSignal]} { lappend loads $iterm }
-                    }
-                    lassign [$driver getAvgXY] - dx dy
-                    set groups [clock_groups $loads $dx $dy 12 [ord::microns_to_dbu 20.0]]
-                    set nearest -1
-                    set best 1e18
-                    for {set i 0} {$i < [llength $groups]} {incr i} {
-                        lassign [centre [lindex $groups $i]] x y
-                        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-                        if {$distance < $best} {
-                            set best $distance
-                            set nearest $i
-                        }
-                    }
-                    for {set i 0} {$i < [llength $groups]} {incr i} {
-                        if {$i == $nearest} continue
-                        set group [lindex $groups $i]
-                        lassign [centre $group] x y
-                        eco_clone_driver eco_slew_split_$split_count eco_slew_split_net_$split_count [$inst getName] \
-                            [lmap iterm $group {pin_of $iterm}] $x $y
-                        incr split_count
-                    }
-                    puts "eco: slew net [$net getName], [llength $loads] loads in [llength $groups] groups, [expr {[llength $groups] - 1}] driver copies"
+                    # the slew.
+                    split_driver $net $inst eco_slew_split split_count
                     lappend split $net
                     lappend sized $inst
                     continue
@@ -552,6 +558,20 @@ switch $step {
             puts "eco: slew round $round, [dict size $pins] pins over [format %.0f [expr {$slew_limit - $slew_margin}]] ps, [llength $sized] drivers sized or split"
             if {![llength $sized]} break
         }
+        # Long nets of many loads, split by place
+        # Sized to BUFx12, u_tap7's select net (47 loads along the tap) read under 305 ps here and
+        # 354 ps at sign-off after the route (run closure-4), so the estimate of such a net is not
+        # trusted: a buffer with 24 loads or more and a pin over 250 ps is split by place as above.
+        set_max_transition 250.0 [current_design]
+        dict for {name net} [slew_violators] {
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $split $net] >= 0} continue
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            if {[llength [$net getITerms]] < 25} continue
+            split_driver $net [$driver getInst] eco_slew_split split_count
+            lappend split $net
+        }
+        set_max_transition [expr {$slew_limit - $slew_margin}] [current_design]
         set left [slew_violators]
         puts "eco: [dict size $left] pins left over the slew limit with its margin: [dict keys $left]"
         close $::eco_record
