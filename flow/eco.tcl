@@ -562,8 +562,9 @@ switch $step {
         # Sized to BUFx12, u_tap7's select net (47 loads along the tap) read under 305 ps here and
         # 354 ps at sign-off after the route (run closure-4), so the estimate of such a net is not
         # trusted: a buffer with 24 loads or more and a pin over 250 ps is split by place as above.
+        # The shard, signed off with no edit of its ECO, is left as it is.
         set_max_transition 250.0 [current_design]
-        dict for {name net} [slew_violators] {
+        dict for {name net} [expr {$level eq "frd_top" ? [slew_violators] : {}}] {
             if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $split $net] >= 0} continue
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
