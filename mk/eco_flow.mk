@@ -42,12 +42,15 @@ eco-root:
 	@for link in flow constraints scripts tests; do ln -sfn $(abspath $$link) $(ECO_ROOT)/$$link; done
 	@ln -sfn $(abspath $(ECO_DIR)) $(ECO_ROOT)/build
 
-# The ECO on the base's final database. The base's final stage is an input by its stamp only, so
-# that the ECO never starts a base stage of its own.
+# The ECO on the base's final database. The base's final database and scan chain report are inputs
+# by their content and not a make prerequisite, so that the ECO never starts a base stage of its own,
+# and a base stage that runs again with the same result (the timing ECO's script changed for the
+# top) leaves the ECO as it is.
 eco-shard: eco-synth-shard eco-tools eco-root
 	FRD_ECO_BASE=$(BASE_SHARD) FRD_ECO_NETLIST=build/flow/frd_shard/orfs/results/asap7/frd_shard/base/1_2_yosys.v \
 	    FRD_ECO_PYTHON=$(ECO_PYTHON) FRD_SCRIPT=flow/eco_functional.tcl FRD_PRODUCT=build/flow/frd_shard/final.odb \
-	    $(ECO_STAGE) frd_shard eco_functional $(BASE_SHARD)/final.stamp build/flow/frd_shard/synth.stamp \
+	    $(ECO_STAGE) frd_shard eco_functional $(BASE_SHARD)/final.odb $(BASE_SHARD)/reports/scan_chains.rpt \
+	    build/flow/frd_shard/synth.stamp \
 	    $(COMMON) flow/eco_route.tcl flow/eco_functional.tcl scripts/eco_patch.py scripts/eco_held_route.py
 
 .PHONY: eco-gds-shard eco-views-shard eco-gds-top
