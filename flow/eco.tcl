@@ -261,8 +261,12 @@ proc register_clock_net {iterm} {
     return [[$clock getNet] getName]
 }
 
-# A buffer's copies on its input net, one at the centre of each group of its loads (at most 12
-# within 20 um) but the group nearest to the buffer, which stays on it
+# A buffer tree under a driver: the loads in groups of at most 12 within 20 um; the group nearest
+# to the driver stays on it, and each other group gets a buffer of its own at its centre, driven by
+# the driver's net. Copies of the driver on its input net (run closure-6's first try) loaded that
+# net along the whole tap: u_tap7's AND4x1 ahead of four select buffers then drove 34 fF at 424 ps,
+# and 31 pins read up to 400 ps after the route, against 12 before. A buffer ahead of the far
+# groups costs those loads one stage, which the second round's swaps can give back.
 proc split_driver {net inst prefix count_var} {
     upvar $count_var count
     set driver [$net getFirstOutput]
@@ -286,10 +290,10 @@ proc split_driver {net inst prefix count_var} {
         if {$i == $nearest} continue
         set group [lindex $groups $i]
         lassign [centre $group] x y
-        eco_clone_driver ${prefix}_$count ${prefix}_net_$count [$inst getName] [lmap iterm $group {pin_of $iterm}] $x $y
+        eco_insert_buffer ${prefix}_$count ${prefix}_net_$count BUFx4f_ASAP7_75t_SL [lmap iterm $group {pin_of $iterm}] $x $y
         incr count
     }
-    puts "eco: slew net [$net getName], [llength $loads] loads in [llength $groups] groups, [expr {[llength $groups] - 1}] driver copies"
+    puts "eco: slew net [$net getName], [llength $loads] loads in [llength $groups] groups, [expr {[llength $groups] - 1}] buffers"
 }
 
 switch $step {
@@ -540,7 +544,7 @@ switch $step {
                     if {$larger ne ""} break
                 }
                 if {$larger eq "" && [string match BUF* $base] && [lsearch -exact $split $net] < 0} {
-                    # A buffer of the largest size gets copies on its input net. One copy beside the
+                    # A buffer of the largest size gets a buffer tree under it. One copy beside the
                     # farther half of u_tap7's 47 multiplexer selects behind a BUFx12 (354 ps at SS
                     # in run closure-4) left 14 pins over the limit (338 ps, run closure-5): the
                     # select wire runs along the whole tap, so its resistance, not the driver, sets
