@@ -36,3 +36,6 @@ eco-functional-3c,frd_shard,signoff (full),-43.2,,,,751,13718,36587,functional E
 closure-5,frd_top,signoff (full),-3.6,-3.6,-4.5,0,0,150080,42708,make at 2998c02 from closure-4's route: the ECO's sessions time the scan inputs in func and the gated registers in shift as sign-off does (closure-4's -21.4 ps read here exactly); 2514 added (1614+814 hold buffers; 77 clock delay buffers); every signal net (39895) routed again from its guides in 7863 s to 0 markers; sign-off: setup -3.6 ps (2 endpoints); hold -4.5 ps at FF (2); 14 slew pins on u_tap7; routing (no corner-spacing pair); DRC; LVS pass; levels failed (the shard's GDS written again with a new date); SIGNOFF FAIL
 closure-5b,frd_top,eco round 2 (swaps),13.3,0,-0.7,0,,150080,42708,make at 2791bdc on a copy of closure-5's build: second ECO round of Vt swaps only on the routed extraction (9 to SLVT for setup; 3 slew drivers to SLVT; 15 one flavour slower for hold); no route; the first form of the round (51 hold buffers; 107 nets routed in session) read 1150 markers after its first pass and was stopped; figures from the stage's extraction; sign-off in the record
 eco-functional-4,frd_shard,signoff (full),14.2,0,11.0,0,0,13718,36589,functional ECO at 44d086d: every signal net routed again from its guides (35450; 0 markers; 5426 s); 18 base cells to SLVT on the routed extraction; 462 added; 64 removed; 1.28%; chain 0 of 1619 flops; sign-off: 29 checks pass (equivalence; RTL; LVS; routing; DRC; frozen; slack; electrical; gate-level simulation; mutants; power 23.29 mW; IR); record failed against eco-functional-3's row
+closure-6,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make from an empty build folder (stage inputs of 00236a4; eight threads): closure-4's shard byte for byte; detailed route 40 min 48 s; timing ECO without edit; SIGNOFF PASS (28 passed; 23.22 mW)
+closure-6,frd_shard-eco,signoff (full),14.2,0,11.0,0,0,13718,36589,functional ECO on three threads: eco-functional-4 repeated exactly (16888/2986/.../0 markers; 7692 s route; 462 added; 64 removed; 1.28%; 18 SLVT after route); ECO COUNT PASS; SCAN PASS; SIGNOFF PASS (29 passed)
+closure-6a,frd_top,eco round 2 (swaps),12.0,0,3.6,0,0,150080,45013,make at 57015cc (twelve threads): route as closure-4 (25033/5709/4156/.../0 markers; 1 h 12 min); ECO round 1 with margins 14/13 ps: 4819 added (3703+986 hold buffers; 44 driver copies on 12 long nets); 38178 nets routed to 0 markers in 3466 s; setup -56.1 ps from the copies' load on u_tap7's AND4x1; round 2: 58 swaps; setup +12.0 ps; hold +3.6 ps at FF; 31 slew pins up to 0.400 ns; figures from the stage's extraction

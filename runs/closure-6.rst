@@ -1,0 +1,116 @@
+closure-6: both levels and the ECO shard again from an empty build folder
+=========================================================================
+
+The build folder of the earlier runs was gone, so run closure-6 built every
+stage again from committed files, in the clone ``/work/rel8`` with its
+build folder under ``/var/cache``: ``make shard`` (eight threads), then
+``make top`` (twelve threads, ``TOP_THREADS``) beside ``make eco-gds-shard
+eco-views-shard`` (three threads, ``ECO_THREADS``), each stage again only
+where the content of its inputs changed. The clone followed main while the
+run went on; every stage's inputs are those of commit 00236a4, except the
+top's timing ECO and what follows it (below). ``signoff run --record`` ran
+on each level.
+
+The shard
+---------
+
+The shard's stages (synthesis to views, 66 minutes; detailed route 40 min 48 s
+on eight threads, 0 markers, peak 16.4 GB) gave closure-4's shard exactly:
+the timing ECO stage made no edit, at +12.4 ps of setup at SS and +10.1 ps of
+hold at FF. The timing ECO's script changed twice for the top while the run
+went on, so the shard's ECO stage ran again twice; each time its database,
+netlist, DEF, GDS and views came out byte for byte the same (the SPEF
+differs only in its date line).
+
+``signoff run signoff/frd_shard.toml --record`` (four jobs, 2,643 s): SIGNOFF
+PASS ``frd_shard``, 28 passed (setup +12.4 ps, hold +10.1 ps, 23.22 mW,
+31,428 cells after synthesis, die 13,718 um2). Mutants: 28 of 30 caught, the
+survivors being the link macro's write enable held at 1 and the reset value
+of ``u_admission.last_was_write`` (doc/verification.rst, section What is not
+checked). The shard's rows of ``runs/signoff.csv`` come from this run.
+
+.. image:: closure-6-shard.png
+
+The ECO revision's shard
+------------------------
+
+The functional ECO on that shard, on three threads, repeated run
+eco-functional-4 (six threads) exactly: the same patch (451 cells with the
+new register, 64 base gates removed), 35,450 nets routed again from their
+guides to 0 markers (16,888 after the first pass and 2,986 after the second,
+as before) in 7,692 s, and the same 18 base cells to SLVT after the route.
+``reports/eco_functional.rpt``: 462 added, 64 removed, 1.26% of 36,589;
+patch 548 s, placement and routing 7,747 s, the whole stage 8,430 s.
+
+- ``make eco-count``: ``ECO COUNT PASS: 462 cells added or moved, 1.28% of
+  36194 (at most 2.0%)``; the copy with every tenth cell moved fails as it
+  must.
+- ``make eco-scan-shift``: SCAN PASS through all four chains, chain 0 with
+  1,619 flops.
+- ``signoff run signoff/frd_shard_eco.toml --record`` (three jobs): SIGNOFF
+  PASS ``frd_shard-eco``, 29 passed: setup +14.2 ps, hold +11.0 ps,
+  23.29 mW, 3.116 and 3.139 requests per cycle (base and READ pass
+  workloads). Its figures equal eco-functional-4's row for row.
+
+The stage's stamp was written again by hand once: the ECO had started with
+the base's final stamp as its input, and the stage now takes the base's
+final database and scan chain report by content (commit 00236a4), which
+were byte for byte those the ECO had read; the stamp holds the hash that
+the new recipe gives over them.
+
+The top: route
+--------------
+
+The top's stages up to the route, on twelve threads, gave closure-4's route
+exactly: 25,033, 5,709 and 4,156 markers in the first passes and 0 at the
+end, detailed route in 1 h 12 min (2 h 07 min on eight threads in
+closure-4), peak 20.0 GB. On its extraction: setup -16.1 ps at SS, hold
+-21.8 ps (``func``) and -103.6 ps (``shift``) at FF, 47 pins over the slew
+limit, as closure-5 read before its ECO.
+
+The top: timing ECO, first try (closure-6a)
+-------------------------------------------
+
+Commit 57015cc: the margins 14 ps for setup and 13 ps for hold (closure-5's
+route moved them by up to 13.6 and 12.5 ps past its estimate), and a
+buffer with 24 loads or more and a pin over 250 ps on the routed estimate
+split by place into groups of at most 12 loads within 20 um, with a copy of
+the driver on its input net at each far group. The first form of that rule
+(commit 771aa26) also split nets in the signed-off shard, whose ECO made 31
+copies and began to route; it was stopped and the rule is now the top's
+only.
+
+From ``reports/eco.rpt`` and ``reports/eco2.rpt``:
+
+=====================================  ==========  ==========  ==========
+Figure (extracted)                     route       round 1     round 2
+=====================================  ==========  ==========  ==========
+setup, SS, ``func``                    -16.1 ps    -56.1 ps    +12.0 ps
+hold, SS, ``func``                     +11.2 ps    +33.0 ps    +33.0 ps
+hold, FF, ``func``                     -21.8 ps    +3.6 ps     +3.6 ps
+hold, FF, ``shift``                    -103.6 ps   +3.6 ps     +3.6 ps
+pins over the slew limit, SS           47          31          31
+=====================================  ==========  ==========  ==========
+
+Round 1 added 4,819 cells (77 clock delay buffers, 9 clock driver copies,
+3,703 hold buffers in ``func`` and 986 in ``shift``, 44 copies of 12 long
+nets' drivers), swapped 93 to SLVT, resized 48 and moved 11; every
+signal net (38,178) routed again to 0 markers in 3,466 s on twelve threads
+(peak 20.2 GB). Round 2 made 58 Vt swaps (55 to SLVT for setup, 2 slower for
+hold, 1 slew driver).
+
+The copies were the cause of both round 1's setup loss and the slew pins:
+each copy's input sits on its driver's input net, so the four select
+buffers behind ``u_tap7``'s AND4x1 (``_565_``) put their copies along the
+whole tap on that gate's output, which then drove 34 fF with a slew of
+424 ps and a delay of 275 ps (the worst setup path, into ``u_tap7``'s clock
+gate enable, -56.1 ps). The session's estimate had not seen it, since a net
+whose pins an edit changes keeps no parasitics there. After round 2's swaps
+31 pins still read up to 0.400 ns at SS (the copies' inputs and the AND4x1
+outputs' loads). Hold met at FF in both modes for the first time on the
+stage's extraction (+3.6 ps).
+
+The long nets' rule now builds a buffer tree under the driver (a BUFx4f at
+each far group, fed from the driver's output), which leaves the driver's
+input net as it was (commit 83c62c5); the run goes on as closure-6b from
+the route stage's database.
