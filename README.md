@@ -10,30 +10,28 @@ configuration bus.
 
 ![the top of run closure-5b with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-5b-top.png)
 
-The shard partition is signed off: `signoff run` gives SIGNOFF PASS on
-`frd_shard` (runs closure-2, closure-3 and closure-4), at +12.4 ps of setup slack at
-SS and +10.1 ps of hold slack at FF, within its outline goal of 13,720 um2
-(13,718 um2). The top is not signed off; its best result is that of run
-closure-5b (commit 2791bdc), given below with its sign-off.
+Run closure-6 built every stage again from an empty build folder (shard
+stages on eight threads, the top's on twelve, the ECO revision's on three).
+The shard partition is signed off: `signoff run signoff/frd_shard.toml`
+gives SIGNOFF PASS on `frd_shard`, at +12.4 ps of setup slack at SS and
++10.1 ps of hold slack at FF, within its outline goal of 13,720 um2
+(13,718 um2), byte for byte the shard of closure-4. The ECO revision's
+shard (the READ pass bit) gives SIGNOFF PASS (`frd_shard-eco`), with 462
+cells added and 64 removed (1.28% of the shard's cells, the limit is 2%),
+the new register on the CTRL clock gate's leaf and in scan chain 0 (1,619
+flops), setup +14.2 ps and hold +11.0 ps, power 23.29 mW, as in run
+eco-functional-4.
 
-Run closure-5 found why the top's timing ECO had missed hold at sign-off
-(-21.4 ps in closure-4): its timing sessions left out the scan inputs in
-`func` and, in `shift`, every register behind a clock gate (OpenSTA passes
-no edge through a gate whose SE is held at 1). With both timed, the ECO's
-own measure equals sign-off's to 0.1 ps. The ECO now routes every signal
-net again from its guides after its edits, which leaves no corner-spacing
-pair at sign-off (the held route of closure-4 left 183), and a second round
-of Vt swaps only, on the routed extraction, takes the top to +13.3 ps of
-setup and -0.7 ps of hold at one scan input, with 12 slew pins over 320 ps
-on one tap net (`u_tap7`).
-
-The ECO revision's shard (the READ pass bit, run eco-functional-4, commit
-44d086d) gives SIGNOFF PASS (`frd_shard-eco`), with 462 cells added and
-64 removed (1.28% of the shard's cells, the limit is 2%), the new register
-on the CTRL clock gate's leaf and in scan chain 0 (1,619 flops), setup
-+14.2 ps and hold +11.0 ps, power 23.29 mW. Run records: runs/closure-5.rst,
-runs/eco-functional-4.rst, runs/closure-4.rst, runs/eco-functional-3.rst
-and the earlier ones in runs/.
+The top is not signed off. In closure-6 its route repeated closure-4's, and
+the timing ECO, now with margins of 14 ps (setup) and 13 ps (hold) against
+the moves of its full reroute, met hold at FF in both modes for the first
+time (+3.6 ps on the stage's extraction and in flat timing of the whole
+hierarchy) and, after its second round of Vt swaps, setup (+12.0 ps); but
+its split of long nets, by copies of their drivers, loaded the gates ahead
+of them and left 31 pins over the slew limit (run closure-6a). The split
+now builds a buffer tree (run closure-6b). Run records: runs/closure-6.rst,
+runs/closure-5.rst, runs/eco-functional-4.rst and the earlier ones in
+runs/.
 
 ## RTL freeze
 
