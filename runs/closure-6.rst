@@ -110,7 +110,51 @@ whose pins an edit changes keeps no parasitics there. After round 2's swaps
 outputs' loads). Hold met at FF in both modes for the first time on the
 stage's extraction (+3.6 ps).
 
+Sign-off of closure-6a, on a copy of the build folder in a clone at commit
+00236a4 (``signoff run signoff/frd_top.toml -j 3 --record``, 4,194 s to
+the mutants): ``SIGNOFF FAIL frd_top (not signed off): 27 passed; failed:
+slack; open: electrical``. Slack failed only because the pending list still
+held a hold row that nothing fails under: setup +12.0 ps at SS, hold +3.6 ps
+at FF in both modes. Electrical was open on the pending slew row (the
+copies' pins). Routing, DRC (0 violations), LVS, equivalence, gate-level
+simulation, clocks (clock slew 43.0 ps at TT), IR (1.89%), power
+(207.48 mW with the shards), mutants and levels passed. Flat timing passed
+in both modes at SS and FF (hold +3.6 ps at FF); the port register clocks
+of the top read 32.8 ps (SS) and 30.1 ps (FF) against the plan's 30 ps.
+
 The long nets' rule now builds a buffer tree under the driver (a BUFx4f at
 each far group, fed from the driver's output), which leaves the driver's
 input net as it was (commit 83c62c5); the run goes on as closure-6b from
 the route stage's database.
+
+The top: timing ECO with buffer trees (closure-6b)
+--------------------------------------------------
+
+The same clone at commit 83c62c5, ``make top``: the ECO stage and what
+follows it ran again from the route stage's database (the shard's ECO stage
+ran again too, with the same result byte for byte). Round 1 made the same
+edits as closure-6a but for the long nets, whose 12 nets now have 44
+BUFx4f buffers at their far groups: 4,819 added (77 clock delay buffers, 9
+clock driver copies, 3,703 and 986 hold buffers in ``func`` and ``shift``),
+93 to SLVT, 48 resized, 11 moved; 38,185 nets routed again from their
+guides to 0 markers (25,591, 5,833, 4,431, 217, 4 and 0 after its passes)
+in 3,479 s on twelve threads, peak 20.2 GB; the whole stage 3,850 s. Round
+2 made 13 swaps (8 to SLVT for setup, 2 slew drivers to SLVT, 3 one flavour
+slower for hold) in 232 s.
+
+=====================================  ==========  ==========  ==========
+Figure (extracted)                     route       round 1     round 2
+=====================================  ==========  ==========  ==========
+setup, SS, ``func``                    -16.1 ps    +7.0 ps     +11.7 ps
+hold, SS, ``func``                     +11.2 ps    +33.5 ps    +33.5 ps
+hold, FF, ``func``                     -21.8 ps    -4.9 ps     +3.6 ps
+hold, FF, ``shift``                    -103.6 ps   -4.9 ps     +3.6 ps
+pins over the slew limit, SS           47          0           0
+=====================================  ==========  ==========  ==========
+
+On the final database and its SPEF, ``report_check_types -max_slew`` at SS,
+TT and FF finds no cell pin over 320 ps; the pins over it are the shards'
+input pins (up to 0.837 ns at SS at ``u_shard3/req_desc[127]``) and ports,
+which sign-off does not limit.
+
+.. image:: closure-6b-top.png
