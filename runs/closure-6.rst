@@ -158,3 +158,45 @@ input pins (up to 0.837 ns at SS at ``u_shard3/req_desc[127]``) and ports,
 which sign-off does not limit.
 
 .. image:: closure-6b-top.png
+
+Sign-off of closure-6b, in the run's clone (``signoff run
+signoff/frd_top.toml -j 8 --record``, with the pending list emptied, commit
+d73638b): ``SIGNOFF PASS frd_top: 29 passed``. Setup +11.7 ps at SS, hold
++3.6 ps at FF in ``func`` and ``shift``, electrical, clocks (clock slew
+45.2 ps at TT), routing, DRC (0 violations), LVS, equivalence, RTL,
+gate-level simulation, coverage, mutants (29 of 30 and 19 of 20), IR drop
+(1.89%), power (207.47 mW, 185.79 mW of it in the shards), levels and the
+outline goal pass. The top's rows of ``runs/signoff.csv`` come from this
+run.
+
+The project's checks on the same build (``make -k flat-timing port-clocks
+scan-shift four-state level-figures``, then ``make ir-sum``):
+
+=====================================  ====================================
+Check                                  result
+=====================================  ====================================
+flat timing, ``func``, SS / FF         pass: setup +11.7 ps, hold +33.5 /
+                                       +3.6 ps
+flat timing, ``shift``, SS / FF        pass: hold +33.7 / +3.6 ps
+port register clocks, shard            29.6 ps (SS), 20.6 ps (FF): pass
+port register clocks, top              FAIL: 30.7 ps at SS at
+                                       ``u_completion_route/g_lane[1]``
+                                       ``.slot_q[2]`` (500.5 ps against a
+                                       mean of 531.2 ps); 28.8 ps at FF
+scan shift, both levels                SCAN PASS, every chain
+four-state reset, both levels          pass
+level figures, both levels             FIGURES PASS (SLVT 16.8% and 0.9%)
+IR drop of both levels added           IR SUM PASS: VDD 1.75%, VSS 2.16%
+=====================================  ====================================
+
+The port register clock miss comes from the order of the ECO's clock
+steps: ``clock_skew`` gives port registers more than 15 ps early a delay
+buffer, and ``clock_slew`` then splits leaves over the clock slew limit
+with copies of their drivers; lane 1's ``slot_q[2]`` went onto a copy of
+``clkbuf_leaf_44_clk_regs`` with fewer loads and arrives earlier than when
+it was measured.
+
+``make handoff`` on the same build wrote the views of both revisions (GDS,
+netlist, LEF, Liberty at SS, TT and FF, SPEF under each corner's name, SDC
+by mode), each hand-off SDC read in plain OpenSTA, and the check failed as
+it must on an SDC that still sources the sign-off's helper.

@@ -8,30 +8,33 @@ identical shard partitions (`frd_shard`, three SRAM macros each) under one
 top (`frd_top`) that holds the crossbars, the AXI4-Lite registers and the
 configuration bus.
 
-![the top of run closure-5b with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-5b-top.png)
+![the top of run closure-6b with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-6b-top.png)
 
-Run closure-6 built every stage again from an empty build folder (shard
-stages on eight threads, the top's on twelve, the ECO revision's on three).
-The shard partition is signed off: `signoff run signoff/frd_shard.toml`
-gives SIGNOFF PASS on `frd_shard`, at +12.4 ps of setup slack at SS and
-+10.1 ps of hold slack at FF, within its outline goal of 13,720 um2
-(13,718 um2), byte for byte the shard of closure-4. The ECO revision's
-shard (the READ pass bit) gives SIGNOFF PASS (`frd_shard-eco`), with 462
-cells added and 64 removed (1.28% of the shard's cells, the limit is 2%),
-the new register on the CTRL clock gate's leaf and in scan chain 0 (1,619
-flops), setup +14.2 ps and hold +11.0 ps, power 23.29 mW, as in run
-eco-functional-4.
+Both levels of the base revision are signed off. Run closure-6 built every
+stage again from an empty build folder (the shard's stages on eight threads,
+the top's on twelve, the ECO revision's on three; stage inputs of commit
+83c62c5), and `signoff run` gives:
 
-The top is not signed off. In closure-6 its route repeated closure-4's, and
-the timing ECO, now with margins of 14 ps (setup) and 13 ps (hold) against
-the moves of its full reroute, met hold at FF in both modes for the first
-time (+3.6 ps on the stage's extraction and in flat timing of the whole
-hierarchy) and, after its second round of Vt swaps, setup (+12.0 ps); but
-its split of long nets, by copies of their drivers, loaded the gates ahead
-of them and left 31 pins over the slew limit (run closure-6a). The split
-now builds a buffer tree (run closure-6b). Run records: runs/closure-6.rst,
-runs/closure-5.rst, runs/eco-functional-4.rst and the earlier ones in
-runs/.
+- SIGNOFF PASS `frd_shard` (28 passed): setup +12.4 ps at SS, hold
+  +10.1 ps at FF, die 13,718 um2 against the outline goal of 13,720 um2,
+  byte for byte the shard of closure-4;
+- SIGNOFF PASS `frd_top` (29 passed, run closure-6b): setup +11.7 ps at SS,
+  hold +3.6 ps at FF in both modes, no pin over the slew limit, routing,
+  DRC and LVS clean, 207.47 mW with its eight shards, die 150,080 um2
+  against the goal of 150,100 um2;
+- SIGNOFF PASS `frd_shard-eco` (29 passed), the ECO revision's shard with
+  the READ pass bit: 462 cells added and 64 removed (1.28% of the shard's
+  cells, the limit is 2%), the new register on the CTRL clock gate's leaf
+  and in scan chain 0 (1,619 flops), setup +14.2 ps, hold +11.0 ps,
+  23.29 mW, as in run eco-functional-4.
+
+The top's timing ECO on its routed database now keeps margins of 14 ps
+(setup) and 13 ps (hold) against the moves of its full reroute, gives long
+nets of many loads a buffer tree by place, and a second round of Vt swaps
+on the routed extraction finishes it. Of the project's own checks, the port
+register clocks of the top miss the plan's 30 ps at SS by 0.7 ps (see
+Open). Run records: runs/closure-6.rst, runs/closure-5.rst,
+runs/eco-functional-4.rst and the earlier ones in runs/.
 
 ## RTL freeze
 
@@ -46,25 +49,27 @@ review or a failing test, stated in its commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| throughput, bench workload | at least 3.0 requests per cycle | 3.116 | closure-2 sign-off bench, 07316ec |
-| ingress to dispatch, idle | at most 14 cycles | 13 | closure-2 sign-off bench |
-| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +13.3 ps; ECO shard +14.2 ps | closure-4 shard sign-off; closure-5b sign-off, 2791bdc; eco-functional-4 sign-off, 44d086d |
-| hold at SS and FF, 8 ps | no violation | shard +10.1 ps (FF, both modes); top -0.7 ps at FF at one scan input (pending); ECO shard +11.0 ps | closure-4 shard sign-off; closure-5b sign-off, 2791bdc; eco-functional-4 sign-off |
-| slew at SS | at most 320 ps | shard and ECO shard no pin over; top 12 pins over on one tap net, worst 334 ps (pending) | closure-5b and eco-functional-4 sign-off |
-| clock slew at TT | at most 60 ps | shard 46.9 ps; top 49.1 ps | closure-3 sign-off |
-| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 29.9 ps (SS) and 29.9 ps (FF), by `scripts/port_clocks.tcl` | closure-5b checks |
-| static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.88%, both levels added 1.75% and 2.16% | closure-3 sign-off and checks |
-| die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-2 floorplan stages |
-| DRC, LVS, routing | clean | shard, top and ECO shard clean (LVS by tracing, no deck for ASAP7), with every net routed again after each ECO's edits | closure-5b and eco-functional-4 sign-off |
-| gate-level simulation, equivalence | pass | shard and top pass | closure-3 sign-off |
-| cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis | closure-2 |
-| cells in the top, after its tree | about 18,000 | 38,808 (34,227 placed) | closure-2 |
+| throughput, bench workload | at least 3.0 requests per cycle | 3.116 (ECO revision with READ pass: 3.139) | closure-6 sign-off bench, 83c62c5 |
+| ingress to dispatch, idle | at most 14 cycles | 13 | closure-6 sign-off bench |
+| setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +11.7 ps; ECO shard +14.2 ps | closure-6 and closure-6b sign-off, 83c62c5 |
+| hold at SS and FF, 8 ps | no violation | shard +10.1 ps; top +3.6 ps (FF, both modes); ECO shard +11.0 ps | closure-6 and closure-6b sign-off |
+| slew at SS | at most 320 ps | no cell pin over at either level (top: SS, TT and FF) | closure-6 and closure-6b sign-off |
+| clock slew at TT | at most 60 ps | shard 46.9 ps; top 45.2 ps | closure-6 and closure-6b sign-off |
+| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 30.7 ps (SS, miss) and 28.8 ps (FF), by `scripts/port_clocks.tcl` | closure-6b checks |
+| flat timing, whole hierarchy | no violation | func and shift, SS and FF: setup +11.7 ps, hold +3.6 ps (FF) | closure-6b checks |
+| static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.89%; both levels added 1.75% and 2.16% | closure-6b sign-off and `make ir-sum` |
+| die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-6 sign-off |
+| DRC, LVS, routing | clean | shard, top and ECO shard clean (LVS by tracing, no deck for ASAP7), with every net routed again after each ECO's edits | closure-6 and closure-6b sign-off |
+| gate-level simulation, equivalence | pass | shard, top and ECO shard pass | closure-6 and closure-6b sign-off |
+| cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis, 36,191 placed | closure-6 |
+| cells in the top | about 18,000 after its tree | 45,013 placed after the timing ECO (4,819 of them ECO hold, clock and slew buffers), 29,212 after synthesis | closure-6b |
+| all cells, both levels | about 218,000 | 260,889 | closure-6b sign-off |
 | SRAM macros | 24 | 24 | |
-| SLVT share | at most 25% | shard 16.8% | closure-2 timing ECO report |
-| coverage, lines and branches | at least 90% | 100% and 99.1% | signoff coverage, c7a2acd |
-| mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | signoff top_function, 47d53d5 |
-| mutants, shard draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | shard closure-2 |
-| power, bench workload (TT) | | shard 23.22 mW, 16.3 of it the SRAMs; top with its eight shards 205.9 mW | closure-3 sign-off |
+| SLVT share | at most 25% | shard 16.8%; top 0.9% | closure-6b `make level-figures` |
+| coverage, lines and branches | at least 90% | 100% and 99.3% | closure-6 sign-off |
+| mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | closure-6b sign-off |
+| mutants, shard draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | closure-6 sign-off |
+| power, bench workload (TT) | | shard 23.22 mW, 16.3 of it the SRAMs; top with its eight shards 207.47 mW | closure-6 and closure-6b sign-off |
 
 `WINDOW_DEPTH` stays at 16. At 14 the bench workload reaches only 2.96 to
 3.00 requests per cycle and at 12 only 2.66 to 2.82 (run window-depth-1),
@@ -74,47 +79,41 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-- The top is not signed off. In run closure-5b (commit 2791bdc) hold at FF
-  misses by 0.7 ps at one scan input fed straight from a flop in another
-  module (`u_column_fifo1/read_pointer[0]` into `u_completion_route`'s lane 3
-  slot register), which needs a delay buffer, and 12 A2 pins of `u_tap7`'s
-  47 multiplexers on one select net read up to 0.334 ns against 0.32 at SS,
-  which needs a buffer tree; both stand in `signoff/pending` with their
-  attempts. Both need a routed ECO round: routed among the untouched wires
-  in its own session, the router read 1,150 markers after one pass with 107
-  changed nets, and the held route checks no corner spacing, so the only
-  clean route of an ECO so far is that of every signal net from its guides
-  (two hours at the top).
-- The top's sign-off reads the shard through the shard's own sign-off run
-  on the same GDS (levels). A rerun of the shard's stages wrote its GDS
-  again with a new date, so the top's levels check failed in closure-5; the
-  GDS is now written without date stamps (commit 5e3251f), and the shard's
-  sign-off runs again on the GDS of closure-5b.
-- Flat timing and the port register clocks have not run on closure-5b
-  (`flat_timing` in `signoff/pending` keeps closure-4's figures).
-- The ECO revision of the top failed its bench's `registers` test in run
-  eco-functional-4 because its sign-off configuration named the base
-  revision's design file, and so the base bench, whose expected `CTRL`
-  values have one bit; the ECO revision reads `read_pass` (bit 1) back as
-  written. The configuration now names the ECO revision's design file with
-  the patched bench (`build/eco/frd_top_eco.json`), and its bench passes
-  (16 of 16 runs, `signoff run signoff/frd_top_eco.toml --only
-  lock,design,bench`, commit 9998a6c). The ECO top's full sign-off has not
-  run since.
-  `make handoff` and release 1.0 have not run.
+- The port register clocks of the top (`scripts/port_clocks.tcl`, the
+  plan's 30 ps from the mean) read 30.7 ps at SS in run closure-6b, at
+  `u_completion_route/g_lane[1].slot_q[2]` (500.5 ps against a mean of
+  531.2 ps), and 28.8 ps at FF; `make checks` fails on it. Sign-off's own
+  clocks check passes. Cause: the timing ECO measures the port registers'
+  arrivals and gives early ones a delay buffer before it splits the clock
+  leaves over the clock slew limit, and the split put that register on a
+  copy of its leaf driver with fewer loads, where it arrives earlier. The
+  next run measures after the split.
+- The ECO revision of the top (the base top over the ECO shards): its
+  sign-off was running at the time of this record, and its own checks
+  (`make eco-checks`) had not run. Its bench passes with the ECO bench (16
+  of 16 runs); in run eco-functional-4 its sign-off configuration had named
+  the base revision's design file and so the base bench, whose `registers`
+  test expects one `CTRL` bit.
+- `make handoff` built every view of both revisions on the closure-6b
+  build (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC by mode,
+  each hand-off SDC read in plain OpenSTA). Release 1.0 has not been cut:
+  `signoff run --release` has not run, and doc/integration.rst still gives
+  the figures of runs closure-2 and top-route-2.
 - The ECO shard's mutants leave two survivors, the link store's write
   enable stuck at 1 and the reset value of `u_admission.last_was_write`
   (the bit that decides the SRAM turns). Neither changes an output: the
   link macro returns the old word on a write and the slot so written is
   read again only after a later append has written it, and the turn bit is
   set by the first arrival's write before anything can be read after a
-  reset (doc/verification.rst, section What is not checked). No test can
-  catch them; the mutants check passes with them.
+  reset (doc/verification.rst, section What is not checked). The mutants
+  check passes with them.
 - The views are nominal: they leave out the shard's own 5% derates at its
   pins (about 10 ps of hold at FF), for which the top's ECO keeps a margin.
-- The shards' input pins see slews up to 682 ps at SS on the routed top
-  (run closure-2). Sign-off sets no limit at a partition's pins, so no
-  check fails.
+- The shards' input pins see slews up to 0.837 ns at SS on the routed top
+  (`u_shard3/req_desc[127]`, run closure-6b). Sign-off sets no limit at a
+  partition's pins, so no check fails.
+- The top's hold slack is thin: +3.6 ps at FF, read the same by sign-off
+  and by flat timing of the whole hierarchy.
 
 The project's own checks, which `signoff` does not make, are
 `scripts/scan_shift_sim.sh` (scan shift through every chain, Verilator),
