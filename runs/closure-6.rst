@@ -200,3 +200,13 @@ it was measured.
 netlist, LEF, Liberty at SS, TT and FF, SPEF under each corner's name, SDC
 by mode), each hand-off SDC read in plain OpenSTA, and the check failed as
 it must on an SDC that still sources the sign-off's helper.
+
+The ECO revision's top on closure-6b (``make eco-gds-top eco-views-top``,
+three threads, then ``signoff run signoff/frd_top_eco.toml -j 4
+--record``): every check up to DRC passed (slack, electrical, clocks,
+routing, LVS, equivalence, RTL, bench with the ECO bench, coverage,
+gate-level simulation, mutants, power, IR); DRC, levels and the verdict
+were still running at the time of this record. ``make eco-checks``: flat
+timing of the ECO revision passes in ``func`` and ``shift`` at SS and FF
+(setup +11.7 ps, hold +3.6 ps at FF); its port clocks, scan, four-state and
+IR sum were running.

@@ -88,12 +88,15 @@ buffers add about 4,600 cells to the shard after placement.
   leaves over the clock slew limit, and the split put that register on a
   copy of its leaf driver with fewer loads, where it arrives earlier. The
   next run measures after the split.
-- The ECO revision of the top (the base top over the ECO shards): its
-  sign-off was running at the time of this record, and its own checks
-  (`make eco-checks`) had not run. Its bench passes with the ECO bench (16
-  of 16 runs); in run eco-functional-4 its sign-off configuration had named
-  the base revision's design file and so the base bench, whose `registers`
-  test expects one `CTRL` bit.
+- The ECO revision of the top (the base top of closure-6b over the ECO
+  shards) has no verdict yet: its sign-off (`signoff run
+  signoff/frd_top_eco.toml --record`) passed every check up to DRC, which
+  was still running at the time of this record, and of its own checks
+  (`make eco-checks`) flat timing passed in both modes at SS and FF (hold
+  +3.6 ps at FF) while the rest were running. Its bench passes with the
+  ECO bench (16 of 16 runs); in run eco-functional-4 its sign-off
+  configuration had named the base revision's design file and so the base
+  bench, whose `registers` test expects one `CTRL` bit.
 - `make handoff` built every view of both revisions on the closure-6b
   build (GDS, netlists, LEF, Liberty at SS, TT and FF, SPEF, SDC by mode,
   each hand-off SDC read in plain OpenSTA). Release 1.0 has not been cut:
