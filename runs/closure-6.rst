@@ -206,7 +206,11 @@ three threads, then ``signoff run signoff/frd_top_eco.toml -j 4
 --record``): every check up to DRC passed (slack, electrical, clocks,
 routing, LVS, equivalence, RTL, bench with the ECO bench, coverage,
 gate-level simulation, mutants, power, IR); DRC, levels and the verdict
-were still running at the time of this record. ``make eco-checks``: flat
-timing of the ECO revision passes in ``func`` and ``shift`` at SS and FF
-(setup +11.7 ps, hold +3.6 ps at FF); its port clocks, scan, four-state and
-IR sum were running.
+were still running at the time of this record. ``make -k eco-checks
+eco-count``: flat timing of the ECO revision passes in ``func`` and
+``shift`` at SS and FF (setup +11.7 ps, hold +3.6 ps at FF); scan shift,
+four-state reset and level figures pass at both levels; IR SUM PASS (VDD
+1.76%, VSS 2.17%); port register clocks pass at the ECO shard (29.2 and
+20.4 ps) and fail at the top at SS with the base top's 30.7 ps (28.8 ps at
+FF); ECO COUNT PASS (1.28%), and the copy with every tenth cell moved fails
+as it must (11.25%).

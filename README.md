@@ -91,9 +91,11 @@ buffers add about 4,600 cells to the shard after placement.
 - The ECO revision of the top (the base top of closure-6b over the ECO
   shards) has no verdict yet: its sign-off (`signoff run
   signoff/frd_top_eco.toml --record`) passed every check up to DRC, which
-  was still running at the time of this record, and of its own checks
-  (`make eco-checks`) flat timing passed in both modes at SS and FF (hold
-  +3.6 ps at FF) while the rest were running. Its bench passes with the
+  was still running at the time of this record. Its own checks (`make
+  eco-checks`) pass but for the base top's port register clock miss
+  (30.7 ps at SS): flat timing in both modes at SS and FF (hold +3.6 ps at
+  FF), scan, four-state, level figures, IR of both levels added (1.76% and
+  2.17%), and the cell count (1.28%). Its bench passes with the
   ECO bench (16 of 16 runs); in run eco-functional-4 its sign-off
   configuration had named the base revision's design file and so the base
   bench, whose `registers` test expects one `CTRL` bit.
