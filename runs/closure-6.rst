@@ -206,7 +206,13 @@ three threads, then ``signoff run signoff/frd_top_eco.toml -j 4
 --record``): every check up to DRC passed (slack, electrical, clocks,
 routing, LVS, equivalence, RTL, bench with the ECO bench, coverage,
 gate-level simulation, mutants, power, IR); DRC, levels and the verdict
-were still running at the time of this record. ``make -k eco-checks
+then passed too, and the verdict was ``SIGNOFF FAIL frd_top-eco (not
+signed off): 29 passed; failed: frozen``: an error of the configuration,
+whose [frozen] table started from ``build/flow/frd_top/final.odb``, the
+revision's own layout file (``frozen.start is the final layout itself``).
+The table is removed, since the ECO top's database is the base top's file
+itself; the sign-off has to run again. The ECO top's rows of
+``runs/signoff.csv`` come from this run. ``make -k eco-checks
 eco-count``: flat timing of the ECO revision passes in ``func`` and
 ``shift`` at SS and FF (setup +11.7 ps, hold +3.6 ps at FF); scan shift,
 four-state reset and level figures pass at both levels; IR SUM PASS (VDD

@@ -9,10 +9,8 @@ synth = "build/flow/frd_top/orfs/results/asap7/frd_top/base/1_2_yosys.v"
 odb = "build/flow/frd_top/final.odb"
 gds = "build/eco/flow/frd_top/final.gds"
 
-# The ECO changes nothing of the top's own
-[frozen]
-start = "build/flow/frd_top/final.odb"
-keep = ["netlist", "placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+# The ECO changes nothing of the top's own: its database is the base top's file itself, so there is
+# no [frozen] table (the check refuses a start that is the final layout, as in run closure-6b)
 
 [[mode]]
 name = "func"

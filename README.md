@@ -89,9 +89,13 @@ buffers add about 4,600 cells to the shard after placement.
   copy of its leaf driver with fewer loads, where it arrives earlier. The
   next run measures after the split.
 - The ECO revision of the top (the base top of closure-6b over the ECO
-  shards) has no verdict yet: its sign-off (`signoff run
-  signoff/frd_top_eco.toml --record`) passed every check up to DRC, which
-  was still running at the time of this record. Its own checks (`make
+  shards) is not signed off: its sign-off gave SIGNOFF FAIL with 29 checks
+  passed (slack, electrical, clocks, routing, DRC, LVS, equivalence, bench,
+  gate-level simulation, mutants, IR, levels) and one error in its
+  configuration: its [frozen] table started from the base top's final
+  database, which is the revision's own layout file, and the check refuses
+  that. The table is now removed (the top's database is the base's file
+  itself); the sign-off has to run again. Its own checks (`make
   eco-checks`) pass but for the base top's port register clock miss
   (30.7 ps at SS): flat timing in both modes at SS and FF (hold +3.6 ps at
   FF), scan, four-state, level figures, IR of both levels added (1.76% and
