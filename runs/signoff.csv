@@ -36,19 +36,19 @@ frd_top,bench_idle_latency_cycles,13
 frd_top,bench_requests_per_cycle,3.116
 frd_top,bench_workload_end_ns,2747.7
 frd_top,bench_workload_start_ns,395.7
-frd_top,cell_area_um2,6561.22
+frd_top,cell_area_um2,6731.18
 frd_top,core_area_um2,149256
 frd_top,die_area_um2,150080
 frd_top,excepted_endpoints,8
 frd_top,exceptions,8
-frd_top,hold_slack_ns,-0.000725
+frd_top,hold_slack_ns,0.003582
 frd_top,max_delays_ns,3.528
 frd_top,period_ns,1.176
-frd_top,power_mw,21.4057
-frd_top,setup_slack_ns,0.013303
+frd_top,power_mw,207.474
+frd_top,setup_slack_ns,0.011695
 frd_top,synth_cells,29212
 frd_top,timed_endpoints,40010
-frd_top,wire_length_um,919280
+frd_top,wire_length_um,921376
 frd_top-eco,bench_idle_latency_cycles,13
 frd_top-eco,bench_read_pass_requests_per_cycle,3.139
 frd_top-eco,bench_requests_per_cycle,3.116
