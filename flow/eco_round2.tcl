@@ -54,11 +54,145 @@ proc slower_swappable {inst} {
     set name [[$inst getMaster] getName]
     return [expr {[swappable $inst] || ([regexp {^SDFH} $name] && [flavour $name] ne "")}]
 }
+# Port register clocks on the routed database
+# The first round's clock steps measure the port registers before its clock slew step's driver
+# copies are routed, and a register that went onto a copy of fewer loads read 30.7 ps before the mean
+# at SS after the route, against the plan's 30 ps (u_completion_route/g_lane[1].slot_q[2], run
+# closure-6b). Placement estimates of the copies missed that by 27 ps. Here the first round's own
+# extraction gives the arrivals, and a leaf driver with early port registers goes one flavour slower
+# (SLVT to LVT to RVT): a swap keeps its footprint and wires, so the same parasitics time it exactly.
+# A swap stands if no register of the driver then comes later than the band, and no clock pin slews
+# more than the worst clock pin did before.
+set clock_band 24.0
+proc port_arrivals {} {
+    set arrivals [dict create]
+    foreach clock_pin [port_register_clocks] {
+        dict set arrivals $clock_pin [get_property [get_pins $clock_pin] arrival_max_rise]
+    }
+    return $arrivals
+}
+proc mean_of {arrivals} {
+    set sum 0.0
+    dict for {name arrival} $arrivals { set sum [expr {$sum + $arrival}] }
+    return [expr {$sum / max(1, [dict size $arrivals])}]
+}
+proc pin_slew {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+# Clock drivers of the port registers earlier than the band, with their early registers
+proc early_drivers {arrivals mean band} {
+    set drivers [dict create]
+    dict for {clock_pin arrival} $arrivals {
+        if {$arrival >= $mean - $band} continue
+        set iterm [db_pin [get_pins $clock_pin]]
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        dict lappend drivers [[$driver getInst] getName] $clock_pin
+    }
+    return $drivers
+}
+# A clock driver one flavour slower, in the database and the timer but not yet in the record: the
+# original and new master, and its load pins' arrivals and worst slew at this corner after the swap;
+# nothing if it has no slower flavour
+proc try_slower_driver {inst_name} {
+    set inst [[ord::get_db_block] findInst $inst_name]
+    set name [[$inst getMaster] getName]
+    set slower [dict create SL L L R]
+    if {![dict exists $slower [flavour $name]]} { return {} }
+    set other [with_flavour $name [dict get $slower [flavour $name]]]
+    if {$other eq ""} { return {} }
+    $inst swapMaster [[ord::get_db] findMaster $other]
+    set net [[$inst findITerm [[eco_signal_mterm [$inst getMaster] OUTPUT] getName]] getNet]
+    set slew 0.0
+    set loads [dict create]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set pin [get_pins [pin_of $iterm]]
+        dict set loads [get_full_name $pin] [get_property $pin arrival_max_rise]
+        set slew [expr {max($slew, [pin_slew $pin])}]
+    }
+    return [list $name $other $loads $slew]
+}
+
 if {[info exists ::env(FRD_ECO2_STEP)]} {
     set round2 [file normalize $out/eco2]
     switch $::env(FRD_ECO2_STEP) {
+        swap_clock {
+            # At SS first, then at FF with the SS swaps in; the FF session admits a swap only if
+            # the SS arrival that the SS session wrote, plus the FF change scaled by the ratio of
+            # the two corners' mean arrivals, stays in the band too.
+            set corner $::env(FRD_CORNER)
+            open_session $corner func $out/eco.odb $eco/eco.spef
+            foreach file $::env(FRD_ECO_EDITS) { source $file }
+            set ::eco_record [open $round2/swap_clock_$corner.tcl w]
+            set slew_limit 0.0
+            foreach pin [all_registers -clock_pins] {
+                if {[db_pin $pin] ne "NULL"} { set slew_limit [expr {max($slew_limit, [pin_slew $pin])}] }
+            }
+            set arrivals [port_arrivals]
+            set mean [mean_of $arrivals]
+            if {$corner eq "fast"} {
+                source $round2/clock_slow.tcl
+                set ratio [expr {$slow_mean / $mean}]
+            }
+            set count 0
+            for {set round 0} {$round < 2} {incr round} {
+                set done 0
+                dict for {driver pins} [early_drivers $arrivals $mean $clock_band] {
+                    set tried [try_slower_driver $driver]
+                    if {![llength $tried]} continue
+                    lassign $tried name other loads slew
+                    set latest [tcl::mathfunc::max {*}[dict values $loads]]
+                    set reason ""
+                    if {$latest > $mean + $clock_band} {
+                        set reason [format "latest load %.1f ps" $latest]
+                    } elseif {$slew > $slew_limit} {
+                        set reason [format "slew %.1f ps" $slew]
+                    } elseif {$corner eq "fast"} {
+                        # The SS estimate of each port register of this driver
+                        dict for {pin arrival} $loads {
+                            if {![dict exists $slow_arrivals $pin] || ![dict exists $arrivals $pin]} continue
+                            set estimate [expr {[dict get $slow_arrivals $pin] + $ratio * ($arrival - [dict get $arrivals $pin])}]
+                            if {$estimate > $slow_mean + $clock_band} {
+                                set reason [format "%s estimated at %.1f ps at SS" $pin $estimate]
+                            }
+                        }
+                    }
+                    if {$reason ne ""} {
+                        [[ord::get_db_block] findInst $driver] swapMaster [[ord::get_db] findMaster $name]
+                        puts [format "eco2: clock driver %s left as %s (%s against mean %.1f ps)" $driver $name $reason $mean]
+                        continue
+                    }
+                    eco_log [list eco_swap $driver $other]
+                    puts [format "eco2: clock driver %s to %s, loads %.1f to %.1f ps (mean %.1f ps), slew %.1f ps" $driver $other \
+                        [tcl::mathfunc::min {*}[dict values $loads]] $latest $mean $slew]
+                    dict for {pin arrival} $loads {
+                        if {[dict exists $arrivals $pin]} { dict set arrivals $pin $arrival }
+                    }
+                    incr done
+                }
+                incr count $done
+                if {!$done} break
+            }
+            close $::eco_record
+            set ::eco_record ""
+            set arrivals [port_arrivals]
+            set mean [mean_of $arrivals]
+            set worst 0.0
+            dict for {pin arrival} $arrivals { set worst [expr {max($worst, abs($arrival - $mean))}] }
+            puts [format "eco2: %d clock drivers one flavour slower at %s; port registers' mean %.1f ps, worst %.1f ps from it" \
+                $count $corner $mean $worst]
+            if {$corner eq "slow"} {
+                set channel [open $round2/clock_slow.tcl w]
+                puts $channel [list set slow_mean $mean]
+                puts $channel [list set slow_arrivals $arrivals]
+                close $channel
+            }
+        }
         swap_slow {
             open_session slow func $out/eco.odb $eco/eco.spef
+            foreach file $::env(FRD_ECO_EDITS) { source $file }
             set ::eco_record [open $round2/swap_slow.tcl w]
             # Setup: the longest stages of paths under the margin to SLVT, a quarter off each
             set swaps 0
@@ -175,11 +309,14 @@ if {$::eco2_mode eq "swaps"} {
         lappend times $name [expr {[clock seconds] - $begin}]
         puts "eco2: session $name done in [expr {[clock seconds] - $begin}] s"
     }
-    swap_session swap_slow [list FRD_ECO2_STEP swap_slow]
-    swap_session swap_fast_func [list FRD_ECO2_STEP swap_fast FRD_MODE func FRD_ECO_EDITS [list $round2/swap_slow.tcl]]
+    set clock_files [list $round2/swap_clock_slow.tcl $round2/swap_clock_fast.tcl]
+    swap_session swap_clock_slow [list FRD_ECO2_STEP swap_clock FRD_CORNER slow FRD_ECO_EDITS {}]
+    swap_session swap_clock_fast [list FRD_ECO2_STEP swap_clock FRD_CORNER fast FRD_ECO_EDITS [lrange $clock_files 0 0]]
+    swap_session swap_slow [list FRD_ECO2_STEP swap_slow FRD_ECO_EDITS $clock_files]
+    swap_session swap_fast_func [list FRD_ECO2_STEP swap_fast FRD_MODE func FRD_ECO_EDITS [concat $clock_files [list $round2/swap_slow.tcl]]]
     swap_session swap_fast_shift [list FRD_ECO2_STEP swap_fast FRD_MODE shift \
-        FRD_ECO_EDITS [list $round2/swap_slow.tcl $round2/swap_fast_func.tcl]]
-    set edit_files [list $round2/swap_slow.tcl $round2/swap_fast_func.tcl $round2/swap_fast_shift.tcl]
+        FRD_ECO_EDITS [concat $clock_files [list $round2/swap_slow.tcl $round2/swap_fast_func.tcl]]]
+    set edit_files [concat $clock_files [list $round2/swap_slow.tcl $round2/swap_fast_func.tcl $round2/swap_fast_shift.tcl]]
     # Swaps keep footprints, places and wires: the database takes them as they are
     set begin [clock seconds]
     open_session slow func $out/eco.odb
@@ -264,6 +401,15 @@ puts $report ""
 puts $report [format "%-34s %8s" "cells" "count"]
 foreach {label key} {"router runs" attempts "added (hold buffers)" added "Vt swapped" swapped "resized" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
     puts $report [format "%-34s %8d" $label [dict get $counts $key]]
+}
+if {$::eco2_mode eq "swaps"} {
+    set clock_swaps 0
+    foreach file $clock_files {
+        set channel [open $file]
+        incr clock_swaps [llength [lsearch -all -regexp [split [read $channel] \n] {^eco_swap}]]
+        close $channel
+    }
+    puts $report [format "%-34s %8d" "of them, clock drivers slower" $clock_swaps]
 }
 puts $report ""
 puts $report [format "%-34s %8s %8s" "slack (ps), extracted" before after]
