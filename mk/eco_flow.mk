@@ -122,10 +122,10 @@ ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/eco
 .PHONY: eco-signoff-top eco-checks eco-signoff
 
 eco-signoff-shard: eco-gds-shard eco-tb
-	signoff run signoff/frd_shard_eco.toml --out $(ECO_SIGNOFF_OUT)/frd_shard
+	$(SIGNOFF_RUN) signoff/frd_shard_eco.toml --out $(ECO_SIGNOFF_OUT)/frd_shard
 
 eco-signoff-top: eco-gds-top eco-tb
-	signoff run signoff/frd_top_eco.toml --out $(ECO_SIGNOFF_OUT)/frd_top
+	$(SIGNOFF_RUN) signoff/frd_top_eco.toml --out $(ECO_SIGNOFF_OUT)/frd_top
 
 # The project's own checks on the ECO revision, run in its root folder, where build/flow/frd_shard
 # is the ECO shard and build/flow/frd_top holds the base top's final files: flat timing in both

@@ -2,15 +2,20 @@
 
 SIGNOFF_OUT = $(BUILD)/signoff
 OPENROAD_SCRIPT = openroad -no_init -no_splash -exit
+# The base and ECO revisions' sign-off runs go side by side, each on half of the cores; SIGNOFF_FLAGS
+# takes --record (the figures into runs/signoff.csv) and --release (the release bars)
+SIGNOFF_JOBS ?= 7
+SIGNOFF_FLAGS ?=
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff signoff-shard signoff-top checks ir-sources ir-sum flat-timing flat-timing-bad port-clocks scan-shift
-.PHONY: four-state level-figures
+.PHONY: four-state level-figures signoff-base
 
 signoff-shard: shard
-	signoff run signoff/frd_shard.toml --out $(SIGNOFF_OUT)/frd_shard
+	$(SIGNOFF_RUN) signoff/frd_shard.toml --out $(SIGNOFF_OUT)/frd_shard
 
-signoff-top: top signoff-shard
-	signoff run signoff/frd_top.toml --out $(SIGNOFF_OUT)/frd_top
+signoff-top: top
+	$(SIGNOFF_RUN) signoff/frd_top.toml --out $(SIGNOFF_OUT)/frd_top
 
 # The shard's IR feed points and the top's bumps, against the top's power grid
 ir-sources: pdn-top
@@ -97,13 +102,19 @@ ir-sum:
 
 checks: ir-sources ir-sum flat-timing port-clocks scan-shift four-state level-figures
 
-# Every level of both revisions from a clean checkout: the base revision's levels through the
-# command and the project's own checks, then the ECO revision's (eco-signoff). Each part runs even
-# when an earlier one fails, and the target fails if any did.
+# Every level of both revisions from a clean checkout: first every layout and view of both
+# revisions, one stage at a time; then side by side the base revision's levels through the command
+# and the project's own checks, and the ECO revision's (eco-signoff). Each part runs even when an
+# earlier one fails, and the target fails if any did.
 signoff:
+	@status=0; \
+	$(MAKE) shard top eco-views-shard eco-gds-top eco-tb || status=1; \
+	$(MAKE) -j 2 -k --output-sync=recurse signoff-base eco-signoff || status=1; \
+	exit $$status
+
+signoff-base:
 	@status=0; \
 	$(MAKE) signoff-shard || status=1; \
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k checks || status=1; \
-	$(MAKE) eco-signoff || status=1; \
 	exit $$status
