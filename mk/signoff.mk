@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff signoff-shard signoff-top checks ir-sources ir-sum flat-timing flat-timing-bad port-clocks scan-shift
-.PHONY: four-state level-figures signoff-base
+.PHONY: four-state level-figures signoff-base clock-table
 
 signoff-shard: shard
 	$(SIGNOFF_RUN) signoff/frd_shard.toml --out $(SIGNOFF_OUT)/frd_shard
@@ -118,3 +118,11 @@ signoff-base:
 	$(MAKE) signoff-top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
+
+# Clock insertion delay at the top's port registers and where aclk meets clk, SS and FF, for the
+# integration notes' clock table
+clock-table: finish-top
+	@status=0; for corner in slow fast; do \
+	    FRD_CORNER=$$corner $(OPENROAD_SCRIPT) scripts/clock_table.tcl > $(BUILD)/flow/frd_top/clock_table_$$corner.log 2>&1 || status=1; \
+	    grep '^CLOCK TABLE' $(BUILD)/flow/frd_top/clock_table_$$corner.log || { echo "CLOCK TABLE FAIL: $$corner did not finish"; status=1; }; \
+	done; exit $$status
