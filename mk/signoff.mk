@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 .PHONY: signoff signoff-shard signoff-top checks ir-sources ir-sum flat-timing flat-timing-bad port-clocks scan-shift
-.PHONY: four-state level-figures signoff-base clock-table
+.PHONY: four-state level-figures signoff-base clock-table release
 
 signoff-shard: shard
 	$(SIGNOFF_RUN) signoff/frd_shard.toml --out $(SIGNOFF_OUT)/frd_shard
@@ -111,6 +111,23 @@ signoff:
 	$(MAKE) shard top eco-views-shard eco-gds-top eco-tb || status=1; \
 	$(MAKE) -j 2 -k --output-sync=recurse signoff-base eco-signoff || status=1; \
 	exit $$status
+
+# The release bars at every level of both revisions, on the layouts and sign-off record of a make
+# signoff SIGNOFF_FLAGS=--record before it (a release run compares its figures with the record and
+# writes none); in folders of their own
+RELEASE_OUT = $(BUILD)/release
+RELEASE_JOBS ?= 4
+
+release:
+	@mkdir -p $(RELEASE_OUT); status=0; \
+	for config in frd_shard frd_shard_eco frd_top frd_top_eco; do \
+	    signoff run -j $(RELEASE_JOBS) --release signoff/$$config.toml --out $(RELEASE_OUT)/$$config \
+	        > $(RELEASE_OUT)/$$config.log 2>&1 & \
+	done; wait; \
+	for config in frd_shard frd_shard_eco frd_top frd_top_eco; do \
+	    tail -n 1 $(RELEASE_OUT)/$$config.log; \
+	    tail -n 1 $(RELEASE_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	done; exit $$status
 
 signoff-base:
 	@status=0; \
