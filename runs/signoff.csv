@@ -41,11 +41,11 @@ frd_top,core_area_um2,149256
 frd_top,die_area_um2,150080
 frd_top,excepted_endpoints,8
 frd_top,exceptions,8
-frd_top,hold_slack_ns,0.003582
+frd_top,hold_slack_ns,0.003465
 frd_top,max_delays_ns,3.528
 frd_top,period_ns,1.176
-frd_top,power_mw,207.474
-frd_top,setup_slack_ns,0.011695
+frd_top,power_mw,207.473
+frd_top,setup_slack_ns,0.01997
 frd_top,synth_cells,29212
 frd_top,timed_endpoints,40010
 frd_top,wire_length_um,921376
@@ -59,11 +59,11 @@ frd_top-eco,core_area_um2,149256
 frd_top-eco,die_area_um2,150080
 frd_top-eco,excepted_endpoints,8
 frd_top-eco,exceptions,8
-frd_top-eco,hold_slack_ns,0.003582
+frd_top-eco,hold_slack_ns,0.003465
 frd_top-eco,max_delays_ns,3.528
 frd_top-eco,period_ns,1.176
-frd_top-eco,power_mw,207.975
-frd_top-eco,setup_slack_ns,0.011695
+frd_top-eco,power_mw,207.974
+frd_top-eco,setup_slack_ns,0.01997
 frd_top-eco,synth_cells,29212
 frd_top-eco,timed_endpoints,40010
 frd_top-eco,wire_length_um,921376
