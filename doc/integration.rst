@@ -14,10 +14,11 @@ The ports, registers and reset behaviour are specified in *Easel-FRD
 interface*, and the floorplan and grid are derived in *Physical design*,
 section Top floorplan. Only what the chip needs from them is repeated here.
 Figures of the routed top come from run closure-2, on the closure-2 shard,
-unless a table names another run. Both levels are signed off in run
-closure-6b (run record *closure-6: both levels and the ECO shard again from
-an empty build folder*), whose outline is that of closure-2; its supply
-figures are in section Supplies and bumps.
+unless a table names another run. Both levels of both revisions are
+signed off in run closure-7 (run record *closure-7: the top's port
+register clocks on the routed extraction, and the release run*), release
+1.0, whose outline is that of closure-2; its supply figures are in section
+Supplies and bumps.
 
 Placement
 ---------
@@ -144,9 +145,9 @@ run again with its own points.
 ================================  =======================  ============================
 Figure                            Value                    Run
 ================================  =======================  ============================
-static IR drop in the top         VDD 1.50%, VSS 1.89%     closure-6b sign-off
-static IR drop, both levels       VDD 1.75%, VSS 2.16%     closure-6b, ``make ir-sum``
-power, bench workload, TT         207.47 mW, of which      closure-6b sign-off
+static IR drop in the top         VDD 1.50%, VSS 1.89%     closure-7 sign-off
+static IR drop, both levels       VDD 1.75%, VSS 2.16%     closure-7, ``make ir-sum``
+power, bench workload, TT         207.47 mW, of which      closure-7 sign-off
                                   185.79 mW in the shards
 ================================  =======================  ============================
 
@@ -181,35 +182,40 @@ constraints). The chip's tree must therefore bring ``clk`` to the block's
 pin earlier than to the parsers' and workers' registers by the mean
 insertion delay of the port registers below, and ``aclk`` earlier than to
 the AXI4-Lite master's registers by that of the slave's port registers.
-The figures were taken in OpenSTA on the routed database of run
-top-route-2 with its extracted parasitics and the ``func`` SDC with
-propagated clocks. The ``clk`` rows are those of
-``scripts/port_clocks.tcl``. The ``aclk`` row takes the registers that the
-``s_axi_*`` ports reach in the same way, with the source latency set to 0,
-so it is the block's own delay from the pin.
+The figures come from ``make clock-table`` (``scripts/clock_table.tcl``) on
+the final database of run closure-7 with its extracted parasitics and the
+``func`` SDC with propagated clocks, one corner a session. The first row
+takes the registers of ``scripts/port_clocks.tcl``. The ``aclk`` row takes
+the registers that the ``s_axi_*`` ports reach, or that reach them, in the
+same way, with the source latency of ``aclk`` set to 0, so it is the
+block's own delay from the pin. The last row takes the configuration
+block's ``clk`` registers that receive data from ``aclk`` registers or send
+data to them.
 
 ==============================================  ============================  ============================
 Registers                                       SS, mean (range)              FF, mean (range)
 ==============================================  ============================  ============================
-``clk``, 3,448 port registers of the ingress,   533.3 ps (482.0 to 553.9)     331.5 ps (289.6 to 350.6)
+``clk``, 3,448 port registers of the ingress,   531.7 ps (509.0 to 552.6)     335.2 ps (309.8 to 350.5)
 dispatch and completion ports
-``aclk``, 82 port registers of the AXI4-Lite    495.3 ps (478.4 to 526.6)     296.6 ps (286.0 to 314.9)
+``aclk``, 82 port registers of the AXI4-Lite    371.0 ps (356.6 to 381.8)     217.6 ps (211.7 to 226.6)
 slave
-``clk``, 217 registers of the configuration     504.4 ps (464.3 to 568.1)     290.4 ps (267.9 to 348.9)
-block, where ``aclk`` meets ``clk``
+``clk``, 80 registers of the configuration      482.8 ps (471.3 to 530.1)     282.2 ps (274.8 to 313.0)
+block that exchange data with ``aclk``
 ==============================================  ============================  ============================
 
-The plan holds every port register within 30 ps of its mean, and in this
-run the completion lanes' valid registers lie 51.3 ps (SS) away. The paths
-from the configuration block into the slave miss hold by 38.3 ps at FF,
-and ``aresetn`` into its synchronizer by 64.1 ps at FF in ``shift``; the
-timing ECO closed both, and run closure-6b meets hold at FF by 3.6 ps in
-both modes, with the ``clk`` port registers at a mean of 531.2 ps (SS) and
-335.0 ps (FF), 30.7 ps and 28.8 ps from it at worst. The
-timing models of the same run carry ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs on ``clk`` (204.3 and 131.6 ps at SS) and
-``aclk`` (214.0 and 250.9 ps) that do not agree with these figures, so the
-chip's tree is built to the table and not to the models.
+The plan holds every port register within 30 ps of its mean: in run
+closure-7 the worst lies 22.7 ps from it at SS and 25.4 ps at FF
+(``make port-clocks``). The ``aclk`` tree is delayed at its root in the
+clock tree stage so that, with the SDC's largest source latency of 120 ps,
+the slave's registers see ``aclk`` at about the time the configuration
+block sees ``clk`` (491.0 ps against 482.8 ps at SS). The timing models
+of the same run carry ``min_clock_tree_path`` and ``max_clock_tree_path``
+arcs, the smallest and largest insertion delay that the model writer
+takes for each clock (rising edge; SS: ``clk`` 401.7 and
+606.0 ps, ``aclk`` 333.1 and 363.6 ps; FF: ``clk`` 128.0 and 383.5 ps,
+``aclk`` 197.8 and 215.8 ps). The chip's tree is balanced to the port
+registers' means in the table, which the port budgets count from, and not
+to these arcs.
 
 Resets
 ------
