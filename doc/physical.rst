@@ -290,7 +290,10 @@ eco                       timing ECO on the routed database (``flow/eco.tcl``), 
                           them (183 pairs at sign-off, run closure-4)
 eco2 (top)                second round of the timing ECO (``flow/eco_round2.tcl``) on the first
                           round's routed database and its extraction: Vt swaps only, which keep
-                          every footprint, place and wire (cells of paths under 10 ps of setup
+                          every footprint, place and wire (first the clock leaf drivers of port
+                          registers more than 24 ps before their mean one flavour slower, at SS
+                          and then at FF, where no load then lies more than 24 ps after it; then
+                          cells of paths under 10 ps of setup
                           and drivers of pins over 305 ps to a faster flavour, the longest cell
                           of each path under 8 ps of hold one flavour slower where every path
                           through it keeps 25 ps of setup); its other form, the first round's
@@ -385,7 +388,12 @@ delay buffers go in at the ``aclk`` root until the two means lie within
 arrival of the top's port registers moves, if it hangs on the ungated
 tree, to the ungated leaf within 30 um whose registers arrive nearest
 that mean. In the trial on the placed top, this took the worst port
-register from 54.4 ps to 25.4 ps at SS, against the plan's 30 ps.
+register from 54.4 ps to 25.4 ps at SS, against the plan's 30 ps. On the
+routed top the timing ECO balances the port registers again: its first
+round gives early ones a delay buffer, and its second swaps the leaf
+drivers of those still more than 24 ps early on the first round's routed
+extraction one Vt flavour slower. In run closure-7 the worst port
+register of the top lies 22.7 ps from the mean at SS and 25.4 ps at FF.
 
 The top also asks the builder to balance levels between gated and free
 branches, and repairs hold with a 5 ps margin in place of the shard's
