@@ -114,19 +114,28 @@ signoff:
 
 # The release bars at every level of both revisions, on the layouts and sign-off record of a make
 # signoff SIGNOFF_FLAGS=--record before it (a release run compares its figures with the record and
-# writes none); in folders of their own
+# writes none). The folders mirror those of make signoff, and the shards run before the tops, since
+# a top's run takes its shards' power and their verdict on the same GDS from the shard's run beside
+# its own folder: with the ECO top in
+# a folder beside the base shard's run, its levels check found no run of the ECO shard's GDS and its
+# power left the shards out (21.687 mW against the recorded 207.97 mW, run closure-7).
 RELEASE_OUT = $(BUILD)/release
-RELEASE_JOBS ?= 4
+RELEASE_JOBS ?= 7
 
+# The shards first and then the tops, each pair side by side
 release:
-	@mkdir -p $(RELEASE_OUT); status=0; \
-	for config in frd_shard frd_shard_eco frd_top frd_top_eco; do \
-	    signoff run -j $(RELEASE_JOBS) --release signoff/$$config.toml --out $(RELEASE_OUT)/$$config \
-	        > $(RELEASE_OUT)/$$config.log 2>&1 & \
-	done; wait; \
-	for config in frd_shard frd_shard_eco frd_top frd_top_eco; do \
-	    tail -n 1 $(RELEASE_OUT)/$$config.log; \
-	    tail -n 1 $(RELEASE_OUT)/$$config.log | grep -q '^SIGNOFF PASS' || status=1; \
+	@mkdir -p $(RELEASE_OUT)/eco; status=0; \
+	pair() { \
+	    for run in "$$@"; do \
+	        config=$${run%%:*}; out=$(RELEASE_OUT)/$${run#*:}; \
+	        signoff run -j $(RELEASE_JOBS) --release signoff/$$config.toml --out $$out > $$out.log 2>&1 & \
+	    done; wait; \
+	}; \
+	pair frd_shard:frd_shard frd_shard_eco:eco/frd_shard; \
+	pair frd_top:frd_top frd_top_eco:eco/frd_top; \
+	for out in frd_shard eco/frd_shard frd_top eco/frd_top; do \
+	    tail -n 1 $(RELEASE_OUT)/$$out.log; \
+	    tail -n 1 $(RELEASE_OUT)/$$out.log | grep -q '^SIGNOFF PASS' || status=1; \
 	done; exit $$status
 
 signoff-base:
