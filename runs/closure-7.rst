@@ -139,3 +139,51 @@ ECO cell count                         ECO COUNT PASS: 462 added or moved,
 The rows of ``runs/signoff.csv`` come from this run (commit 4b3c218): the
 top's and the ECO top's setup, hold and power rows changed, the shards'
 rows are as closure-6 recorded them.
+
+``make handoff`` on the same build (commit 4b3c218) wrote every view of
+both revisions into ``build/handoff/base`` and ``build/handoff/eco``: GDS
+of each level (the top with its shards merged), netlists, LEF abstracts,
+Liberty at SS, TT and FF, SPEF at each corner, the SDC by mode (each read
+in plain OpenSTA, HANDOFF SDC PASS) and the shard's port budgets; the
+check failed as it must on an SDC that still sources the sign-off's
+helper. ``make clock-table`` gave the clock table of *Easel-FRD
+integration*, section Clocks.
+
+make release
+------------
+
+``make release RELEASE_JOBS=3`` on the same build at commit 4b3c218, whose
+``runs/signoff.csv`` holds the record of ``make signoff`` above, ran
+``signoff run --release`` at all four levels side by side, each comparing
+its figures with that record, into ``build/release/NAME``:
+
+- ``frd_shard``: SIGNOFF PASS, 29 passed (the record check among them,
+  18 of 18 figures as recorded).
+- ``frd_shard-eco``: SIGNOFF PASS, 30 passed.
+- ``frd_top``: SIGNOFF PASS, 30 passed (8,615 s on three jobs, DRC the
+  longest part).
+- ``frd_top-eco``: ended by the kernel 14 minutes in. With ``make
+  handoff`` running beside the four release runs the machine ran out of
+  memory, and the ECO top's run (10.6 GB) was killed.
+
+The ECO top's release run then ran again alone into the same folder and
+gave SIGNOFF FAIL with 28 passed, failed ``levels`` ("frd_shard: no run
+of its own has judged this GDS") and ``record`` (power 21.687 mW against
+the recorded 207.97 mW). A top's run takes its shards' verdict and power
+from the shard's run in the folder beside its own; beside
+``build/release/frd_top_eco`` stood the base shard's run
+(``build/release/frd_shard``), which judged the other GDS, so the check
+found no run of the ECO shard and the power left the shards out. Moving
+the ECO shard's release run to ``build/release/eco/frd_shard``, ``signoff
+run --only levels`` from ``build/release/eco`` passed. ``make release``
+now writes the folders as ``make signoff`` does (``release/frd_shard``,
+``release/frd_top``, ``release/eco/frd_shard``, ``release/eco/frd_top``)
+and runs the shards before the tops (commit 0463d0d). The ECO top's
+release run at that commit (``signoff run -j 14 --release
+signoff/frd_top_eco.toml --out build/release/eco/frd_top``, beside the
+moved ECO shard's run, 2,084 s on fourteen jobs): SIGNOFF PASS, 30
+passed, the record and levels checks among them, each shard counted with
+the 23.29 mW of the ECO shard's own run.
+
+A release run of a top takes about 10 GB: ``make release`` should not
+share the machine with another run of that size.

@@ -40,5 +40,5 @@ closure-6,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make from an empt
 closure-6,frd_shard-eco,signoff (full),14.2,0,11.0,0,0,13718,36589,functional ECO on three threads: eco-functional-4 repeated exactly (16888/2986/.../0 markers; 7692 s route; 462 added; 64 removed; 1.28%; 18 SLVT after route); ECO COUNT PASS; SCAN PASS; SIGNOFF PASS (29 passed)
 closure-6a,frd_top,eco round 2 (swaps),12.0,0,3.6,0,0,150080,45013,make at 57015cc (twelve threads): route as closure-4 (25033/5709/4156/.../0 markers; 1 h 12 min); ECO round 1 with margins 14/13 ps: 4819 added (3703+986 hold buffers; 44 driver copies on 12 long nets); 38178 nets routed to 0 markers in 3466 s; setup -56.1 ps from the copies' load on u_tap7's AND4x1; round 2: 58 swaps; setup +12.0 ps; hold +3.6 ps at FF; 31 slew pins up to 0.400 ns; figures from the stage's extraction
 closure-6b,frd_top,signoff (full),11.7,0,3.6,0,0,150080,45013,make at 83c62c5 (twelve threads) from the route of closure-6a: ECO round 1 with buffer trees for 12 long nets (44 BUFx4f); 4819 added; 38185 nets routed to 0 markers in 3479 s; setup +7.0 ps; hold -4.9 ps; 0 slew pins; round 2: 13 swaps; SIGNOFF PASS frd_top (29 passed): setup +11.7 ps; hold +3.6 ps at FF both modes; clock slew 45.2 ps; IR 1.89%; 207.47 mW; flat timing pass; port register clocks 30.7 ps at SS (plan 30 ps); make ir-sum 1.75%/2.16%; make handoff built
-closure-7,frd_top,signoff (full),20.0,0,3.5,0,0,150080,45013,make at ec10811 (twelve threads) from closure-6b's first ECO round: round 2 measures the port register clocks on the round's extraction and swaps 17 leaf drivers one Vt flavour slower (3 at SS; 14 at FF) besides 55 setup; slew and hold swaps; make signoff SIGNOFF_FLAGS=--record at 0e6f371: SIGNOFF PASS at all four levels; port register clocks 22.7 ps (SS) and 25.4 ps (FF); flat timing; scan; four-state; IR sum and ECO count pass
-closure-7,frd_top-eco,signoff (full),20.0,0,3.5,0,0,150080,45013,the base top of closure-7 over the ECO shards (eco-gds-top on three threads): SIGNOFF PASS frd_top-eco (29 passed; 207.97 mW); eco-checks pass (IR sum 1.76%/2.17%)
+closure-7,frd_top,signoff (full),20.0,0,3.5,0,0,150080,45013,make at ec10811 (twelve threads) from closure-6b's first ECO round: round 2 measures the port register clocks on the round's extraction and swaps 17 leaf drivers one Vt flavour slower (3 at SS; 14 at FF) besides 55 setup; slew and hold swaps; make signoff SIGNOFF_FLAGS=--record at 0e6f371: SIGNOFF PASS at all four levels; port register clocks 22.7 ps (SS) and 25.4 ps (FF); flat timing; scan; four-state; IR sum and ECO count pass; signoff run --release: SIGNOFF PASS (30 passed) at 4b3c218
+closure-7,frd_top-eco,signoff (full),20.0,0,3.5,0,0,150080,45013,the base top of closure-7 over the ECO shards (eco-gds-top on three threads): SIGNOFF PASS frd_top-eco (29 passed; 207.97 mW); eco-checks pass (IR sum 1.76%/2.17%); signoff run --release at 0463d0d beside the ECO shard's release run: SIGNOFF PASS (30 passed)
