@@ -5,6 +5,7 @@
     "rtl/frd_clock_gate.sv",
     "rtl/frd_sync2.sv",
     "rtl/frd_reset_sync.sv",
+    "rtl/frd_sync2_related.sv",
     "rtl/frd_sram_256x128.sv",
     "rtl/frd_sram_256x32.sv",
     "rtl/frd_shard_fifo.sv",

@@ -284,18 +284,32 @@ own clock by two registers, so a reset is asserted and released inside the
 block on clock edges. Each must be held low for at least 16 ``clk``
 cycles, with the clocks running. The plan derives this length.
 
-Let A be the first rising edge of ``clk`` that samples ``rst_n`` high. The
-top's own registers are in reset up to and including edge A+1, and the
-shards, which register the reset once more, up to and including edge A+2.
-Every pin input passes a top register first, so inputs sampled at edge
-A+2 or later are taken: a credit or completion sampled at A+1 or
-earlier is ignored, and ``ingN_ready`` is low until after edge A+2. For
-``aresetn`` the same holds on ``aclk`` edges, counted from the first
-``aclk`` edge that samples it high. Outputs are quiet (no ready, no
-valid) from the fourth edge of their clock after the reset pin is sampled
-low. ``dspN_req`` is unknown until the port's first dispatch. With
-``test_mode`` high the synchronizers are bypassed, so each domain is in
-reset at every edge of its clock that samples its reset pin low.
+Let R be the first rising edge of ``clk`` that samples ``rst_n`` low, and
+A the first that samples it high. The top's own registers are in reset
+from edge R+2 up to and including edge A+1, and the shards, which register
+the reset once more, from R+3 up to and including A+2. Every pin input
+passes a top register first, so inputs sampled at edge A+2 or later are
+taken: a credit or completion sampled at A+1 or earlier is ignored, and
+``ingN_ready`` rises after edge A+2, so a port can take its first request
+at edge A+3. For ``aresetn`` the same holds
+on ``aclk`` edges, counted from the first ``aclk`` edge that samples it
+low or high. Outputs are quiet (no ready, no valid) from the fourth edge
+of their clock after the reset pin is sampled low, with one exception:
+``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the fall of
+``aresetn`` for as long as it is low, as AXI requires. ``dspN_req`` is
+unknown until the port's first dispatch. With ``test_mode`` high the
+synchronizers are bypassed, so each domain is in reset at every edge of its
+clock that samples its reset pin low.
+
+The AXI slave sees the core reset through a synchronizer of its own, whose
+first register runs on ``clk`` and second on ``aclk``, so it learns of the
+reset at the first ``aclk`` edge after R. A ready that it raised before
+then is withdrawn, and it raises none until the core is out of reset. A
+transfer can therefore still be taken at edge R+2 when that edge is an
+``aclk`` edge, because its ready was raised at R, and no transfer is taken
+from edge R+3 until the core is out of reset. The first transfer after the
+reset can be taken at the third ``aclk`` edge after A. This synchronizer
+is not bypassed in test mode.
 
 ================================  ===============================================
 Event                             Outcome
@@ -308,14 +322,17 @@ core reset (``rst_n``)            Every queued and in-flight request is
                                   workers and the parsers share this reset.
 core reset during an AXI          The transfer ends with SLVERR and zero read
 transfer                          data. A write may or may not have taken effect.
-core reset with the slave idle    The slave takes no transfer until the core is
-                                  out of reset.
+core reset with the slave idle    The slave takes no transfer from edge R+3
+                                  until the core is out of reset. One taken at
+                                  R+2 ends as during a core reset.
 AXI reset (``aresetn``)           The slave drops any transfer and takes none
-                                  until it is out of reset. The core keeps
-                                  dispatching and keeps its configuration. A
-                                  write already passed to the core completes.
-                                  The slave never takes a response left over
-                                  from before its reset.
+                                  until it is out of reset. ``s_axi_bvalid``
+                                  and ``s_axi_rvalid`` fall with the pin, so a
+                                  response held by the master is dropped. The
+                                  core keeps dispatching and keeps its
+                                  configuration. A write already passed to the
+                                  core completes. The slave never takes a
+                                  response left over from before its reset.
 ================================  ===============================================
 
 Registers

@@ -4,11 +4,14 @@
 // in the core domain as a request level, then waits for the response level.
 // It raises a new request only while the response is low, so a response left
 // from before an AXI reset is never taken. A transfer that is outstanding when
-// the slave sees the core reset ends with SLVERR and zero read data.
+// the slave sees the core reset ends with SLVERR and zero read data, and no
+// ready is raised while it sees that reset.
 module frd_axi_slave (
   input  logic        aclk,
   input  logic        arst,
-  input  logic        core_rst,
+  input  logic        aresetn,
+  input  logic        test_mode,
+  input  logic        core_in_reset,
   input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
@@ -47,7 +50,6 @@ module frd_axi_slave (
   logic        read_done_q;
   logic        idle;
   logic        read_turn;
-  logic        core_in_reset;
   logic        open;
   logic        start_write;
   logic        start_read;
@@ -62,12 +64,7 @@ module frd_axi_slave (
   logic        strobe_q;
   logic [31:0] rdata_q;
   logic        error_q;
-
-  // Core reset seen in aclk
-  // clk and aclk are related clocks, so this register is a plain synchronous capture.
-  always_ff @(posedge aclk) begin
-    core_in_reset <= core_rst;
-  end
+  logic        axi_out_of_reset;
 
   // Transfer sequence
   assign idle = !(take_write_q | take_read_q | wait_q | write_done_q | read_done_q);
@@ -76,7 +73,7 @@ module frd_axi_slave (
   assign start_read = open & s_axi_arvalid & !start_write;
   // A ready with its valid gone is no handshake: the master lowers its valids at aresetn, two
   // aclk edges before our synchronized reset clears the ready, and must not leave a phantom access
-  assign taking = (take_write_q & s_axi_awvalid & s_axi_wvalid) | (take_read_q & s_axi_arvalid);
+  assign taking = ((take_write_q & s_axi_awvalid & s_axi_wvalid) | (take_read_q & s_axi_arvalid)) & !core_in_reset;
   assign finishing = wait_q & (core_in_reset | response);
 
   always_ff @(posedge aclk) begin
@@ -139,12 +136,18 @@ module frd_axi_slave (
   assign request_wdata = wdata_q;
   assign request_strobe = strobe_q;
 
-  assign s_axi_awready = take_write_q;
-  assign s_axi_wready = take_write_q;
-  assign s_axi_arready = take_read_q;
-  assign s_axi_bvalid = write_done_q;
+  // A ready raised before the core reset was seen is withdrawn with it
+  assign s_axi_awready = take_write_q & !core_in_reset;
+  assign s_axi_wready = take_write_q & !core_in_reset;
+  assign s_axi_arready = take_read_q & !core_in_reset;
+
+  // The response valids fall with the aresetn pin, since AXI asks for them low during the
+  // reset and the synchronized reset clears their registers only two aclk edges later.
+  // In test mode aresetn drives arst directly and the registers follow it.
+  assign axi_out_of_reset = aresetn | test_mode;
+  assign s_axi_bvalid = write_done_q & axi_out_of_reset;
   assign s_axi_bresp = {error_q, 1'b0};
-  assign s_axi_rvalid = read_done_q;
+  assign s_axi_rvalid = read_done_q & axi_out_of_reset;
   assign s_axi_rdata = rdata_q;
   assign s_axi_rresp = {error_q, 1'b0};
 

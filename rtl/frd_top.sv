@@ -103,6 +103,19 @@ module frd_top
 
   assign shard_rst_n = ~core_rst;
 
+  // Core reset as the AXI slave sees it
+  // The second register runs on aclk, so that the slave withdraws its readies one clk cycle
+  // sooner than a capture of core_rst would. It has no test-mode bypass, because the readies
+  // are gated with it and rst_n would otherwise reach them as a path from pin to pin.
+  logic slave_core_released;
+
+  frd_sync2_related u_sync_slave_core_reset (
+    .first_clk (clk),
+    .second_clk(aclk),
+    .d         (rst_n),
+    .q         (slave_core_released)
+  );
+
   // Ingress ports
   logic [PORTS-1:0]                    ing_valid;
   logic [PORTS-1:0]                    ing_ready;
@@ -718,7 +731,9 @@ module frd_top
   frd_axi_slave u_axi_slave (
     .aclk          (aclk),
     .arst          (axi_rst),
-    .core_rst      (core_rst),
+    .aresetn       (aresetn),
+    .test_mode     (test_mode),
+    .core_in_reset (~slave_core_released),
     .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),

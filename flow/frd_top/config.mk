@@ -8,7 +8,7 @@ export WORK_HOME = $(FRD_ROOT)/build/flow/frd_top/orfs
 
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_FILES = $(addprefix $(FRD_ROOT)/rtl/, \
-  frd_pkg.sv frd_clock_gate.sv frd_sync2.sv frd_reset_sync.sv \
+  frd_pkg.sv frd_clock_gate.sv frd_sync2.sv frd_sync2_related.sv frd_reset_sync.sv \
   frd_sram_256x128.sv frd_sram_256x32.sv \
   frd_shard_fifo.sv frd_node_cam.sv frd_slot_map.sv frd_desc_store.sv frd_link_store.sv \
   frd_admission.sv frd_window.sv frd_issue_select.sv frd_completion.sv frd_shard_regs.sv \
