@@ -108,15 +108,24 @@ worker holding credits it is 13 cycles. Every request takes one write and
 one read cycle on its shard's single-port SRAMs, so requests that enter
 one shard faster than one every two cycles wait for each other. A request
 that finds its node idle and its worker's port with credit takes at most
-14 cycles when, for every n, no more than n other requests entered its
-shard in the 2n cycles before it. Two back-to-back requests to one node
-meet this, and so do requests 4 and 2 cycles ahead of it. Requests 4, 3
-and 2 cycles ahead do not, and the request then takes 15 cycles. Any other
-request meets contention and waits about one cycle for each request in
-excess (the third of three back-to-back requests to one shard takes 15
-cycles). Shards *c* and *c* + 4 share one column bus to the dispatch
-ports, so an operation of the other shard of the column that reaches the
-column arbiter in the same cycle is contention too and can add one cycle.
+14 cycles when all of these hold:
+
+- no earlier request of its ingress port waits for a shard that takes no
+  requests (section Top-level ports),
+- no other request for its shard is taken at the same edge, and
+- for every n, no more than n requests for its shard were taken at the 2n
+  edges before its own.
+
+Two back-to-back requests to one node meet this, and so does a request
+with others 4 and 2 cycles ahead of it. Any other request meets
+contention, and its latency is not bounded. For example, a request with
+others 4, 3 and 2 cycles ahead takes 15 cycles, and so does the third of
+three back-to-back requests to one shard. Two requests for one shard
+taken at the same edge on an idle block leave after 13 and 15 cycles,
+because the allocator sends a shard one request per cycle. Shards *c* and
+*c* + 4 share one column bus to the dispatch ports, so an operation of the
+other shard of the column that reaches the column arbiter in the same
+cycle is contention too and can add one cycle.
 
 Top-level ports
 ---------------
@@ -154,6 +163,20 @@ A request is taken at a rising edge of ``clk`` where ``ingN_valid`` and
 ``ingN_ready`` are both high. ``ingN_ready`` comes from a register and
 does not depend on ``ingN_valid`` in the same cycle. Each port buffers up
 to four requests. ``ingN_valid`` may fall without a handshake.
+
+A shard takes no request while its input FIFO is full. The FIFO fills
+while the request at its head waits for a free node CAM entry, for a free
+slot or for the 512 limit of the arrival stamps (see the plan, section
+Shard), and so also while the shard's window stays full or its
+``issue_enable`` is 0. A port offers only its two oldest requests, and the
+second only when it goes to a different shard from the first. A port whose
+two oldest requests are both for a shard that takes no requests therefore
+stops. With requests spread over the shards, every port, and so every
+shard, stops within a few cycles and stays stopped until that shard takes
+requests again. No request is lost. For example, on the bench workload
+a worker that keeps a WRITE while a GETATTR of the same node follows
+stops all four ports about 1,300 cycles after the GETATTR (top ``STATUS``
+reads 0x0000_000F) until the WRITE completes.
 
 Dispatch ports (N = 0 to 3), credit based.
 
@@ -226,10 +249,11 @@ complete a blocking lock request (SETLKW, opcode 33) as soon as it has
 recorded the wait, and send the FUSE reply to the client later, when
 the lock is granted. The unlock that grants it (SETLK, opcode 32, on the
 same node) can only be dispatched after that completion. A worker that
-keeps the completion until the grant deadlocks the node, and once 512
-later requests have arrived at the shard its admissions stop as well
+keeps the completion until the grant deadlocks the node, and after 511
+later arrivals at the shard its admissions stop as well
 (section Shard of the plan, arrival stamps). The same holds for any
-operation whose reply waits for a later request to the same node.
+operation whose reply waits for a later request to any node, because a
+shard whose admissions stop soon stops every ingress port.
 
 AXI4-Lite slave, in the ``aclk`` domain (12-bit address, 32-bit data).
 
@@ -268,13 +292,14 @@ supported: a write with any strobe set writes the whole register, and a
 write with no strobe set changes nothing and answers OKAY. Writes to
 read-only registers are ignored and answer OKAY. Unmapped addresses answer
 SLVERR with zero read data, for writes with no strobe set too. Offsets
-0x004, 0x00C and 0x038 to 0x0FC are unmapped.
+0x004, 0x00C, 0x038 to 0x0FC and 0x200 to 0xFFC are unmapped.
 
 Every register lives in the core domain, so each transfer crosses to
 ``clk`` and back. From the handshake edge to the first edge that samples
 ``s_axi_rvalid`` or ``s_axi_bvalid`` high takes 6 ``clk`` cycles for a top
-register and 8 for a shard register. The response order of transfers is the order they
-were taken.
+register, an unmapped address or a write with no strobe set, and 8 for
+any other access to a shard register. The response order of transfers is
+the order they were taken.
 
 Resets
 ------
@@ -366,8 +391,9 @@ Shard *s* has eight registers at 0x100 + 0x20 * s + 4 * r.
 r    Name            Access  Fields
 ===  ==============  ======  =================================================
 0    ``CTRL``        RW      [0] ``issue_enable``, reset 1. While it is 0 the
-                             shard selects no operation. [31:1] reserved,
-                             read as zero.
+                             shard selects no operation, and under traffic
+                             the ingress ports stop (section Top-level
+                             ports). [31:1] reserved, read as zero.
 1    ``STATUS``      RO      [4:0] window entries in use, [11:8] node CAM
                              entries in use, [24:16] queued slots
 2    ``ERR_SLOT``    RW      [15:0] completions dropped for their slot

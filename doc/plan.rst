@@ -6,8 +6,8 @@ tile. The tile's virtio-fs queue parsers hand it decoded FUSE requests,
 and it issues them to the tile's backend workers in an order that keeps
 the file system consistent. Requests to one file-system node are ordered
 among themselves, while requests to different nodes, and data requests to
-disjoint pages of one node, overtake each other freely. The block runs at
-850 MHz in ASAP7 and sustains three requests per cycle.
+disjoint pages of one node, are not ordered against each other. The
+block runs at 850 MHz in ASAP7 and sustains three requests per cycle.
 
 The block is built as eight identical shard partitions (``frd_shard``,
 instances ``u_shard0`` to ``u_shard7``) under one top (``frd_top``). A
@@ -50,9 +50,10 @@ they come down to the following rules.
 As an example, take four operations of node 0x9 arriving in this order:
 A (WRITE, pages 0 to 3), B (READ, page 8), C (READ, page 2) and D
 (GETATTR). B does not overlap A and can issue as soon as it is admitted.
-C overlaps A and waits for A's completion. D waits for A, B and C. Once D
-is in the window the node is held. Its later operations stay queued,
-and the window admits other nodes' work in the meantime.
+C overlaps A and waits for A's completion. D is a metadata head while the
+window holds operations of its node, so the node is held. D and the
+node's later operations stay queued until A, B and C have completed, and
+the window admits other nodes' work in the meantime.
 
 Shard
 -----
@@ -136,7 +137,9 @@ more ahead of the oldest queued head. All queued stamps then lie within
 512 of each other, and the modulo-1024 difference of two stamps always
 tells which is older. This matters when one node's head is held for a
 long time (for example, behind a WRITE that its worker keeps for
-thousands of cycles) while other nodes keep arriving.
+thousands of cycles) while other nodes keep arriving. Arrivals at the
+shard then stop, and with them the ingress ports (*Easel-FRD interface*,
+section Top-level ports).
 
 Window
 ~~~~~~
