@@ -34,10 +34,17 @@ what = "constant_output"
 names = ["iss_req[164]"]
 reason = "the slot field is five bits wide for every legal WINDOW_DEPTH, and at 16 its top bit is 0"
 
-# The configuration bus carries 32 bits, and the shard's registers take only their fields' bits
+# The configuration bus carries 32 bits, and the shard's registers take only bits 0 and 1
 [[allow]]
 what = "unread_input"
-names = ["cfg_wdata"]
+names = [
+    "cfg_wdata[2]", "cfg_wdata[3]", "cfg_wdata[4]", "cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]",
+    "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]",
+    "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]",
+    "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]",
+    "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+    "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"
+]
 reason = "writable fields of the shard's registers are CTRL bit 0 and the spare bit 1; the error counters clear on any write"
 
 # Lockup latches of the scan chains, one wherever a chain passes from one clock leaf to another

@@ -56,13 +56,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch, transparent while its clock is low, holds the chain's data for half a cycle across a change of clock leaf"
 
-# Both resets are asynchronous at the pins and reach only their two-register synchronizers
+# Both resets are asynchronous at the pins and reach only their two-register synchronizers, rst_n
+# two of them, and aresetn also the gates that drop the AXI response valids with the pin
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset.u_sync.first_stage"]
+to = ["u_core_reset.u_sync.first_stage", "u_sync_slave_core_reset.first_stage"]
 modes = ["func"]
-reason = "rst_n is asynchronous at the pin and is synchronized to clk by two registers"
+reason = "rst_n is asynchronous at the pin and is synchronized to clk by two registers, and for the AXI slave by one on clk and one on aclk"
 
 [[crossing]]
 scheme = "reset"
@@ -74,9 +75,9 @@ reason = "aresetn is asynchronous at the pin and is synchronized to aclk by two 
 # The shard's slot field is five bits for every legal WINDOW_DEPTH, and at 16 its top bit is a constant 0
 [[crossing]]
 scheme = "static"
-from = ["u_shard*.iss_req"]
+from = ["u_shard*.iss_req[164]"]
 to = ["u_column_fifo*.g_entry[*].entry_q"]
-reason = "only iss_req[164], the slot field's top bit, is taken as asynchronous, because the shard ties it to 0"
+reason = "iss_req[164], the slot field's top bit, has no timing arc in the shard's view, because the shard ties it to 0"
 
 # AXI4-Lite responses here are OKAY or SLVERR, whose low bit is 0
 [[allow]]
