@@ -176,6 +176,18 @@ handoff: shard top eco-views-top
 	else \
 	    echo "constraints/frd_shard_func.sdc, failed as it must: $$(grep '^HANDOFF SDC' $(BUILD)/flow/frd_shard/handoff_sdc_bad.log)"; \
 	fi
+	@# The shard's shift SDC with scan_en held at 1 again, which leaves the gated registers untimed
+	@bad=$(BUILD)/flow/frd_shard/handoff/bad_shift.sdc; \
+	{ cat $(SHARD)/handoff/frd_shard_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } > $$bad; \
+	if FRD_LEVEL=frd_shard FRD_SDC=$$bad sta -no_init -no_splash -exit scripts/handoff_sdc_check.tcl \
+	        > $(BUILD)/flow/frd_shard/handoff_sdc_bad_shift.log 2>&1; then \
+	    echo "HANDOFF SDC FAIL: passed with scan_en held at 1"; exit 1; \
+	elif grep -q '^HANDOFF SDC FAIL: .* leaves [1-9][0-9]* endpoints untimed' $(BUILD)/flow/frd_shard/handoff_sdc_bad_shift.log; then \
+	    echo "shift SDC with scan_en held at 1, failed as it must: $$(grep '^HANDOFF SDC' $(BUILD)/flow/frd_shard/handoff_sdc_bad_shift.log)"; \
+	    rm $$bad; \
+	else \
+	    echo "HANDOFF SDC FAIL: scan_en held at 1 was not reported as untimed endpoints"; exit 1; \
+	fi
 	$(call handoff_copy,$(BUILD)/flow,$(HANDOFF)/base)
 	$(call handoff_copy,$(ECO_DIR)/flow,$(HANDOFF)/eco)
 	@# The ECO shard's own abstract (its pins and obstructions are the base's, its layout is not)
@@ -189,9 +201,11 @@ ci-flow: global-place-shard
 	        scripts/ci_flow_checks.tcl 2>&1 | tee $(SHARD)/ci_flow_$$mode.log || exit 1; \
 	done
 
-ci-early: global-place-shard synth-top
+ci-early: global-place-shard synth-top eco-synth-shard eco-tb
 	signoff run signoff/frd_shard.toml --early $(SHARD)/global_place.odb
 	signoff run signoff/frd_top.toml --early $(TOP_NETLIST)
+	signoff run signoff/frd_shard_eco.toml --early $(ECO_SHARD_NETLIST)
+	signoff run signoff/frd_top_eco.toml --early $(TOP_NETLIST)
 
 ci-floorplan: global-place-shard
 	set -o pipefail; FRD_LEVEL=frd_shard FRD_THREADS=$(FLOW_THREADS) openroad -no_init -no_splash -exit \

@@ -50,6 +50,15 @@ flat-timing-bad: finish-shard finish-top
 	line=$$(grep -E '^FLAT FAIL: .*( [1-9][0-9]* loaded drivers unannotated| [1-9][0-9]* partly)' flat_func_fast.log) \
 	    || { echo "FLAT BAD FAIL: the cut shard SPEF was not reported"; exit 1; }; \
 	echo "shard SPEF cut in half, failed as it must: $$line"
+	@# And the top's shift SDC without its output delays, which must fail on untimed endpoints
+	@cd $(FLAT_BAD) && rm constraints && mkdir constraints && cp $(abspath constraints)/*.sdc constraints/ && \
+	ln -sf $(abspath $(BUILD))/flow/frd_shard/final.spef build/flow/frd_shard/final.spef && \
+	sed -i '/^set_output_delay/d' constraints/frd_top_shift.sdc && \
+	FRD_MODE=shift FRD_CORNER=fast sta -no_init -no_splash -exit $(abspath scripts/flat_timing.tcl) \
+	    > flat_shift_fast.log 2>&1 && { echo "FLAT BAD FAIL: passed without the shift output delays"; exit 1; }; \
+	line=$$(grep -E '^FLAT FAIL: .* [1-9][0-9]* endpoints untimed' flat_shift_fast.log) \
+	    || { echo "FLAT BAD FAIL: the missing output delays were not reported"; exit 1; }; \
+	echo "top shift SDC without output delays, failed as it must: $$line"
 
 # Insertion delay and skew at the port registers, SS and FF, at both levels
 port-clocks: finish-shard finish-top

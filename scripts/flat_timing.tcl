@@ -32,6 +32,13 @@ for {set shard 0} {$shard < 8} {incr shard} {
 
 set ::clock_tree_built 1
 read_sdc constraints/frd_top_$mode.sdc
+source [file dirname [info script]]/shift_gated.tcl
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach command [shift_gated_constraints [shift_reference frd_top]] {
+        eval $command
+    }
+}
 
 # Every driver with a load must be annotated, and in full. Drivers with nothing on their net
 # (clkload cells, unused SRAM read bits, unread AXI inputs) have no parasitics and are passed over.
@@ -56,15 +63,19 @@ close $report
 if {$sections ne {unannotated partially}} { error "flat_timing: unexpected annotation report" }
 
 set prefix $out/${mode}_$corner
+check_setup -verbose -unconstrained_endpoints -no_clock > $prefix.untimed.rpt
+set untimed [untimed_endpoints $prefix.untimed.rpt]
+
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $prefix.setup.rpt
 report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $prefix.hold.rpt
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-set summary [format "flat %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d loaded drivers unannotated, %d partly" \
-    $mode $corner $setup [sta::total_negative_slack -max] $hold $unannotated $partial]
+set summary [format "flat %s %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, %d endpoints untimed, %d loaded drivers unannotated, %d partly" \
+    $mode $corner $setup [sta::total_negative_slack -max] $hold $untimed $unannotated $partial]
 puts $summary
 
-# Annotation at every corner, then the checks that the corner governs: setup at SS, hold at both
-set failed [expr {$unannotated > 0 || $partial > 0 || $hold < 0 || ($corner eq "slow" && $setup < 0)}]
+# Every endpoint timed and annotated at every corner, then the checks that the corner governs:
+# setup at SS, hold at both
+set failed [expr {$untimed > 0 || $unannotated > 0 || $partial > 0 || $hold < 0 || ($corner eq "slow" && $setup < 0)}]
 puts [expr {$failed ? "FLAT FAIL: $summary" : "FLAT PASS: $summary"}]
 exit $failed

@@ -19,14 +19,25 @@ foreach key [array names ::clock_arrival::chosen] {
     lassign [split $key ,] clock pin
     dict set chosen $clock $pin
 }
+source scripts/shift_gated.tcl
+set scan_en_case {set_case_analysis 1 [get_ports scan_en]}
 set lines {}
 foreach line [split $text \n] {
     if {[regexp {^source /opt/signoff/sdc\.tcl} $line]} continue
+    if {$mode eq "shift" && $line eq $scan_en_case} {
+        set scan_en_case {}
+        continue
+    }
     if {[regexp {^(\s*set \w+ )\[at_mean_arrival (\w+)\]\s*$} $line -> head clock]} {
         if {![dict exists $chosen $clock]} { error "handoff_sdc: no register picked for $clock" }
         set line "$head\[list -clock $clock -reference_pin \[get_pins {[dict get $chosen $clock]}\]\]"
     }
     lappend lines $line
+}
+if {$mode eq "shift"} {
+    if {$scan_en_case ne {}} { error "handoff_sdc: $source_file does not hold scan_en at 1" }
+    lappend lines "" "# Registers behind clock gates timed in OpenSTA, see scripts/shift_gated.tcl"
+    lappend lines {*}[shift_gated_constraints [shift_reference $level]] ""
 }
 set result [join $lines \n]
 if {[string match *at_mean_arrival* $result] || [string match */opt/signoff* $result]} {

@@ -30,4 +30,11 @@ if {!$clocks} {
     puts "HANDOFF SDC FAIL: $sdc defines no clock"
     exit 1
 }
-puts "HANDOFF SDC PASS: $sdc read with $clocks clocks"
+check_setup -verbose -unconstrained_endpoints -no_clock > $sdc.untimed.rpt
+source scripts/shift_gated.tcl
+set untimed [untimed_endpoints $sdc.untimed.rpt]
+if {$untimed} {
+    puts "HANDOFF SDC FAIL: $sdc leaves $untimed endpoints untimed, listed in $sdc.untimed.rpt"
+    exit 1
+}
+puts "HANDOFF SDC PASS: $sdc read with $clocks clocks, every endpoint timed"
