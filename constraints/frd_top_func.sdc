@@ -76,8 +76,9 @@ set_output_delay {*}$axi -max 1176 [get_ports {scan_out[36]}]
 set_output_delay {*}$axi -min 0 [get_ports {scan_out[36]}]
 
 # Asynchronous resets
-# rst_n and aresetn reach only the first stage of their two-flop synchronizers here, so each
-# gets a one-period bound on its wire and no hold check
+# rst_n reaches only the first stages of its two synchronizers, and aresetn the first stage of its
+# own and the gates that drop the AXI response valids, so each gets a one-period bound on its wire
+# and no hold check
 set_max_delay -ignore_clock_latency 1176 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 2352 -from [get_ports aresetn]
