@@ -35,6 +35,7 @@
   "bench": {
     "top": "frd_tb",
     "files": [
+      "rtl/frd_sync2_related.sv",
       "rtl/frd_ingress_port.sv",
       "rtl/frd_ingress_alloc.sv",
       "rtl/frd_shard_tap.sv",
@@ -61,8 +62,8 @@
       "+test=contention +seed=7",
       "+test=errors",
       "+test=registers",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=core_reset,slave_core_reset",
+      "+test=axi_reset,axi_reset_responses",
       "+test=both_resets",
       "+test=stamp_wrap",
       "+test=model_traces"

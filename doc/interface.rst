@@ -320,9 +320,9 @@ at edge A+3. For ``aresetn`` the same holds
 on ``aclk`` edges, counted from the first ``aclk`` edge that samples it
 low or high. Outputs are quiet (no ready, no valid) from the fourth edge
 of their clock after the reset pin is sampled low, with one exception:
-``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the fall of
-``aresetn`` for as long as it is low, as AXI requires. ``dspN_req`` is
-unknown until the port's first dispatch. With ``test_mode`` high the
+with ``test_mode`` low, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
+from the fall of ``aresetn`` for as long as it is low, as AXI requires.
+``dspN_req`` is unknown until the port's first dispatch. With ``test_mode`` high the
 synchronizers are bypassed, so each domain is in reset at every edge of its
 clock that samples its reset pin low.
 
@@ -345,8 +345,12 @@ core reset (``rst_n``)            Every queued and in-flight request is
                                   counters become 0, counters and control
                                   registers return to their reset values. The
                                   workers and the parsers share this reset.
-core reset during an AXI          The transfer ends with SLVERR and zero read
-transfer                          data. A write may or may not have taken effect.
+core reset during an AXI          A transfer whose response would first be
+transfer                          sampled valid at edge R+3 or earlier keeps its
+                                  answer, at R+4 it can get either, and at R+5
+                                  or later it ends with SLVERR and zero read
+                                  data. A write that ends so may or may not
+                                  have taken effect.
 core reset with the slave idle    The slave takes no transfer from edge R+3
                                   until the core is out of reset. One taken at
                                   R+2 ends as during a core reset.

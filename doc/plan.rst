@@ -373,10 +373,12 @@ a four-phase handshake on a request level and a response level.
 
 ``aclk`` and ``clk`` are related, so these levels and the data beside
 them are timed as synchronous single-cycle paths and need no
-synchronizer. The slave also samples the core's synchronized reset in
-``aclk``. While it sees the core in reset it ends any transfer
-outstanding with the core with SLVERR and zero read data, and takes no
-new transfer.
+synchronizer. The slave learns of a core reset through a synchronizer of
+its own, whose first register runs on ``clk`` and second on ``aclk``, so
+it sees the reset at the first ``aclk`` edge after the pin is sampled
+low. While it sees the core in reset it withdraws any ready that it has
+raised, ends any transfer outstanding with the core with SLVERR and zero
+read data, and takes no new transfer.
 
 Credits and error counters
 --------------------------
@@ -467,7 +469,14 @@ Resets
 ``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each
 passes through a two-register synchronizer (``frd_reset_sync``) in its own
 clock. Both assertion and release are therefore synchronous inside the
-block. The ASAP7 scan flops have no reset pin, and every register has a
+block. The AXI slave's view of ``rst_n`` has its own synchronizer
+(``frd_sync2_related``, second register on ``aclk``) without the
+test-mode bypass, because the slave's readies are gated with it and
+``rst_n`` would otherwise reach them as a path from pin to pin. The slave's
+``s_axi_bvalid`` and ``s_axi_rvalid`` are gated with the ``aresetn`` pin
+itself while ``test_mode`` is low, because AXI requires them low during
+the reset and the synchronized reset clears their registers two ``aclk``
+edges later. The ASAP7 scan flops have no reset pin, and every register has a
 synchronous reset. The top's ``clk`` registers use the synchronizer output
 directly, and each shard registers its ``rst_n`` once more. A clock gate
 opens while its domain's reset is asserted, so every synchronous reset
@@ -517,9 +526,10 @@ core sees the slave's request low                  1
 worst case, whole cycles                           8             9
 =================================================  ============  ===========
 
-For a core reset the slave sees the core's cleared level at the next
-``aclk`` edge, which can be two ``clk`` cycles and 120 ps away, and
-drops its request. The core must still be in reset when that request
+For a core reset the slave's own synchronizer sees the reset at the
+first ``aclk`` edge after the pin is sampled, which can be two ``clk``
+cycles and 120 ps away, and the slave drops its request at the next
+``aclk`` edge. The core must still be in reset when that request
 falls, or the configuration block would take a stale request. An AXI
 reset needs 8 cycles before the whole ``aclk`` domain is reset, and the
 core sees the request low one cycle later. When both resets are asserted

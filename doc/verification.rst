@@ -112,8 +112,12 @@ without a transfer, every transfer
 answered within 400 ``aclk`` cycles
 no slave ready and no response from the   Resets
 fourth ``aclk`` edge of an AXI reset up
-to its edge A+2, no transfer taken while
-the core is in reset
+to its edge A+2, no transfer taken from
+edge R+3 of a core reset up to the third
+``aclk`` edge after its edge A
+``s_axi_rvalid`` and ``s_axi_bvalid``     Resets
+low 5 ps after ``aresetn`` falls and at
+every ``aclk`` edge that samples it low
 with ``test_mode`` high, both quiet       Top-level ports (``test_mode``)
 windows above start two edges earlier
 and end at edge A
@@ -122,7 +126,13 @@ and end at edge A
 With ``test_mode`` high the reset pins bypass the two synchronizer
 registers, so we take the two edges out of each window. The interface
 gives no edges for this mode, and the bench checks only that the outputs
-are quiet by then, not when they come back.
+are quiet by then, not when they come back. In this mode the response
+valids fall only at the first ``aclk`` edge that samples ``aresetn`` low,
+so their fall with the pin is checked with ``test_mode`` low only.
+
+At a skew above 0 the ``aclk`` edge just after ``clk`` edge A already sees
+what A launched (section What is not checked), so the bench counts it as
+the first ``aclk`` edge after A.
 
 Ordering rule 5 depends on when a request is admitted, which the pins do
 not show, and on the order in which requests of different ports reach a
@@ -174,8 +184,11 @@ Runs
 Each run is one entry of ``bench.plusargs`` in ``design.json``, starts
 with both resets held for 20 cycles, and ends with ``BENCH PASS`` when the
 scoreboard saw no mismatch. A run stops at 40 mismatches, and a watchdog
-fails it at 40,000 cycles. The review findings (design review table) that
-each run covers are given in parentheses.
+fails it at 40,000 cycles. Sign-off takes at most twelve runs of a
+bench, so ``+test`` takes a list of tests separated by commas, run one
+after the other, and a later test runs after the test of its subject.
+The review findings (design review table) that each run covers are given
+in parentheses.
 
 ========================  =====================================================
 Run                       What it checks
@@ -369,6 +382,17 @@ Run                       What it checks
                           reset of the minimum length, a lone credit sampled
                           at edge A+1 leaves ``DSP_CREDIT1`` at 0 and one
                           sampled at A+2 raises it to 1.
+``slave_core_reset``      After ``core_reset`` in its run. A read and a write
+                          of a top register and of shard 3 ``CTRL`` offered
+                          at each ``clk`` edge from R-8 to R+8, so on both
+                          ``aclk`` phases, at skews of 0, 60 and 120 ps. One
+                          taken at R+2 ends with SLVERR and zero data, one
+                          taken after the reset answers OKAY with the right
+                          value, and a read follows each reset. The outcome
+                          of a transfer in flight is printed against the edge
+                          at which its response was due
+                          (``FIGURE core_reset_response_kept_to`` and
+                          ``core_reset_response_slverr_from``).
 ``axi_reset``             ``aresetn`` alone in mid-traffic: dispatch goes on,
                           a shard's ``CTRL`` at 0 survives and its waiting
                           request leaves once it is set; an AXI reset at each
@@ -382,6 +406,14 @@ Run                       What it checks
                           With ``test_mode`` high, an AXI reset while a read
                           response waits for ``rready`` and a core reset on an
                           idle block, each quiet from the second edge.
+``axi_reset_responses``   After ``axi_reset`` in its run. A read and a write
+                          response held by the master while ``aresetn``
+                          falls 10%, 50% and 90% of the ``aclk`` period
+                          before an ``aclk`` edge and 12 ps after one, at
+                          skews of 0, 60 and 120 ps. No response valid is
+                          seen during the reset or in the 10 ``aclk`` cycles
+                          after it, and reads of ``ID`` and shard 3 ``CTRL``
+                          then answer correctly.
 ``both_resets``           Both resets together, at the minimum length, after
                           random traffic of three kinds at ``aclk`` skews of 0,
                           120 and 60 ps, once with a shard disabled and a
@@ -465,7 +497,7 @@ replaced by a behavioural latch and AND gate, because the kit's model is
 built from primitives. ``signoff run signoff/frd_top.toml --only
 design,bench`` runs the same runs with the kit's own cells.
 
-All twelve runs together simulate about 105,000 ``clk`` cycles and take
+All twelve runs together simulate about 119,000 ``clk`` cycles and take
 about 12 s on the RTL.
 
 Checking the checks
@@ -489,6 +521,10 @@ dispatch credit counter reset to 8              ``core_reset``, ``errors``,
                                                 ``model_traces``
 credit counter wrapping instead of saturating   ``errors``, ``model_traces``
 unmapped addresses answering OKAY               ``registers``
+AXI slave of commit 4c225da, which took         ``slave_core_reset``,
+transfers up to edge R+5 and kept its response  ``core_reset``,
+valids high for two ``aclk`` edges into an AXI  ``axi_reset_responses``,
+reset                                           ``axi_reset``, ``both_resets``
 ==============================================  ===============================
 
 The two credit faults also trip assertions in the RTL, so their runs were
@@ -641,9 +677,8 @@ READ is caught in random traffic too. ``CTRL`` is modelled as bits 1:0.
 Runs
 ~~~~
 
-Sign-off takes at most twelve runs of a bench, so each ECO test runs
-after the base test of its subject in one run. ``+test`` takes a list of
-tests separated by commas, run one after the other.
+Each ECO test runs after the base test of its subject in one run, as
+in section Runs.
 
 =========================================  ====================================
 Run                                        What the ECO test checks
