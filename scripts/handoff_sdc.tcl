@@ -36,7 +36,9 @@ foreach line [split $text \n] {
 }
 if {$mode eq "shift"} {
     if {$scan_en_case ne {}} { error "handoff_sdc: $source_file does not hold scan_en at 1" }
-    lappend lines "" "# Registers behind clock gates timed in OpenSTA, see scripts/shift_gated.tcl"
+    lappend lines "" "# Registers behind clock gates" \
+        "# OpenSTA passes no clock edge through a clock gate whose SE is 1, so the scan flops' SE pins" \
+        "# are held at 1 in place of scan_en, which reaches the clock gates as a tester input"
     lappend lines {*}[shift_gated_constraints [shift_reference $level]] ""
 }
 set result [join $lines \n]
