@@ -52,8 +52,8 @@
       "+test=contention +seed=7",
       "+test=errors",
       "+test=registers",
-      "+test=core_reset",
-      "+test=axi_reset",
+      "+test=core_reset,slave_core_reset",
+      "+test=axi_reset,axi_reset_responses",
       "+test=both_resets",
       "+test=stamp_wrap",
       "+test=model_traces"

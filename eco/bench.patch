@@ -163,7 +163,7 @@
        end
 --- a/tb/frd_tb.sv
 +++ b/tb/frd_tb.sv
-@@ -224,6 +224,7 @@
+@@ -243,6 +243,7 @@
    int source_limit;
    logic [63:0] source_pool [$];
    int metadata_percent;
@@ -171,7 +171,7 @@
    int page_count;
    logic [35:0] page_set [$];
    int length_limit;
-@@ -237,6 +238,7 @@
+@@ -256,6 +257,7 @@
      logic [47:0] offset;
      logic [23:0] length;
      if (random_below(100) < metadata_percent) opcode = METADATA_OPCODES[random_below(6)];
@@ -179,7 +179,7 @@
      else opcode = random_below(2) ? OPCODE_READ : OPCODE_WRITE;
      if (page_set.size() > 0) offset = {page_set[random_below(page_set.size())], 12'(random_below(4096))};
      else offset = {18'(random_below(page_count)), 12'(random_below(4096))};
-@@ -873,8 +875,13 @@
+@@ -902,8 +904,13 @@
    endtask
  
    task automatic set_control(int shard, logic [31:0] value);
@@ -194,7 +194,7 @@
    endtask
  
    // Resets change a little after a clk edge, and after the aclk edge that follows it
-@@ -1926,11 +1933,11 @@
+@@ -1955,11 +1962,11 @@
  
      // Each shard's control register alone, reserved bits zero, strobes
      for (int shard = 0; shard < SHARDS; shard++) set_control(shard, shard[0] ? 32'hFFFF_FFFE : 32'hFFFF_FFFF);
@@ -209,11 +209,10 @@
      check_write(shard_register(3, 0), 32'h1, 2'd0, 4'h1);
      for (int shard = 0; shard < SHARDS; shard++) set_control(shard, 32'h1);
  
-@@ -2673,16 +2680,369 @@
+@@ -2912,6 +2919,348 @@
      audit(1);
    endtask
  
--  // Run
 +  // read_pass: a READ behind an older overlapping READ of its node, in every shard. The older READ
 +  // waits on a WRITE that overlaps it alone, or is itself held at its worker, and the younger one
 +  // passes it only with the bit set.
@@ -471,18 +470,20 @@
 +  task automatic test_read_pass();
 +    valid_percent = 100;
 +    set_workers(100, 100, 16, 24);
-+    read_pass_registers();
-+    read_behind_read(0, 0);
-+    read_behind_read(0, 1);
++
++    // Each part runs in a fork of its own, for the build time, as the run list does
++    fork read_pass_registers(); join
++    fork read_behind_read(0, 0); join
++    fork read_behind_read(0, 1); join
 +    for (int shard = 0; shard < SHARDS; shard++) set_read_pass(shard, 1);
-+    read_behind_read(1, 0);
-+    read_behind_read(1, 1);
-+    read_pass_keeps_writes(3);
++    fork read_behind_read(1, 0); join
++    fork read_behind_read(1, 1); join
++    fork read_pass_keeps_writes(3); join
 +    for (int shard = 0; shard < SHARDS; shard++) set_read_pass(shard, 0);
-+    read_pass_change_in_window();
-+    read_pass_change_in_queue(1);
-+    read_pass_change_in_queue(0);
-+    read_pass_resets();
++    fork read_pass_change_in_window(); join
++    fork read_pass_change_in_queue(1); join
++    fork read_pass_change_in_queue(0); join
++    fork read_pass_resets(); join
 +  endtask
 +
 +  // Random traffic with read_pass set: the bench workload, then READ-heavy traffic on few pages of
@@ -554,26 +555,10 @@
 +    audit(1);
 +  endtask
 +
-+  // Run, one test after the other where +test gives a list
+   // Run, one test after the other where +test gives a list
    initial begin
      int seed = 1;
--    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-+    string test_list;
-+    string tests [$];
-+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
-+    test_name = "";
-+    for (int i = 0; i < test_list.len(); i++) begin
-+      if (test_list[i] == ",") begin
-+        tests.push_back(test_name);
-+        test_name = "";
-+      end
-+      else test_name = {test_name, test_list.substr(i, i)};
-+    end
-+    tests.push_back(test_name);
-+    test_name = test_list;
-     void'($value$plusargs("seed=%d", seed));
-     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
-     max_cycles = 40000;
+@@ -2934,6 +3283,7 @@
      checks_on = 0;
      reset_probe = 0;
      next_tag = 0;
@@ -581,23 +566,12 @@
      foreach (tag_busy[i]) tag_busy[i] = 0;
      cycle = 0;
      aclk_cycle = 0;
-@@ -2728,7 +3088,7 @@
-     model = new();
-     power_on();
- 
--    case (test_name)
-+    foreach (tests[i]) case (tests[i])
-       "workload": test_workload();
-       "idle_latency": test_idle_latency();
-       "ordering": test_ordering();
-@@ -2741,7 +3101,9 @@
-       "both_resets": test_both_resets();
-       "stamp_wrap": test_stamp_wrap();
-       "model_traces": test_model_traces();
--      default: model.fail($sformatf("unknown test %s", test_name));
-+      "read_pass": test_read_pass();
-+      "read_pass_traffic": test_read_pass_traffic();
-+      default: model.fail($sformatf("unknown test %s", tests[i]));
+@@ -2996,6 +3346,8 @@
+       "both_resets": fork test_both_resets(); join
+       "stamp_wrap": fork test_stamp_wrap(); join
+       "model_traces": fork test_model_traces(); join
++      "read_pass": fork test_read_pass(); join
++      "read_pass_traffic": fork test_read_pass_traffic(); join
+       default: model.fail($sformatf("unknown test %s", tests[i]));
      endcase
  
-     $display("cycles %0d, accepted %0d, dispatched %0d", cycle, model.accepted_count, model.dispatched_count);

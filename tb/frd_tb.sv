@@ -177,6 +177,25 @@ module frd_tb;
     return test_mode ? edges - 2 : edges;
   endfunction
 
+  // Third aclk edge after clk edge A, where the slave can take its first transfer after a core reset.
+  // Above 0 ps of skew the aclk edge just after A already sees what A launched, so it counts as the
+  // first edge after A.
+  function automatic longint third_aclk_edge_after(longint release_edge);
+    if (release_edge >= NEVER) return NEVER;
+    if (release_edge[0] && aclk_skew_ns == 0.0) return release_edge + 6;
+    return release_edge[0] ? release_edge + 4 : release_edge + 5;
+  endfunction
+
+  function automatic string transfer_kind(bit write);
+    if (write) return "write";
+    return "read";
+  endfunction
+
+  // An edge named from a reference edge, such as R-2 or A+3
+  function automatic string edge_from(string reference, longint distance);
+    return $sformatf("%s%s%0d", reference, (distance < 0) ? "-" : "+", (distance < 0) ? -distance : distance);
+  endfunction
+
   // Nodes
   logic [63:0] shard_nodes [SHARDS][$];
   bit node_taken [logic [63:0]];
@@ -562,10 +581,13 @@ module frd_tb;
       if (s_axi_arready || s_axi_awready || s_axi_wready || s_axi_rvalid || s_axi_bvalid)
         model.fail("AXI slave active while in reset");
     end
-    if (cycle >= core_fall_edge + 6 && cycle <= core_release_edge) begin
+    if (cycle >= core_fall_edge + 3 && cycle < third_aclk_edge_after(core_release_edge)) begin
       if ((s_axi_arready && s_axi_arvalid) || (s_axi_awready && s_axi_awvalid))
-        model.fail("AXI slave took a transfer while the core is in reset");
+        model.fail($sformatf("AXI slave took a transfer at edge %s of a core reset",
+                             (core_release_edge < NEVER) ? edge_from("A", cycle - core_release_edge) : edge_from("R", cycle - core_fall_edge)));
     end
+    if (aclk_cycle >= axi_fall_edge && aclk_cycle < axi_release_edge && !test_mode && (s_axi_rvalid || s_axi_bvalid))
+      model.fail("AXI response valid high at an edge that samples aresetn low");
     if (axi_reset_active) begin
       // The master drops its valids only after the edge that samples aresetn low, so a transfer can
       // still be taken there
@@ -676,6 +698,13 @@ module frd_tb;
       end
       ->cycle_done;
     end
+  end
+
+  // Response valids fall with aresetn
+  always @(negedge aresetn) begin
+    #(0.005 * 1ns);
+    if (checks_on && !test_mode && (s_axi_rvalid || s_axi_bvalid))
+      model.fail("AXI response valid still high 5 ps after aresetn fell");
   end
 
   // Waiting
@@ -2225,6 +2254,216 @@ module frd_tb;
     audit(1);
   endtask
 
+  // Registers across a core reset, each written with its reset value
+  function automatic logic [11:0] reset_address(bit write, bit shard);
+    return shard ? shard_register(3, 0) : (write ? 12'h020 : 12'h000);
+  endfunction
+
+  function automatic logic [31:0] reset_value(bit write, bit shard);
+    return shard ? 32'h1 : (write ? 32'h0 : 32'h4652_4401);
+  endfunction
+
+  // A transfer whose valid the slave first samples at edge R + offset. One taken before R+2 returns
+  // its outcome and the edge, counted from R, at which its response was due.
+  task automatic offer_across_core_reset(bit write, bit shard, int offset, int latency, output bit measured,
+                                         output int due, output bit kept);
+    logic [11:0] address = reset_address(write, shard);
+    logic [31:0] expected = reset_value(write, shard);
+    real phase = 0.001 * random_below(250);
+    string what = $sformatf("%s of %h offered at %s with skew %0d ps", transfer_kind(write), address,
+                            edge_from("R", offset), int'(aclk_skew_ns * 1000.0));
+    longint offered;
+    longint fall;
+    longint taken;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+
+    // The offer edge is an aclk edge, so the parity of R follows the offset
+    wait_cycles(4);
+    offered = cycle + 8 + ((offset > 0) ? offset : 0);
+    if (!offered[0]) offered++;
+    fall = offered - offset;
+    transfer_edge = -1;
+    fork
+      begin
+        while (cycle < offered - 2) @(cycle_done);
+        if (write) start_write(address, expected, 4'hF);
+        else start_read(address);
+      end
+      begin
+        while (cycle < fall - 2) @(cycle_done);
+        change_resets(1, 0, 0, phase);
+        wait_cycles(15);
+        change_resets(1, 0, 1, phase);
+      end
+    join
+    if (write) finish_write(response, aborted);
+    else finish_read(data, response, aborted);
+    if (write) data = 32'h0;
+    taken = transfer_edge;
+    measured = 0;
+    due = 0;
+    kept = 0;
+
+    // Outcome by handshake edge
+    if (aborted || taken < 0) model.fail($sformatf("%s not answered", what));
+    else if (taken >= third_aclk_edge_after(core_release_edge)) begin
+      if (response != 0 || (!write && data != expected))
+        model.fail($sformatf("%s taken at A+%0d gave %h response %0d", what, taken - core_release_edge, data, response));
+    end
+    else if (taken == core_fall_edge + 2) begin
+      if (response != 2 || data != 0)
+        model.fail($sformatf("%s taken at R+2 gave %h response %0d, not SLVERR", what, data, response));
+    end
+    else if (taken < core_fall_edge + 2) begin
+      measured = 1;
+      due = int'(taken + latency - core_fall_edge);
+      kept = response == 0;
+      if (response == 0 && !write && data != expected)
+        model.fail($sformatf("%s taken at %s gave %h with OKAY", what, edge_from("R", taken - core_fall_edge), data));
+      else if (response != 0 && (response != 2 || data != 0))
+        model.fail($sformatf("%s taken at %s gave %h response %0d", what, edge_from("R", taken - core_fall_edge), data, response));
+    end
+
+    wait_out_of_reset();
+    check_read(reset_address(0, shard), reset_value(0, shard));
+  endtask
+
+  // Every response due up to R + kept_to kept its answer, and every one from R + slverr_from got SLVERR
+  function automatic void response_window(int kept_count [int], int error_count [int], output int kept_to,
+                                          output int slverr_from);
+    int first_error = 100;
+    int last_kept = -100;
+    for (int due = -16; due <= 32; due++) begin
+      if (!kept_count.exists(due)) continue;
+      if (error_count[due] != 0 && first_error == 100) first_error = due;
+      if (kept_count[due] != 0) last_kept = due;
+    end
+    kept_to = first_error - 1;
+    slverr_from = last_kept + 1;
+  endfunction
+
+  // Slave in a core reset, with transfers offered from 8 cycles before R to 8 after it
+  task automatic test_slave_core_reset();
+    real skews [3] = '{0.0, 0.06, 0.12};
+    int kept_count [int];
+    int error_count [int];
+    int kept_to;
+    int slverr_from;
+    foreach (skews[index]) begin
+      int skew_kept [int];
+      int skew_error [int];
+      int latency [4];
+      aclk_skew_ns = skews[index];
+
+      // Latencies without a reset. Above 0 ps a top register answers two cycles early, because aclk
+      // then takes what clk launched at the edge just before it.
+      for (int kind = 0; kind < 4; kind++) begin
+        if (kind[0]) check_write(reset_address(1, kind[1]), reset_value(1, kind[1]));
+        else check_read(reset_address(0, kind[1]), reset_value(0, kind[1]));
+        latency[kind] = int'(answer_edge - transfer_edge);
+      end
+      $display("core reset, skew %0d ps: latency %0d (top read), %0d (top write), %0d (shard read), %0d (shard write)",
+               int'(skews[index] * 1000.0), latency[0], latency[1], latency[2], latency[3]);
+
+      for (int offset = -8; offset <= 8; offset++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          bit measured;
+          int due;
+          bit kept;
+          offer_across_core_reset(kind[0], kind[1], offset, latency[kind], measured, due, kept);
+          if (measured) begin
+            if (!skew_kept.exists(due)) skew_kept[due] = 0;
+            if (!skew_error.exists(due)) skew_error[due] = 0;
+            if (kept) skew_kept[due]++;
+            else skew_error[due]++;
+          end
+        end
+      end
+      for (int due = -16; due <= 32; due++) begin
+        if (!skew_kept.exists(due)) continue;
+        $display("core reset, skew %0d ps: response due at %s, %0d OKAY, %0d SLVERR",
+                 int'(skews[index] * 1000.0), edge_from("R", due), skew_kept[due], skew_error[due]);
+        if (!kept_count.exists(due)) kept_count[due] = 0;
+        if (!error_count.exists(due)) error_count[due] = 0;
+        kept_count[due] += skew_kept[due];
+        error_count[due] += skew_error[due];
+      end
+      response_window(skew_kept, skew_error, kept_to, slverr_from);
+      $display("core reset, skew %0d ps: answer kept when due up to %s, SLVERR when due from %s",
+               int'(skews[index] * 1000.0), edge_from("R", kept_to), edge_from("R", slverr_from));
+    end
+    aclk_skew_ns = 0.06;
+
+    response_window(kept_count, error_count, kept_to, slverr_from);
+    $display("FIGURE core_reset_response_kept_to %0d", kept_to);
+    $display("FIGURE core_reset_response_slverr_from %0d", slverr_from);
+    audit(1);
+  endtask
+
+  // AXI reset before_ns ahead of an aclk edge while a response waits for its ready
+  task automatic response_across_axi_reset(bit write, real before_ns);
+    string place = (before_ns < 0.0) ? $sformatf("%0d ps after", int'(-before_ns * 1000.0))
+                                     : $sformatf("%0d ps before", int'(before_ns * 1000.0));
+    string what = $sformatf("%s response held across an AXI reset %s an aclk edge, skew %0d ps", transfer_kind(write),
+                            place, int'(aclk_skew_ns * 1000.0));
+    longint released;
+    if (write) begin
+      write_ready_delay = 1000;
+      start_write(shard_register(3, 0), 32'h1, 4'hF);
+      wait (write_waiting);
+    end
+    else begin
+      read_ready_delay = 1000;
+      start_read(12'h000);
+      wait (read_waiting);
+    end
+    wait_cycles(2);
+
+    // Fall and release at one phase
+    do @(cycle_done);
+    while (!cycle[0]);
+    #((2.0 * period_ns + 0.02 + aclk_skew_ns - before_ns) * 1ns);
+    aresetn = 0;
+    axi_reset_active = 1;
+    axi_fall_edge = aclk_cycle + 1;
+    axi_release_edge = NEVER;
+    abort_axi();
+    #(0.005 * 1ns);
+    if (s_axi_rvalid || s_axi_bvalid) model.fail($sformatf("%s: valid high 5 ps after the fall", what));
+    #((16.0 * period_ns - 0.005) * 1ns);
+    aresetn = 1;
+    axi_release_edge = aclk_cycle + 1;
+    released = axi_release_edge;
+    read_ready_delay = 0;
+    write_ready_delay = 0;
+
+    // Nothing answered until a new transfer
+    while (aclk_cycle < released + 10) begin
+      @(cycle_done);
+      if (cycle[0] && (s_axi_rvalid || s_axi_bvalid))
+        model.fail($sformatf("%s: valid high at aclk edge %0d after the release", what, aclk_cycle - released + 1));
+    end
+    check_read(12'h000, 32'h4652_4401);
+    check_read(shard_register(3, 0), 32'h1);
+  endtask
+
+  // Held responses across an AXI reset
+  task automatic test_axi_reset_responses();
+    real skews [3] = '{0.06, 0.0, 0.12};
+    real ahead [4] = '{0.1, 0.5, 0.9, -0.005};
+    foreach (skews[index]) begin
+      aclk_skew_ns = skews[index];
+      foreach (ahead[point]) begin
+        response_across_axi_reset(0, ahead[point] * 2.0 * period_ns);
+        response_across_axi_reset(1, ahead[point] * 2.0 * period_ns);
+      end
+    end
+    aclk_skew_ns = 0.06;
+    audit(1);
+  endtask
+
   task automatic test_both_resets();
     real skews [3] = '{0.0, 0.12, 0.06};
     make_nodes(128);
@@ -2673,10 +2912,22 @@ module frd_tb;
     audit(1);
   endtask
 
-  // Run
+  // Run, one test after the other where +test gives a list
   initial begin
     int seed = 1;
-    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    string test_list;
+    string tests [$];
+    if (!$value$plusargs("test=%s", test_list)) test_list = "workload";
+    test_name = "";
+    for (int i = 0; i < test_list.len(); i++) begin
+      if (test_list[i] == ",") begin
+        tests.push_back(test_name);
+        test_name = "";
+      end
+      else test_name = {test_name, test_list.substr(i, i)};
+    end
+    tests.push_back(test_name);
+    test_name = test_list;
     void'($value$plusargs("seed=%d", seed));
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ longint'(seed);
     max_cycles = 40000;
@@ -2728,20 +2979,24 @@ module frd_tb;
     model = new();
     power_on();
 
-    case (test_name)
-      "workload": test_workload();
-      "idle_latency": test_idle_latency();
-      "ordering": test_ordering();
-      "collisions": test_collisions();
-      "contention": test_contention();
-      "errors": test_errors();
-      "registers": test_registers();
-      "core_reset": test_core_reset();
-      "axi_reset": test_axi_reset();
-      "both_resets": test_both_resets();
-      "stamp_wrap": test_stamp_wrap();
-      "model_traces": test_model_traces();
-      default: model.fail($sformatf("unknown test %s", test_name));
+    // Each test runs in a fork of its own, so that Verilator compiles it as a separate function.
+    // With every test inlined into this block, gcc took over ten minutes on the one function.
+    foreach (tests[i]) case (tests[i])
+      "workload": fork test_workload(); join
+      "idle_latency": fork test_idle_latency(); join
+      "ordering": fork test_ordering(); join
+      "collisions": fork test_collisions(); join
+      "contention": fork test_contention(); join
+      "errors": fork test_errors(); join
+      "registers": fork test_registers(); join
+      "core_reset": fork test_core_reset(); join
+      "slave_core_reset": fork test_slave_core_reset(); join
+      "axi_reset": fork test_axi_reset(); join
+      "axi_reset_responses": fork test_axi_reset_responses(); join
+      "both_resets": fork test_both_resets(); join
+      "stamp_wrap": fork test_stamp_wrap(); join
+      "model_traces": fork test_model_traces(); join
+      default: model.fail($sformatf("unknown test %s", tests[i]));
     endcase
 
     $display("cycles %0d, accepted %0d, dispatched %0d", cycle, model.accepted_count, model.dispatched_count);
