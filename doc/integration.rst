@@ -236,9 +236,10 @@ AXI    ``aresetn``,     ``aclk``    16 ``clk``   from the fourth ``aclk`` edge  
        north                        cycles       after the pin is sampled low
 =====  ===============  ==========  ===========  ==============================  ======================
 
-In ``func`` each reset pin reaches only the first stage of its
-synchronizer, bounded to one period of its clock (1,176 ps and 2,352 ps)
-without clock latency and with no hold check. With ``test_mode`` high the
+In ``func`` ``rst_n`` reaches only the first stages of its two
+synchronizers, and ``aresetn`` the first stage of its own and the gates
+that drop the AXI response valids, each bounded to one period of its clock
+(1,176 ps and 2,352 ps) without clock latency and with no hold check. With ``test_mode`` high the
 synchronizers are bypassed, and in ``shift`` both pins are timed as data
 with the shift budgets below.
 
@@ -270,7 +271,13 @@ output from the pin to the next such edge. Every minimum delay is 0, so hold is 
 the pin with no delay outside. Inputs are driven by ``BUFx2_ASAP7_75t_R``
 and outputs load 4 fF. The budgets stand in ``constraints/frd_top_func.sdc``
 and ``constraints/frd_top_shift.sdc`` and, as limits, in the top's sign-off
-configuration.
+configuration. The hand-off SDCs that ``make handoff`` writes are these
+files for plain OpenSTA. Each budget there counts from a named register's
+clock pin, picked at the mean arrival on the routed layout, and in
+``shift`` the scan flops' SE pins hold the constant in place of
+``scan_en``, because OpenSTA passes no clock edge through a clock gate
+whose SE is held high. ``scan_en`` then reaches the clock gates as a tester
+input with the shift budget, and every register is timed.
 
 ==============================================  ======  ========  ========  ===========
 Ports                                           Dir     Clock     Mode      Budget

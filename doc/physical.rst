@@ -184,10 +184,11 @@ In ``func`` the case analysis holds ``scan_en`` and ``test_mode`` low, and in
 built. The flow sources the SDC again after the tree with
 ``clock_tree_built`` set.
 
-The only exceptions are on the two asynchronous resets of the top: ``rst_n``
-and ``aresetn`` reach only the first stage of their synchronizers in
-``func``, so each has a one-period ``set_max_delay -ignore_clock_latency``
-and no hold check. In ``shift`` they drive their domains through the
+The only exceptions are on the two asynchronous resets of the top. In
+``func``, ``rst_n`` reaches only the first stages of its two synchronizers
+(the core's and the AXI slave's), and ``aresetn`` the first stage of its
+own and the gates that drop ``s_axi_bvalid`` and ``s_axi_rvalid``, so each
+has a one-period ``set_max_delay -ignore_clock_latency`` and no hold check. In ``shift`` they drive their domains through the
 test-mode bypass and are timed as data.
 
 Port budgets
@@ -413,10 +414,12 @@ cleaned and run again when its configuration, SDC or RTL changes. Runs use
 eight threads (``FLOW_THREADS``), which every stamp records.
 
 CI runs three targets. ``ci-flow`` takes the shard through global placement
-and reads both modes' SDC in OpenROAD: every SDC name must match, no endpoint
-may be unconstrained (in shift mode, registers behind clock gates are counted
-apart, because OpenSTA passes no edge through an ICG whose SE is held high),
-legalization and ``check_placement`` must pass, and ``check_power_grid``
+and reads both modes' SDC in OpenROAD: every SDC name must match, and no
+endpoint may be unconstrained or unclocked. OpenSTA passes no edge through an
+ICG whose SE is held high, so in shift mode the check, flat timing and the
+hand-off SDC hold the scan flops' SE pins at 1 in place of ``scan_en``, which
+then reaches the clock gates as a tester input (``scripts/shift_gated.tcl``).
+Legalization and ``check_placement`` must pass, and ``check_power_grid``
 must find both supplies connected. ``ci-early`` runs ``signoff run --early``
 on the shard's global placement and on the top's synthesized netlist.
 ``ci-floorplan`` runs ``scripts/check_floorplan.tcl``, which holds the

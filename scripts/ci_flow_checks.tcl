@@ -25,44 +25,21 @@ if {$setup_log ne ""} {
 }
 
 # Unconstrained endpoints
-# OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode every
-# register behind a clock gate, and every output fed only by such registers, shows as
-# unconstrained although sign-off times it. Those are counted apart; any other one fails.
-set gated {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    foreach driver [[$clock_pin getNet] getITerms] {
-        if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-            dict set gated [string map {\\ {}} [$inst getName]] 1
-        }
+# In shift mode the scan flops' SE pins take scan_en's constant, as in flat timing, so that OpenSTA
+# passes clock edges through the clock gates and times the registers behind them
+source scripts/shift_gated.tcl
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+    foreach command [shift_gated_constraints [shift_reference $level]] {
+        eval $command
     }
 }
-proc behind_gate {name} {
-    global gated
-    set name [string map {\\ {}} $name]
-    if {[string first / $name] >= 0} { return [dict exists $gated [file dirname $name]] }
-    foreach start [get_fanin -to [get_ports $name] -startpoints_only -flat] {
-        set cells [get_cells -quiet -of_objects $start]
-        if {![llength $cells] || ![dict exists $gated [string map {\\ {}} [get_full_name $cells]]]} { return 0 }
-    }
-    return 1
+check_setup -verbose -unconstrained_endpoints -no_clock > $out/ci_untimed_$mode.rpt
+set untimed [untimed_endpoints $out/ci_untimed_$mode.rpt]
+if {$untimed} {
+    lappend failures "$mode: $untimed endpoints without a clock or constraint, listed in $out/ci_untimed_$mode.rpt"
 }
-set excused 0
-set open {}
-utl::teeStringBegin
-check_setup -verbose -unconstrained_endpoints
-set endpoint_log [utl::teeStringEnd]
-foreach line [split $endpoint_log \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match {Warning*} $name]} continue
-    if {$mode eq "shift" && [behind_gate $name]} { incr excused; continue }
-    lappend open $name
-}
-if {[llength $open]} {
-    lappend failures "$mode: [llength $open] unconstrained endpoints, first [lindex $open 0]"
-}
-puts "$mode: $excused endpoints behind clock gates in shift, [llength $open] other unconstrained endpoints"
+puts "$mode: $untimed endpoints without a clock or constraint"
 
 # Macros and cells legal once detailed placement has run on this copy
 detailed_placement
