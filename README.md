@@ -170,10 +170,12 @@ The test command, which CI runs:
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-flow through global placement of `frd_shard` with its constraint, macro and
-supply checks, `signoff run --early` at both levels, and the floorplan and
-scan check. `make bench` runs the testbench alone, `make model` the models,
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels of both revisions (base and ECO, the ECO revision's RTL and bench
+patched from `eco/`), the flow through global placement of `frd_shard` with
+its constraint, macro, supply and untimed-endpoint checks, `signoff run
+--early` at all four levels (the ECO shard on its synthesized netlist), and
+the floorplan and scan check. `make bench` runs the testbench alone, `make model` the models,
 `make shard` and `make top` each level to GDS and its views, `make handoff`
 the hand-off views of both levels in both revisions (base and ECO), and
 `make signoff` the whole sign-off: first every layout and view of both
