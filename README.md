@@ -10,6 +10,14 @@ configuration bus.
 
 ![the top of run closure-7 with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-7-top.png)
 
+The head of main is not signed off. Since release 1.0 the AXI4-Lite
+slave has changed (commit acee301, section RTL freeze), so the top must be
+laid out and signed off again in both revisions. Run closure-8 is building
+every level from an empty build folder on the new RTL: the shard, whose
+inputs did not change, gave closure-6's figures again, and the top's
+layout and both revisions' sign-off of the top are the next work (section
+Open). The figures below are those of release 1.0.
+
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
 bit, are signed off. `make signoff SIGNOFF_FLAGS=--record` ran at commit
@@ -65,6 +73,16 @@ run top-route-1) and the checks arming after four cycles of reset (from the
 top's gate-level runs). Any later RTL change needs a reason from a report, a
 review or a failing test, stated in its commit.
 
+One change followed release 1.0 (commit acee301): the AXI slave took
+transfers up to `clk` edge R+5 of a core reset (R is the first edge that
+samples ``rst_n`` low, and the core is in reset from R+2), and held
+`s_axi_rvalid` and `s_axi_bvalid` high for two `aclk` edges into an AXI
+reset. It now sees the core reset through a synchronizer of its own whose
+second register runs on `aclk`, and gates its readies with it, and it
+gates both response valids with the `aresetn` pin. The bench's
+`slave_core_reset` and `axi_reset_responses` fail on the old slave and pass
+on the new (run closure-8).
+
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
@@ -100,17 +118,36 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-Nothing is on the pending list, and every target is met. What is left
-and the known weaknesses:
+Nothing is on the pending list. What is left and the known weaknesses:
 
-- The release run built on the build folder of runs closure-6 and
+- The top on the new RTL is not signed off in either revision. Run
+  closure-8 built the shard again (its sign-off is recorded in the run's
+  record) and routed the new top, whose timing ECO and views had not
+  finished when the record was written. After the top's layout, `make signoff SIGNOFF_FLAGS=--record`
+  and `make release` run both revisions again; `make flat-timing-bad` has
+  to show the flat check failing on the top's shift SDC without its output
+  delays.
+- The AXI slave can still take a transfer at `clk` edge R+2 of a core
+  reset, the first edge at which the top's registers are in reset, when
+  that edge is also an `aclk` edge. Its ready for that edge is launched at
+  edge R, where only the first synchronizer register has sampled `rst_n`,
+  and a later signal would need a path of one `clk` cycle into an output
+  whose budget is 1,180 ps. Such a transfer ends with SLVERR and zero read
+  data (*Easel-FRD interface*, section Resets).
+- CI is over its aim of 20 minutes with coverage and the ECO revision's
+  function checks added. At commit 9b9cb39 `.ci/run` passed in 46 min 36 s
+  (196 CPU minutes) on a clean clone, beside the top's layout run on twelve
+  threads, where the mutant checks of the top and the ECO top took 36 and
+  42 minutes. It has not been timed alone.
+
+- Release 1.0 was signed off on the build folder of runs closure-6 and
   closure-7, whose stages ran from committed files with their inputs
   compared by content; `make signoff` has not run from an empty build
-  folder at the release commit. A build from an empty folder takes about
-  six hours on 15 cores (the shard one hour, then the top and the ECO
-  shard side by side about 2.5 hours, then the sign-off about two), and
-  run closure-6 showed the stages repeat byte for byte at their pinned
-  thread counts.
+  folder at a release commit. A build from an empty folder takes about
+  six hours on 15 cores (the shard one to two hours, then the top and the
+  ECO shard side by side about three, then the sign-off about two). Run
+  closure-6 showed the stages repeat byte for byte at their pinned thread
+  counts, and run closure-8 gave the shard's figures again.
 - `make release` in its mended form (the ECO revision's runs in
   `release/eco`, the shards before the tops) has not run in one piece: the
   release runs of closure-7 ran by its first form and, for the ECO top,
