@@ -1,5 +1,5 @@
 closure-8: the AXI slave in resets, every level again from an empty build folder
-===============================================================================
+================================================================================
 
 The AXI4-Lite slave took transfers while the core was in reset and held
 its response valids into an AXI reset (below), so its RTL changed after
