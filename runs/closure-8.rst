@@ -68,11 +68,28 @@ The shard's inputs did not change, and its stages (synthesis to views,
 at +12.4 ps of setup at SS and +10.1 ps of hold at FF.
 
 ``signoff run -j 3 --record signoff/frd_shard.toml`` (beside the top's
-build, at low priority): every check that it had reached passed when this
-record was written (lock, design, size, structure, placement, grid, lvs,
-electrical, parasitics, corners, slack 36 of 36, equiv, crossings, macros,
-power, bench 15 of 15, ir, drc, gatesim 24 of 24, mutants), with the RTL
-check still running.
+build, at low priority, 13,400 s): SIGNOFF FAIL ``frd_shard``, 27 passed
+and ``rtl`` failed. Everything else passed as in closure-6: slack 36 of 36
+(setup +12.4 ps, hold +10.1 ps), equiv, crossings, bench 15 of 15 with the
+new tests, coverage, gatesim 24 of 24, mutants (the same two survivors),
+power, IR, DRC and LVS. The ``rtl`` check (the final netlist against the
+RTL) proved the ports, all 200 outputs, and every register's clock and
+reset equal, but left 322 RTL registers without a partner
+(``u_issue.hold_select[14]`` and on) and 4,568 registers unmatched, and
+then reported 4,707 of 6,207 registers' next states and 30 macro inputs as
+different::
+
+    FAIL  rtl          4 of 6 items passed, 12937 s
+            fail registers: 4707 of 6207 registers' next states differ from the RTL:
+            u_cam.g_entry[2].second_meta_entry, ...
+
+The shard's RTL, netlist and layout are those that passed this check in
+closure-6 and closure-7, and ``equiv`` (the final netlist against the
+synthesized one) passed in the same run, so the cause is not yet known.
+The check ran 3 h 36 min here, where closure-6's whole sign-off of the
+shard took 44 minutes, on a machine whose memory was nearly exhausted at
+times (a CI run was stopped twice to free it). ``signoff run --only rtl`` on the same shard was started again
+alone. The run's figures were not committed to ``runs/signoff.csv``.
 
 The top
 -------
