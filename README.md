@@ -119,7 +119,8 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-Nothing is on the pending list. What is left and the known weaknesses:
+The pending list holds the shard's `rtl` check of run closure-8. What is left
+and the known weaknesses:
 
 - The top on the new RTL is not signed off in either revision. Run
   closure-8 built the shard again and routed the new top, whose timing
