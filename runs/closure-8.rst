@@ -85,11 +85,19 @@ different::
 
 The shard's RTL, netlist and layout are those that passed this check in
 closure-6 and closure-7, and ``equiv`` (the final netlist against the
-synthesized one) passed in the same run, so the cause is not yet known.
-The check ran 3 h 36 min here, where closure-6's whole sign-off of the
-shard took 44 minutes, on a machine whose memory was nearly exhausted at
-times (a CI run was stopped twice to free it). ``signoff run --only rtl`` on the same shard was started again
-alone. The run's figures were not committed to ``runs/signoff.csv``.
+synthesized one) passed in the same run. The check ran 3 h 36 min here,
+where closure-6's whole sign-off of the shard took 44 minutes, on a
+machine whose memory was nearly exhausted at times (a CI run was stopped
+twice to free it). Run again alone on the same build (``signoff run
+signoff/frd_shard.toml --only rtl -j 3``, beside the top's timing ECO
+only), it passed::
+
+    PASS  rtl          6 of 6 items passed, 1988 s
+
+So the failure came from the loaded run and not from the design, though
+the command gave no time-out or other reason for it. The shard still needs
+one whole sign-off run with a PASS verdict, which the next ``make signoff``
+gives. The run's figures were not committed to ``runs/signoff.csv``.
 
 The top
 -------

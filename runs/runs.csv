@@ -42,5 +42,5 @@ closure-6a,frd_top,eco round 2 (swaps),12.0,0,3.6,0,0,150080,45013,make at 57015
 closure-6b,frd_top,signoff (full),11.7,0,3.6,0,0,150080,45013,make at 83c62c5 (twelve threads) from the route of closure-6a: ECO round 1 with buffer trees for 12 long nets (44 BUFx4f); 4819 added; 38185 nets routed to 0 markers in 3479 s; setup +7.0 ps; hold -4.9 ps; 0 slew pins; round 2: 13 swaps; SIGNOFF PASS frd_top (29 passed): setup +11.7 ps; hold +3.6 ps at FF both modes; clock slew 45.2 ps; IR 1.89%; 207.47 mW; flat timing pass; port register clocks 30.7 ps at SS (plan 30 ps); make ir-sum 1.75%/2.16%; make handoff built
 closure-7,frd_top,signoff (full),20.0,0,3.5,0,0,150080,45013,make at ec10811 (twelve threads) from closure-6b's first ECO round: round 2 measures the port register clocks on the round's extraction and swaps 17 leaf drivers one Vt flavour slower (3 at SS; 14 at FF) besides 55 setup; slew and hold swaps; make signoff SIGNOFF_FLAGS=--record at 0e6f371: SIGNOFF PASS at all four levels; port register clocks 22.7 ps (SS) and 25.4 ps (FF); flat timing; scan; four-state; IR sum and ECO count pass; signoff run --release: SIGNOFF PASS (30 passed) at 4b3c218
 closure-7,frd_top-eco,signoff (full),20.0,0,3.5,0,0,150080,45013,the base top of closure-7 over the ECO shards (eco-gds-top on three threads): SIGNOFF PASS frd_top-eco (29 passed; 207.97 mW); eco-checks pass (IR sum 1.76%/2.17%); signoff run --release at 0463d0d beside the ECO shard's release run: SIGNOFF PASS (30 passed)
-closure-8,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make from an empty build folder at 5f36767 (eight threads; detailed route 1 h 14 min beside other work): closure-6's figures; timing ECO without edit; SIGNOFF FAIL (27 passed): rtl 4 of 6 (322 RTL registers without partner; 4707 next states and 30 macro inputs reported different) where closure-6 passed on the same shard; cause not known; figures not recorded
+closure-8,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make from an empty build folder at 5f36767 (eight threads; detailed route 1 h 14 min beside other work): closure-6's figures; timing ECO without edit; SIGNOFF FAIL (27 passed): rtl 4 of 6 (322 RTL registers without partner; 4707 next states and 30 macro inputs reported different) where closure-6 passed on the same shard; signoff run --only rtl alone on the same build: PASS (6 of 6; 1988 s); figures not recorded
 closure-8,frd_top,route,,,,0,,,,new AXI slave RTL (acee301); make on twelve threads beside the ECO shard: place +71.9/+5.4 ps and clock tree +14.7/+5.0 ps on estimates; detailed route 24876/5666/4889/179/7/2/2/0 markers in 2 h 12 min (peak 20.5 GB); timing ECO running at the record
