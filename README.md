@@ -16,9 +16,8 @@ laid out and signed off again in both revisions. Run closure-8 is building
 every level from an empty build folder on the new RTL: the shard, whose
 inputs did not change, gave closure-6's layout figures again (its
 sign-off's `rtl` check failed in a loaded run and passed alone, section
-Open), and the top's
-layout and both revisions' sign-off of the top are the next work (section
-Open). The figures below are those of release 1.0.
+Open), and the top's layout and both revisions' sign-off of the top are
+the next work (section Open). The figures below are those of release 1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -124,17 +123,17 @@ Nothing is on the pending list. What is left and the known weaknesses:
 
 - The top on the new RTL is not signed off in either revision. Run
   closure-8 built the shard again and routed the new top, whose timing
-  ECO and views had not finished when the record was written.
+  ECO and views had not finished when the record was written. After the
+  top's layout, `make signoff SIGNOFF_FLAGS=--record` and `make release`
+  run both revisions again, and `make flat-timing-bad` has to show the
+  flat check failing on the top's shift SDC without its output delays.
 - The shard's sign-off in run closure-8 gave SIGNOFF FAIL on the `rtl`
   check alone (27 passed): 322 RTL registers found no partner in the final
   netlist and 4,707 next states were reported different. The check ran
   3 h 36 min beside the top's layout with memory nearly exhausted, and
   passed when run again alone on the same build (6 of 6, 1,988 s), as it
   had in closure-6 and closure-7. The shard needs one whole run with a
-  PASS verdict again. After the top's layout, `make signoff SIGNOFF_FLAGS=--record`
-  and `make release` run both revisions again; `make flat-timing-bad` has
-  to show the flat check failing on the top's shift SDC without its output
-  delays.
+  PASS verdict again.
 - The AXI slave can still take a transfer at `clk` edge R+2 of a core
   reset, the first edge at which the top's registers are in reset, when
   that edge is also an `aclk` edge. Its ready for that edge is launched at
