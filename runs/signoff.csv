@@ -1,4 +1,6 @@
 name,figure,value
+frd_shard,bench_core_reset_response_kept_to,3
+frd_shard,bench_core_reset_response_slverr_from,5
 frd_shard,bench_idle_latency_cycles,13
 frd_shard,bench_requests_per_cycle,3.116
 frd_shard,bench_workload_end_ns,2747.7
