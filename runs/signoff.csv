@@ -17,6 +17,8 @@ frd_shard,setup_slack_ns,0.012367
 frd_shard,synth_cells,31428
 frd_shard,timed_endpoints,26878
 frd_shard,wire_length_um,239626
+frd_shard-eco,bench_core_reset_response_kept_to,3
+frd_shard-eco,bench_core_reset_response_slverr_from,5
 frd_shard-eco,bench_idle_latency_cycles,13
 frd_shard-eco,bench_read_pass_requests_per_cycle,3.139
 frd_shard-eco,bench_requests_per_cycle,3.116
