@@ -19,7 +19,7 @@ COMMON = flow/common.tcl
 
 .PHONY: synth-shard floorplan-shard pdn-shard scan-shard global-place-shard place-shard views-shard
 .PHONY: cts-shard route-shard eco-timing-shard finish-shard gds-shard shard
-.PHONY: cts-top route-top eco-timing-top eco2-timing-top finish-top gds-top views-top top handoff
+.PHONY: cts-top route-top eco-timing-top eco2-timing-top eco3-timing-top finish-top gds-top views-top top handoff
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top
 .PHONY: ci-flow ci-early ci-floorplan
 
@@ -118,9 +118,14 @@ eco2-timing-top: eco-timing-top
 	FRD_SCRIPT=flow/eco_round2.tcl FRD_PRODUCT=$(TOP)/eco2.odb $(TOP_STAGE) frd_top eco2 $(TOP)/eco.stamp $(ECO_STAGE_FILES) \
 	    flow/eco_round2.tcl constraints/frd_top_func.sdc constraints/frd_top_shift.sdc
 
-finish-top: eco2-timing-top
-	FRD_SCRIPT=flow/finish.tcl FRD_FINISH_FROM=$(TOP)/eco2.odb FRD_PRODUCT=$(TOP)/final.odb \
-	    $(TOP_STAGE) frd_top final $(TOP)/eco2.stamp $(COMMON) flow/finish.tcl
+# Third round: the cells that no swap can give, on the second round's database; reports/eco3.rpt
+eco3-timing-top: eco2-timing-top
+	FRD_SCRIPT=flow/eco_round3.tcl FRD_PRODUCT=$(TOP)/eco3.odb $(TOP_STAGE) frd_top eco3 $(TOP)/eco2.stamp $(ECO_STAGE_FILES) \
+	    flow/eco_round3.tcl constraints/frd_top_func.sdc constraints/frd_top_shift.sdc
+
+finish-top: eco3-timing-top
+	FRD_SCRIPT=flow/finish.tcl FRD_FINISH_FROM=$(TOP)/eco3.odb FRD_PRODUCT=$(TOP)/final.odb \
+	    $(TOP_STAGE) frd_top final $(TOP)/eco3.stamp $(COMMON) flow/finish.tcl
 
 gds-top: finish-top gds-shard
 	FRD_COMMAND="scripts/write_gds.sh frd_top" FRD_PRODUCT=$(TOP)/final.gds \

@@ -1,0 +1,215 @@
+# Third round of the top's timing ECO, on the database of the second (eco2.odb to eco3.odb)
+#
+# The second round makes Vt swaps only, which keep every footprint and wire. On run closure-8's
+# top it left what no swap can mend (reports/eco2.rpt, and sign-off read the same):
+# - hold at FF in func of -2.4 ps at u_axi_slave/request_wdata[11], an AXI input whose path is a
+#   chain of RVT hold buffers into an LVT register (the register in RVT read -0.9 ps);
+# - 8 cell pins over the slew limit at SS (up to 353 ps), on five nets that the first round's slew
+#   step leaves, since it sizes no scan flop and a port has no driver cell: three scan flops whose
+#   Q reaches a scan input 80 to 100 um away (in SLVT 313.7 ps at the worst pin), and the scan_in[8]
+#   and scan_in[17] ports, whose first buffer stands 110 um inside the die (348.3 and 323.1 ps from
+#   the ports' driving cell).
+# This round adds the cells that these need and routes every signal net again from its guides, as
+# the first round does. Routed among the others' wires in the round's own session, its 21 changed
+# nets read 659 router markers after the first pass (27 minutes, 515 of them metal spacing on M1
+# and M2 between untouched wires), as 1,159 nets read 749 in run closure-4 and 107 read 1,150 in
+# run closure-5b, so that form was stopped.
+# - slew: each net with a pin over the limit less its margin whose driver is a scan flop gets a
+#   buffer beside the flop that takes the loads farther than the reach; one driven by a port gets
+#   a buffer beside the port that takes every load;
+# - hold: each endpoint under the margin at FF, in either mode, gets a delay buffer beside it if
+#   its setup slack at SS can give the buffer's delay, as in the first round's hold step.
+# With no edit the round writes the second round's database as it is.
+set ::env(FRD_ECO_STEP) library
+source flow/eco.tcl
+unset ::env(FRD_ECO_STEP)
+set ::eco_route_mode all
+set ::eco_clear_pins {}
+
+if {$level ne "frd_top"} { error "eco3: the third round is the top's" }
+
+# Slew limit less 10 ps, reach from the driver in um, hold margin and the setup that a hold buffer
+# needs (a BUFx2 is about 30 ps at SS) in ps
+set margins [dict create slew 310.0 reach 20.0 hold 4.0 spare 35.0]
+set slew_buffer BUFx4f_ASAP7_75t_R
+set hold_buffer BUFx2_ASAP7_75t_R
+set round3 [file normalize $out/eco3]
+set from $out/eco2.odb
+set from_spef $out/eco2/eco2.spef
+
+set step3 [expr {[info exists ::env(FRD_ECO3_STEP)] ? $::env(FRD_ECO3_STEP) : ""}]
+if {$step3 ne ""} {
+    switch $step3 {
+        slew {
+            open_session slow func $from $from_spef
+            set block [ord::get_db_block]
+            set ::eco_record [open $round3/slew.tcl w]
+            set_max_transition [dict get $margins slew] [current_design]
+            set reach [ord::microns_to_dbu [dict get $margins reach]]
+            set count 0
+            set done {}
+            dict for {name net} [slew_violators] {
+                if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $done [$net getName]] >= 0} continue
+                set driver [$net getFirstOutput]
+                set loads {}
+                if {$driver eq "NULL"} {
+                    set bterms [$net getBTerms]
+                    if {![llength $bterms]} continue
+                    set box [[lindex [[lindex $bterms 0] getBPins] 0] getBBox]
+                    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    foreach iterm [$net getITerms] {
+                        if {[$iterm isInputSignal]} { lappend loads $iterm }
+                    }
+                    set kind "port [[lindex $bterms 0] getName]"
+                } else {
+                    set inst [$driver getInst]
+                    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+                    lassign [$driver getAvgXY] - x y
+                    foreach iterm [$net getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        lassign [$iterm getAvgXY] - lx ly
+                        if {abs($lx - $x) + abs($ly - $y) > $reach} { lappend loads $iterm }
+                    }
+                    set kind "scan flop [$inst getName]"
+                }
+                if {![llength $loads] || [lsearch -exact [lmap iterm $loads {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} continue
+                eco_insert_buffer eco3_slew_$count eco3_slew_net_$count $slew_buffer [lmap iterm $loads {pin_of $iterm}] $x $y
+                puts [format "eco3: slew at %s, net %s of %s, %d loads behind eco3_slew_%d" $name [$net getName] $kind [llength $loads] $count]
+                lappend done [$net getName]
+                incr count
+            }
+            close $::eco_record
+            set ::eco_record ""
+            puts "eco3: $count slew buffers"
+            # Setup slack at SS of each endpoint near its margin, for the hold step
+            set spare [dict create]
+            foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 200.0] {
+                dict set spare [pin_name [get_property $path_end endpoint]] [get_property $path_end slack]
+            }
+            set channel [open $round3/spare.tcl w]
+            puts $channel [list set spare $spare]
+            close $channel
+        }
+        hold {
+            set mode $::env(FRD_MODE)
+            open_session fast $mode $from $from_spef
+            foreach file $::env(FRD_ECO_EDITS) { source $file }
+            source $round3/spare.tcl
+            set ::eco_record [open $round3/hold_$mode.tcl w]
+            set count 0
+            foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [dict get $margins hold]] {
+                set pin [get_property $path_end endpoint]
+                set iterm [db_pin $pin]
+                set name [pin_name $pin]
+                set slack [get_property $path_end slack]
+                set room [expr {[dict exists $spare $name] ? [dict get $spare $name] : 1e9}]
+                if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
+                    puts [format "eco3: hold left at %s, %.1f ps: no cell pin" $name $slack]
+                    continue
+                }
+                if {$room < [dict get $margins spare]} {
+                    puts [format "eco3: hold left at %s, %.1f ps: setup slack %.1f ps at SS" $name $slack $room]
+                    continue
+                }
+                lassign [$iterm getAvgXY] - x y
+                eco_insert_buffer eco3_hold_${mode}_$count eco3_hold_${mode}_net_$count $hold_buffer [list $name] $x $y
+                puts [format "eco3: hold at %s, %.1f ps, behind eco3_hold_%s_%d" $name $slack $mode $count]
+                incr count
+            }
+            close $::eco_record
+            puts "eco3: $count hold buffers in $mode"
+        }
+    }
+    exit
+}
+
+set started [clock seconds]
+file delete -force $round3
+file mkdir $round3
+set times {}
+proc round3_session {name script settings} {
+    global times round3
+    set begin [clock seconds]
+    foreach {key value} $settings { set ::env($key) $value }
+    set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(FRD_THREADS) $script >& $round3/$name.log} message]
+    foreach {key value} $settings { unset ::env($key) }
+    if {$failed} { error "eco3: session $name failed, log in $round3/$name.log: $message" }
+    lappend times $name [expr {[clock seconds] - $begin}]
+    puts "eco3: session $name done in [expr {[clock seconds] - $begin}] s"
+}
+
+round3_session slew flow/eco_round3.tcl [list FRD_ECO3_STEP slew]
+round3_session hold_func flow/eco_round3.tcl [list FRD_ECO3_STEP hold FRD_MODE func FRD_ECO_EDITS [list $round3/slew.tcl]]
+round3_session hold_shift flow/eco_round3.tcl [list FRD_ECO3_STEP hold FRD_MODE shift \
+    FRD_ECO_EDITS [list $round3/slew.tcl $round3/hold_func.tcl]]
+set edit_files [list $round3/slew.tcl $round3/hold_func.tcl $round3/hold_shift.tcl]
+set edits 0
+foreach file $edit_files {
+    set channel [open $file]
+    incr edits [llength [lsearch -all -regexp [split [read $channel] \n] {^eco_}]]
+    close $channel
+}
+
+# Placement of the new cells, and the route of every signal net from its guides
+set begin [clock seconds]
+open_session slow func $from
+set counts [dict create added 0 swapped 0 resized 0 moved 0 removed 0 nets 0 markers 0 attempts 0]
+if {$edits} {
+    eco_begin
+    foreach file $edit_files {
+        source $file
+    }
+    set counts [eco_place eco3]
+    set counts [eco_route eco3 $counts $round3 $out/eco3.odb]
+} else {
+    write_db $out/eco3.odb
+}
+lappend times route [expr {[clock seconds] - $begin}]
+
+# The result on its own extraction
+round3_session extract_eco3 flow/eco.tcl [list FRD_ECO_STEP extract FRD_ECO_DB $out/eco3.odb FRD_ECO_SPEF $round3/eco3.spef]
+round3_session after_slow_func flow/eco.tcl [list FRD_ECO_STEP measure FRD_CORNER slow FRD_MODE func FRD_ECO_DB $out/eco3.odb \
+    FRD_ECO_SPEF $round3/eco3.spef FRD_ECO_REPORT eco3_after_slow_func]
+foreach mode {func shift} {
+    round3_session after_fast_$mode flow/eco.tcl [list FRD_ECO_STEP measure FRD_CORNER fast FRD_MODE $mode FRD_ECO_DB $out/eco3.odb \
+        FRD_ECO_SPEF $round3/eco3.spef FRD_ECO_REPORT eco3_after_fast_$mode]
+}
+
+# Report
+proc summary {name key} {
+    global out
+    set file [open $out/reports/$name.summary.rpt]
+    set text [read $file]
+    close $file
+    regexp "(?n)^$key (\\S+)" $text -> value
+    return $value
+}
+set report [open $out/reports/eco3.rpt w]
+puts $report "Timing ECO of $level, third round, eco2.odb to eco3.odb"
+puts $report ""
+puts $report [format "%-34s %8s" "cells" "count"]
+foreach {label key} {"router runs" attempts "added (slew and hold buffers)" added "resized" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
+    puts $report [format "%-34s %8d" $label [dict get $counts $key]]
+}
+foreach {label file} [list "of them, slew buffers" $round3/slew.tcl "of them, hold buffers in func" $round3/hold_func.tcl "of them, hold buffers in shift" $round3/hold_shift.tcl] {
+    set channel [open $file]
+    puts $report [format "%-34s %8d" $label [llength [lsearch -all -regexp [split [read $channel] \n] {^eco_insert_buffer}]]]
+    close $channel
+}
+puts $report ""
+puts $report [format "%-34s %8s %8s" "slack (ps), extracted" before after]
+foreach {label name key} {"setup, SS, func" slow_func wns "hold, SS, func" slow_func hold_wns "hold, FF, func" fast_func hold_wns "hold, FF, shift" fast_shift hold_wns "pins over the slew limit, SS" slow_func slew_pins} {
+    puts $report [format "%-34s %8s %8s" $label [summary eco2_after_$name $key] [summary eco3_after_$name $key]]
+}
+puts $report ""
+puts $report [format "%-34s %8s" "session" "seconds"]
+foreach {name seconds} $times {
+    puts $report [format "%-34s %8d" $name $seconds]
+}
+puts $report [format "%-34s %8d" "whole stage" [expr {[clock seconds] - $started}]]
+close $report
+puts [read [open $out/reports/eco3.rpt]]
+if {[dict get $counts markers]} {
+    error "eco3: [dict get $counts markers] router markers left, see $out/reports/eco3.drc.rpt"
+}
