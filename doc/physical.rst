@@ -302,13 +302,14 @@ eco2 (top)                second round of the timing ECO (``flow/eco_round2.tcl`
                           1,150 router markers after one pass with 107 nets (run closure-5b)
 eco3 (top)                third round of the timing ECO (``flow/eco_round3.tcl``) on the second
                           round's database and extraction: the cells that no swap gives, on
-                          each net with a pin over 310 ps at SS a BUFx4f beside its driver when
+                          each net with a pin over 290 ps at SS a BUFx4f beside its driver when
                           that is a scan flop (for the loads farther than 20 um) or beside its
-                          port (for every load), and a delay buffer at each endpoint under 4 ps
+                          port (for every load), or the driver's next drive strength when it is
+                          another logic cell, and a delay buffer at each endpoint under 15 ps
                           of hold at FF in either mode that keeps 35 ps of setup at SS; only the
-                          new cells placed, and every signal net routed again from its guides,
-                          as in the first round (routed among the others' wires, its 21 nets
-                          read 659 markers after one pass, run closure-8)
+                          new and resized cells placed, and every signal net routed again from
+                          its guides, as in the first round (routed among the others' wires,
+                          21 nets read 659 markers after one pass, run closure-8)
 final                     database, DEF and netlists, extraction for the record
 gds                       KLayout stream of the final DEF with the cells' GDS (and the shard's at
                           the top)

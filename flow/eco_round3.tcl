@@ -16,10 +16,22 @@
 # run closure-5b, so that form was stopped.
 # - slew: each net with a pin over the limit less its margin whose driver is a scan flop gets a
 #   buffer beside the flop that takes the loads farther than the reach; one driven by a port gets
-#   a buffer beside the port that takes every load;
+#   a buffer beside the port that takes every load; one driven by another logic cell gets the
+#   cell's next drive strength; and every AXI input whose loads all lie beyond the reach gets the
+#   port's buffer too (below);
 # - hold: each endpoint under the margin at FF, in either mode, gets a delay buffer beside it if
 #   its setup slack at SS can give the buffer's delay, as in the first round's hold step.
 # With no edit the round writes the second round's database as it is.
+#
+# Margins. The round's first form kept 10 ps of slew and 4 ps of hold, and its full reroute moved
+# the figures by more: on closure-8's top it took request_wdata[11] to +5.3 ps but left
+# u_axi_slave/request_addr[10], an untouched AXI input path at +8 ps or more before, at
+# -2.5 ps (round 1, with 13 ps, had moved request_wdata[11] by about 15 ps), and took the scan_in[35] port's first buffer from under 310 ps to 320.5 ps and the
+# driver of cfg_wdata[8] (an INVx6 across the die to the eight shards) to 326.4 ps
+# (reports/eco3.rpt of that run). The paths from the AXI inputs are chains of hold buffers from
+# the die's edge to the slave, whose wires the reroute moves the most, so they keep 15 ps of hold,
+# and every other path 6 ps: 15 ps everywhere took 1,130 endpoints in func, nearly all scan inputs
+# that the first round had left at 13 to 15 ps and that the reroute kept. Slew keeps 30 ps.
 set ::env(FRD_ECO_STEP) library
 source flow/eco.tcl
 unset ::env(FRD_ECO_STEP)
@@ -28,9 +40,23 @@ set ::eco_clear_pins {}
 
 if {$level ne "frd_top"} { error "eco3: the third round is the top's" }
 
-# Slew limit less 10 ps, reach from the driver in um, hold margin and the setup that a hold buffer
-# needs (a BUFx2 is about 30 ps at SS) in ps
-set margins [dict create slew 310.0 reach 20.0 hold 4.0 spare 35.0]
+# Slew limit less 30 ps, reach from the driver in um, hold margins on paths from an input port and
+# on others, and the setup that a hold buffer needs (a BUFx2 is about 30 ps at SS) in ps
+set margins [dict create slew 290.0 reach 20.0 hold_input 15.0 hold 6.0 spare 35.0]
+
+# The next drive strength of a logic cell's master, or ""
+proc next_drive {master_name} {
+    if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> base drive variant vt]} { return "" }
+    if {[regexp {^(SDF|DFF|DLL|ICG)} $base]} { return "" }
+    foreach candidate {2 3 4 5 6 8 10 11 12 13 16} {
+        if {$candidate <= $drive} continue
+        foreach suffix [list $variant [expr {$variant eq "" ? "f" : ""}]] {
+            set master [[ord::get_db] findMaster ${base}x$candidate${suffix}_ASAP7_75t_$vt]
+            if {$master ne "NULL"} { return [$master getName] }
+        }
+    }
+    return ""
+}
 set slew_buffer BUFx4f_ASAP7_75t_R
 set hold_buffer BUFx2_ASAP7_75t_R
 set round3 [file normalize $out/eco3]
@@ -47,6 +73,7 @@ if {$step3 ne ""} {
             set_max_transition [dict get $margins slew] [current_design]
             set reach [ord::microns_to_dbu [dict get $margins reach]]
             set count 0
+            set sized 0
             set done {}
             dict for {name net} [slew_violators] {
                 if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $done [$net getName]] >= 0} continue
@@ -64,7 +91,18 @@ if {$step3 ne ""} {
                     set kind "port [[lindex $bterms 0] getName]"
                 } else {
                     set inst [$driver getInst]
-                    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+                    if {[[$inst getMaster] isBlock]} continue
+                    if {![string match SDFH* [[$inst getMaster] getName]]} {
+                        if {[on_clock $inst]} continue
+                        set larger [next_drive [[$inst getMaster] getName]]
+                        if {$larger eq ""} continue
+                        puts [format "eco3: slew at %s, net %s, driver %s from %s to %s" $name [$net getName] [$inst getName] \
+                            [[$inst getMaster] getName] $larger]
+                        eco_swap [$inst getName] $larger
+                        lappend done [$net getName]
+                        incr sized
+                        continue
+                    }
                     lassign [$driver getAvgXY] - x y
                     foreach iterm [$net getITerms] {
                         if {![$iterm isInputSignal]} continue
@@ -79,9 +117,35 @@ if {$step3 ne ""} {
                 lappend done [$net getName]
                 incr count
             }
+            # AXI inputs whose first loads stand beyond the reach get the same buffer beside the
+            # port, so that the port's driving cell sees a short wire: the full reroute of the
+            # round's first form took s_axi_araddr[10]'s port net from 20.2 to 11.9 fF, its delay
+            # from 57.4 to 32.5 ps, and the hold of request_addr[10] from +31.1 to +0.4 ps (rise)
+            set ported 0
+            foreach bterm [$block getBTerms] {
+                if {![string match s_axi_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+                set net [$bterm getNet]
+                if {$net eq "NULL" || [lsearch -exact $done [$net getName]] >= 0} continue
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                set loads {}
+                set near 0
+                foreach iterm [$net getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    lassign [$iterm getAvgXY] - lx ly
+                    if {abs($lx - $x) + abs($ly - $y) <= $reach || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} { set near 1 }
+                    lappend loads $iterm
+                }
+                if {$near || ![llength $loads]} continue
+                eco_insert_buffer eco3_slew_$count eco3_slew_net_$count $slew_buffer [lmap iterm $loads {pin_of $iterm}] $x $y
+                lappend done [$net getName]
+                incr count
+                incr ported
+            }
             close $::eco_record
             set ::eco_record ""
-            puts "eco3: $count slew buffers"
+            puts "eco3: $count slew buffers ($ported at AXI inputs with no other need), $sized drivers sized"
             # Setup slack at SS of each endpoint near its margin, for the hold step
             set spare [dict create]
             foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 200.0] {
@@ -98,11 +162,13 @@ if {$step3 ne ""} {
             source $round3/spare.tcl
             set ::eco_record [open $round3/hold_$mode.tcl w]
             set count 0
-            foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [dict get $margins hold]] {
+            foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [dict get $margins hold_input]] {
                 set pin [get_property $path_end endpoint]
                 set iterm [db_pin $pin]
                 set name [pin_name $pin]
                 set slack [get_property $path_end slack]
+                set from_port [expr {[db_pin [get_property $path_end startpoint]] eq "NULL"}]
+                if {$slack >= [dict get $margins [expr {$from_port ? "hold_input" : "hold"}]]} continue
                 set room [expr {[dict exists $spare $name] ? [dict get $spare $name] : 1e9}]
                 if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
                     puts [format "eco3: hold left at %s, %.1f ps: no cell pin" $name $slack]
@@ -189,7 +255,7 @@ set report [open $out/reports/eco3.rpt w]
 puts $report "Timing ECO of $level, third round, eco2.odb to eco3.odb"
 puts $report ""
 puts $report [format "%-34s %8s" "cells" "count"]
-foreach {label key} {"router runs" attempts "added (slew and hold buffers)" added "resized" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
+foreach {label key} {"router runs" attempts "added (slew and hold buffers)" added "resized (slew drivers)" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
     puts $report [format "%-34s %8d" $label [dict get $counts $key]]
 }
 foreach {label file} [list "of them, slew buffers" $round3/slew.tcl "of them, hold buffers in func" $round3/hold_func.tcl "of them, hold buffers in shift" $round3/hold_shift.tcl] {
