@@ -44,3 +44,7 @@ closure-7,frd_top,signoff (full),20.0,0,3.5,0,0,150080,45013,make at ec10811 (tw
 closure-7,frd_top-eco,signoff (full),20.0,0,3.5,0,0,150080,45013,the base top of closure-7 over the ECO shards (eco-gds-top on three threads): SIGNOFF PASS frd_top-eco (29 passed; 207.97 mW); eco-checks pass (IR sum 1.76%/2.17%); signoff run --release at 0463d0d beside the ECO shard's release run: SIGNOFF PASS (30 passed)
 closure-8,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,make from an empty build folder at 5f36767 (eight threads; detailed route 1 h 14 min beside other work): closure-6's figures; timing ECO without edit; SIGNOFF FAIL (27 passed): rtl 4 of 6 (322 RTL registers without partner; 4707 next states and 30 macro inputs reported different) where closure-6 passed on the same shard; signoff run --only rtl alone on the same build: PASS (6 of 6; 1988 s); figures not recorded
 closure-8,frd_top,route,,,,0,,,,new AXI slave RTL (acee301); make on twelve threads beside the ECO shard: place +71.9/+5.4 ps and clock tree +14.7/+5.0 ps on estimates; detailed route 24876/5666/4889/179/7/2/2/0 markers in 2 h 12 min (peak 20.5 GB); timing ECO running at the record
+closure-8,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,same build: make signoff-shard SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3 at f16d0fe beside the top's timing ECO: SIGNOFF PASS (28 passed; rtl 6 of 6; 4289 s); figures recorded (924c83e)
+closure-8,frd_shard-eco,signoff (full),14.2,0,11.0,0,0,13718,,make eco-signoff-shard SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3: SIGNOFF PASS (29 passed); 23.286 mW; figures recorded (4ba744f)
+closure-8,frd_top,eco round 2,45.2,0,-2.4,0,0,,,round 1: 3895 cells added; every net routed again to 0 markers in 6903 s; SS setup +45.2 ps; FF hold -2.4 ps (func) and +3.1 ps (shift); 8 pins over the slew limit; round 2: 4 Vt swaps and no change; signoff --only slack and electrical read the same and failed
+closure-8,frd_top,eco round 3 (first form),46.8,0,-2.5,0,0,,,1695d68: 8 slew and 3 hold buffers; every net routed again to 0 markers in 6665 s; FF hold -2.5 ps at request_addr[10] (+31.1 ps before: its port net 20.2 to 11.9 fF); 2 pins over the slew limit (326.4 and 320.5 ps); flat shift: SS +1159.9/+26.5 ps and FF hold +0.5 ps; not signed off; second form (2b634da) started

@@ -12,12 +12,14 @@ configuration bus.
 
 The head of main is not signed off. Since release 1.0 the AXI4-Lite
 slave has changed (commit acee301, section RTL freeze), so the top must be
-laid out and signed off again in both revisions. Run closure-8 is building
-every level from an empty build folder on the new RTL: the shard, whose
-inputs did not change, gave closure-6's layout figures again (its
-sign-off's `rtl` check failed in a loaded run and passed alone, section
-Open), and the top's layout and both revisions' sign-off of the top are
-the next work (section Open). The figures below are those of release 1.0.
+laid out and signed off again in both revisions. In run closure-8 both
+shards on the new build folder passed sign-off whole (`frd_shard` 28
+passed, `frd_shard-eco` 29 passed, the figures of release 1.0), and the new
+top was routed and taken through its timing ECO, whose result still
+missed hold at FF by 2.5 ps and had two pins over the slew limit; the
+ECO's third round has been changed for that and the top's layout and
+sign-off in both revisions are the next work (section Open). The figures
+below are those of release 1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -125,19 +127,21 @@ buffers add about 4,600 cells to the shard after placement.
 
 Nothing is on the pending list. What is left and the known weaknesses:
 
-- The top on the new RTL is not signed off in either revision. Run
-  closure-8 built the shard again and routed the new top, whose timing
-  ECO and views had not finished when the record was written. After the
-  top's layout, `make signoff SIGNOFF_FLAGS=--record` and `make release`
-  run both revisions again, and `make flat-timing-bad` has to show the
-  flat check failing on the top's shift SDC without its output delays.
-- The shard's sign-off in run closure-8 gave SIGNOFF FAIL on the `rtl`
-  check alone (27 passed): 322 RTL registers found no partner in the final
-  netlist and 4,707 next states were reported different. The check ran
+- The top on the new RTL is not signed off in either revision. In run
+  closure-8 its timing ECO's third round, in its first form, left hold
+  at FF at -2.5 ps (`u_axi_slave/request_addr[10]`, moved by its full
+  reroute from +31.1 ps) and two pins over the slew limit at SS (326.4 and
+  320.5 ps); the second form (commit 2b634da, wider margins and a buffer
+  at every far AXI input) was started on the second round's database.
+  After the top's layout, `make signoff-top eco-signoff-top
+  SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, then
+  `make release`, run both revisions again (the shards' runs of closure-8
+  stand in `build/signoff`).
+- The shard's `rtl` check failed once in run closure-8 (322 RTL registers
+  without a partner, 4,707 next states reported different), in a run of
   3 h 36 min beside the top's layout with memory nearly exhausted, and
-  passed when run again alone on the same build (6 of 6, 1,988 s), as it
-  had in closure-6 and closure-7. The shard needs one whole run with a
-  PASS verdict again.
+  passed on the same build alone and in the whole run after it; the
+  command gave no time-out or other reason for that failure.
 - The AXI slave can still take a transfer at `clk` edge R+2 of a core
   reset, the first edge at which the top's registers are in reset, when
   that edge is also an `aclk` edge. Its ready for that edge is launched at
@@ -145,11 +149,12 @@ Nothing is on the pending list. What is left and the known weaknesses:
   and a later signal would need a path of one `clk` cycle into an output
   whose budget is 1,180 ps. Such a transfer ends with SLVERR and zero read
   data (*Easel-FRD interface*, section Resets).
-- CI is over its aim of 20 minutes with coverage and the ECO revision's
-  function checks added. At commit 9b9cb39 `.ci/run` passed in 46 min 36 s
-  (196 CPU minutes) on a clean clone, beside the top's layout run on twelve
-  threads, where the mutant checks of the top and the ECO top took 36 and
-  42 minutes. It has not been timed alone.
+- CI is near its aim of 20 minutes with coverage and the ECO revision's
+  function checks. The CI run after commit f16d0fe passed in 1,175 s;
+  `.ci/run` on a clean clone passed at commit 9b9cb39 in 46 min 36 s and
+  at commit 1695d68 in 38 min, each beside the top's layout on twelve
+  threads, where the top's and the ECO top's mutant checks take most of
+  the time.
 
 - Release 1.0 was signed off on the build folder of runs closure-6 and
   closure-7, whose stages ran from committed files with their inputs
