@@ -202,6 +202,12 @@ where the top alone read +3.1 ps), no endpoint untimed, every driver
 annotated (``FLAT PASS`` at both corners, 597 s and 866 s, 6.6 GB). The
 top was not signed off on it.
 
+.. image:: closure-8-top.png
+   :alt: the top after the third round's first form with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue
+
+The picture (``scripts/gds_image.py`` on that final GDS and DEF): 24
+macros, 95 M7 channels, 634 straps.
+
 The round's second form (commit 2b634da) keeps 30 ps of slew margin and
 sizes a logic driver up, keeps 15 ps of hold on paths from an input port
 and 6 ps elsewhere (15 ps everywhere took 1,130 endpoints, nearly all scan
