@@ -234,10 +234,11 @@ Checks that changed
   without a clock or constraint``). On the routed shard, both hand-off SDCs
   passed (``HANDOFF SDC PASS ... every endpoint timed``), and the shift
   SDC with ``scan_en`` held at 1 again failed as it must (8,608 endpoints
-  untimed). On the routed top (the third round's first form) ``make
-  flat-timing-bad`` failed as it must on both bad inputs: the shard SPEF
-  cut in half (152,384 loaded drivers unannotated, 3,242 partly) and the
-  top's shift SDC without its output delays (756 endpoints untimed).
+  untimed). On the routed top (the third round's first form, with the
+  untimed count below) ``make flat-timing-bad`` failed as it must on both
+  bad inputs: the shard SPEF cut in half (152,384 loaded drivers
+  unannotated, 3,242 partly) and the top's shift SDC without its output
+  delays (756 endpoints untimed).
 - In ``func`` the flat check first failed on the routed top with 3
   endpoints untimed: the first stages of the reset synchronizers, which
   ``rst_n`` and ``aresetn`` reach under their one-period
@@ -254,3 +255,5 @@ Checks that changed
   checks 2,186 s and 2,547 s), the shard's flow checks in both modes (0
   untimed endpoints), early sign-off at all four levels and the floorplan
   check.
+  On clean clones of later commits it passed again, beside the top's
+  timing ECO: at 1695d68 in 2,278 s and at 2b634da in 2,688 s.

@@ -152,7 +152,8 @@ Nothing is on the pending list. What is left and the known weaknesses:
 - CI is near its aim of 20 minutes with coverage and the ECO revision's
   function checks. The CI run after commit f16d0fe passed in 1,175 s;
   `.ci/run` on a clean clone passed at commit 9b9cb39 in 46 min 36 s and
-  at commit 1695d68 in 38 min, each beside the top's layout on twelve
+  at commits 1695d68 and 2b634da in 38 and 45 min, each beside the top's
+  layout on twelve
   threads, where the top's and the ECO top's mutant checks take most of
   the time.
 
