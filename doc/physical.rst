@@ -305,11 +305,17 @@ eco3 (top)                third round of the timing ECO (``flow/eco_round3.tcl``
                           each net with a pin over 290 ps at SS a BUFx4f beside its driver when
                           that is a scan flop (for the loads farther than 20 um) or beside its
                           port (for every load), or the driver's next drive strength when it is
-                          another logic cell, and a delay buffer at each endpoint under 15 ps
-                          of hold at FF in either mode that keeps 35 ps of setup at SS; only the
-                          new and resized cells placed, and every signal net routed again from
-                          its guides, as in the first round (routed among the others' wires,
-                          21 nets read 659 markers after one pass, run closure-8)
+                          another logic cell; a BUFx4f beside every AXI input whose loads all
+                          lie farther than 20 um; and a delay buffer at each endpoint under
+                          15 ps (paths from an input port) or 6 ps (other paths) of hold at FF
+                          in either mode that keeps 35 ps of setup at SS; only the new and
+                          resized cells placed, and every signal net routed again from its
+                          guides, as in the first round (routed among the others' wires, 21
+                          nets read 659 markers after one pass, run closure-8)
+eco4 (top)                fourth round of the timing ECO (``flow/eco_round2.tcl`` with
+                          ``FRD_ECO_SWAP_FROM=eco3``): the second round's Vt swaps, with its
+                          margins, on the third round's routed database and extraction, for
+                          what the third round's full reroute moved; no route
 final                     database, DEF and netlists, extraction for the record
 gds                       KLayout stream of the final DEF with the cells' GDS (and the shard's at
                           the top)

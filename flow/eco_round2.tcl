@@ -33,6 +33,23 @@ if {$level ne "frd_top"} { error "eco2: the second round is the top's" }
 set ::eco2_mode swaps
 set margins [dict create setup 10.0 hold 8.0 slew 305.0 spare 25.0]
 
+# The same swaps close the top's timing ECO as its fourth round, on the third round's routed
+# database (eco3.odb to eco4.odb, FRD_ECO_SWAP_FROM=eco3 FRD_ECO_SWAP_NAME=eco4). The third round
+# routes every signal net again, and each full reroute has moved slack by up to 15 ps (run
+# closure-8: an AXI input path from +8 to -2.5 ps of hold at FF, a port's first buffer from under
+# 310 to 320.5 ps of slew), so its last few misses get the swaps that need no route.
+set swap_from [expr {[info exists ::env(FRD_ECO_SWAP_FROM)] ? $::env(FRD_ECO_SWAP_FROM) : "eco"}]
+set swap_name [expr {[info exists ::env(FRD_ECO_SWAP_NAME)] ? $::env(FRD_ECO_SWAP_NAME) : "eco2"}]
+set swap_rounds [dict create eco2 second eco4 fourth]
+if {![dict exists $swap_rounds $swap_name] || ($swap_name eq "eco4" && $swap_from ne "eco3")
+    || ($swap_name eq "eco2" && $swap_from ne "eco")} {
+    error "eco_round2: no swap round $swap_from to $swap_name"
+}
+# The database of the round before and its extraction
+set swap_db $out/$swap_from.odb
+set swap_spef $out/$swap_from/$swap_from.spef
+if {$::eco2_mode ne "swaps" && $swap_name ne "eco2"} { error "eco_round2: the fourth round makes swaps only" }
+
 # Swap steps, each in a session of its own (FRD_ECO2_STEP)
 proc flavour {name} {
     if {[regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt]} { return $vt }
@@ -116,14 +133,14 @@ proc try_slower_driver {inst_name} {
 }
 
 if {[info exists ::env(FRD_ECO2_STEP)]} {
-    set round2 [file normalize $out/eco2]
+    set round2 [file normalize $out/$swap_name]
     switch $::env(FRD_ECO2_STEP) {
         swap_clock {
             # At SS first, then at FF with the SS swaps in; the FF session admits a swap only if
             # the SS arrival that the SS session wrote, plus the FF change scaled by the ratio of
             # the two corners' mean arrivals, stays in the band too.
             set corner $::env(FRD_CORNER)
-            open_session $corner func $out/eco.odb $eco/eco.spef
+            open_session $corner func $swap_db $swap_spef
             foreach file $::env(FRD_ECO_EDITS) { source $file }
             set ::eco_record [open $round2/swap_clock_$corner.tcl w]
             set slew_limit 0.0
@@ -191,7 +208,7 @@ if {[info exists ::env(FRD_ECO2_STEP)]} {
             }
         }
         swap_slow {
-            open_session slow func $out/eco.odb $eco/eco.spef
+            open_session slow func $swap_db $swap_spef
             foreach file $::env(FRD_ECO_EDITS) { source $file }
             set ::eco_record [open $round2/swap_slow.tcl w]
             # Setup: the longest stages of paths under the margin to SLVT, a quarter off each
@@ -247,7 +264,7 @@ if {[info exists ::env(FRD_ECO2_STEP)]} {
             # Hold: the longest stage of each path under the margin goes one flavour slower, if every
             # path through it keeps the spare setup slack at SS
             set mode $::env(FRD_MODE)
-            open_session fast $mode $out/eco.odb $eco/eco.spef
+            open_session fast $mode $swap_db $swap_spef
             foreach file $::env(FRD_ECO_EDITS) { source $file }
             source $round2/cell_spare.tcl
             set ::eco_record [open $round2/swap_fast_$mode.tcl w]
@@ -279,7 +296,7 @@ if {[info exists ::env(FRD_ECO2_STEP)]} {
 }
 
 set started [clock seconds]
-set round2 [file normalize $out/eco2]
+set round2 [file normalize $out/$swap_name]
 set times {}
 proc round_session {name folder settings} {
     global times round2
@@ -319,7 +336,7 @@ if {$::eco2_mode eq "swaps"} {
     set edit_files [concat $clock_files [list $round2/swap_slow.tcl $round2/swap_fast_func.tcl $round2/swap_fast_shift.tcl]]
     # Swaps keep footprints, places and wires: the database takes them as they are
     set begin [clock seconds]
-    open_session slow func $out/eco.odb
+    open_session slow func $swap_db
     set swapped 0
     foreach file $edit_files {
         set channel [open $file]
@@ -327,7 +344,7 @@ if {$::eco2_mode eq "swaps"} {
         close $channel
         source $file
     }
-    write_db $out/eco2.odb
+    write_db $out/$swap_name.odb
     set counts [dict create added 0 swapped $swapped resized 0 moved 0 removed 0 nets 0 markers 0 attempts 0]
     lappend times write [expr {[clock seconds] - $begin}]
 } else {
@@ -378,12 +395,12 @@ lappend times route [expr {[clock seconds] - $begin}]
 }
 
 # The result on its own extraction
-round_session extract_eco2 . [list FRD_ECO_STEP extract FRD_ECO_DB $out/eco2.odb FRD_ECO_SPEF $round2/eco2.spef]
-round_session after_slow_func . [list FRD_ECO_STEP measure FRD_CORNER slow FRD_MODE func FRD_ECO_DB $out/eco2.odb \
-    FRD_ECO_SPEF $round2/eco2.spef FRD_ECO_REPORT eco2_after_slow_func]
+round_session extract_$swap_name . [list FRD_ECO_STEP extract FRD_ECO_DB $out/$swap_name.odb FRD_ECO_SPEF $round2/$swap_name.spef]
+round_session after_slow_func . [list FRD_ECO_STEP measure FRD_CORNER slow FRD_MODE func FRD_ECO_DB $out/$swap_name.odb \
+    FRD_ECO_SPEF $round2/$swap_name.spef FRD_ECO_REPORT ${swap_name}_after_slow_func]
 foreach mode {func shift} {
-    round_session after_fast_$mode . [list FRD_ECO_STEP measure FRD_CORNER fast FRD_MODE $mode FRD_ECO_DB $out/eco2.odb \
-        FRD_ECO_SPEF $round2/eco2.spef FRD_ECO_REPORT eco2_after_fast_$mode]
+    round_session after_fast_$mode . [list FRD_ECO_STEP measure FRD_CORNER fast FRD_MODE $mode FRD_ECO_DB $out/$swap_name.odb \
+        FRD_ECO_SPEF $round2/$swap_name.spef FRD_ECO_REPORT ${swap_name}_after_fast_$mode]
 }
 
 # Report
@@ -395,8 +412,8 @@ proc summary {name key} {
     regexp "(?n)^$key (\\S+)" $text -> value
     return $value
 }
-set report [open $out/reports/eco2.rpt w]
-puts $report "Timing ECO of $level, second round, eco.odb to eco2.odb"
+set report [open $out/reports/$swap_name.rpt w]
+puts $report "Timing ECO of $level, [dict get $swap_rounds $swap_name] round, $swap_from.odb to $swap_name.odb"
 puts $report ""
 puts $report [format "%-34s %8s" "cells" "count"]
 foreach {label key} {"router runs" attempts "added (hold buffers)" added "Vt swapped" swapped "resized" resized "moved" moved "removed" removed "nets routed again" nets "router markers at the end" markers} {
@@ -414,7 +431,7 @@ if {$::eco2_mode eq "swaps"} {
 puts $report ""
 puts $report [format "%-34s %8s %8s" "slack (ps), extracted" before after]
 foreach {label name key} {"setup, SS, func" slow_func wns "hold, SS, func" slow_func hold_wns "hold, FF, func" fast_func hold_wns "hold, FF, shift" fast_shift hold_wns "pins over the slew limit, SS" slow_func slew_pins} {
-    puts $report [format "%-34s %8s %8s" $label [summary eco_after_$name $key] [summary eco2_after_$name $key]]
+    puts $report [format "%-34s %8s %8s" $label [summary ${swap_from}_after_$name $key] [summary ${swap_name}_after_$name $key]]
 }
 puts $report ""
 puts $report [format "%-34s %8s" "session" "seconds"]
@@ -423,7 +440,7 @@ foreach {name seconds} $times {
 }
 puts $report [format "%-34s %8d" "whole stage" [expr {[clock seconds] - $started}]]
 close $report
-puts [read [open $out/reports/eco2.rpt]]
+puts [read [open $out/reports/$swap_name.rpt]]
 if {[dict get $counts markers]} {
-    error "eco2: [dict get $counts markers] router markers left, see $out/reports/eco2.drc.rpt"
+    error "$swap_name: [dict get $counts markers] router markers left, see $out/reports/$swap_name.drc.rpt"
 }

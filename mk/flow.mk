@@ -19,7 +19,7 @@ COMMON = flow/common.tcl
 
 .PHONY: synth-shard floorplan-shard pdn-shard scan-shard global-place-shard place-shard views-shard
 .PHONY: cts-shard route-shard eco-timing-shard finish-shard gds-shard shard
-.PHONY: cts-top route-top eco-timing-top eco2-timing-top eco3-timing-top finish-top gds-top views-top top handoff
+.PHONY: cts-top route-top eco-timing-top eco2-timing-top eco3-timing-top eco4-timing-top finish-top gds-top views-top top handoff
 .PHONY: synth-top floorplan-top pdn-top scan-top global-place-top place-top
 .PHONY: ci-flow ci-early ci-floorplan
 
@@ -123,9 +123,16 @@ eco3-timing-top: eco2-timing-top
 	FRD_SCRIPT=flow/eco_round3.tcl FRD_PRODUCT=$(TOP)/eco3.odb $(TOP_STAGE) frd_top eco3 $(TOP)/eco2.stamp $(ECO_STAGE_FILES) \
 	    flow/eco_round3.tcl constraints/frd_top_func.sdc constraints/frd_top_shift.sdc
 
-finish-top: eco3-timing-top
-	FRD_SCRIPT=flow/finish.tcl FRD_FINISH_FROM=$(TOP)/eco3.odb FRD_PRODUCT=$(TOP)/final.odb \
-	    $(TOP_STAGE) frd_top final $(TOP)/eco3.stamp $(COMMON) flow/finish.tcl
+# Fourth round: the second round's Vt swaps on the third round's routed database, for what its
+# full reroute moved; reports/eco4.rpt
+eco4-timing-top: eco3-timing-top
+	FRD_SCRIPT=flow/eco_round2.tcl FRD_ECO_SWAP_FROM=eco3 FRD_ECO_SWAP_NAME=eco4 FRD_PRODUCT=$(TOP)/eco4.odb \
+	    $(TOP_STAGE) frd_top eco4 $(TOP)/eco3.stamp $(ECO_STAGE_FILES) flow/eco_round2.tcl \
+	    constraints/frd_top_func.sdc constraints/frd_top_shift.sdc
+
+finish-top: eco4-timing-top
+	FRD_SCRIPT=flow/finish.tcl FRD_FINISH_FROM=$(TOP)/eco4.odb FRD_PRODUCT=$(TOP)/final.odb \
+	    $(TOP_STAGE) frd_top final $(TOP)/eco4.stamp $(COMMON) flow/finish.tcl
 
 gds-top: finish-top gds-shard
 	FRD_COMMAND="scripts/write_gds.sh frd_top" FRD_PRODUCT=$(TOP)/final.gds \

@@ -58,7 +58,7 @@ shards' run standing in another folder (run record *closure-7: the top's port
 register clocks on the routed extraction, and the release run*, section
 make release). `make handoff` built every view of both revisions on it.
 
-The top's timing ECO runs on its routed database in three rounds: the
+The top's timing ECO runs on its routed database in four rounds: the
 first keeps margins of 14 ps (setup) and 13 ps (hold) against the moves of
 its full reroute, balances the port registers' clock leaves and splits
 clock leaves and long nets by place; the second measures the first's
@@ -66,9 +66,12 @@ routed extraction and makes only Vt swaps, which keep every footprint and
 wire: clock leaf drivers of early port registers one flavour slower, then
 setup, slew and hold; the third adds the cells that no swap gives (a
 buffer beside a scan flop or a port whose net still has a pin over 290 ps
-at SS, a larger driver where another cell drives it, a delay buffer at an
-endpoint under 15 ps of hold at FF) and routes every net again, and on a
-database that needs none it changes nothing. The run records in runs/ give each run that decided something, closure-7,
+at SS, a larger driver where another cell drives it, a buffer beside each
+AXI input whose loads all lie beyond 20 um, a delay buffer at an endpoint
+under 15 ps of hold at FF on a path from an input port and under 6 ps on
+others) and routes every net again, and on a database that needs none it
+changes nothing; the fourth makes the second's swaps again on the third's
+routed extraction, for what its full reroute moved. The run records in runs/ give each run that decided something, closure-7,
 closure-6 and eco-functional-4 the latest.
 
 ## RTL freeze
