@@ -17,9 +17,13 @@ shards on the new build folder passed sign-off whole (`frd_shard` 28
 passed, `frd_shard-eco` 29 passed, the figures of release 1.0), and the new
 top was routed and taken through its timing ECO, whose result still
 missed hold at FF by 2.5 ps and had two pins over the slew limit; the
-ECO's third round has been changed for that and the top's layout and
-sign-off in both revisions are the next work (section Open). The figures
-below are those of release 1.0.
+ECO's third round has been changed for that, and a fourth round of Vt
+swaps now follows it. Run closure-9 built every level again on a new
+machine: the shard and both ECO rounds before the third repeated
+closure-8's figures exactly, and the shard passed sign-off again (29
+passed); the top's third round in its new form was routing at the end of
+that record, and the top's layout and sign-off in both revisions are the
+next work (section Open). The figures below are those of release 1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -134,12 +138,20 @@ Nothing is on the pending list. What is left and the known weaknesses:
   closure-8 its timing ECO's third round, in its first form, left hold
   at FF at -2.5 ps (`u_axi_slave/request_addr[10]`, moved by its full
   reroute from +31.1 ps) and two pins over the slew limit at SS (326.4 and
-  320.5 ps); the second form (commit 2b634da, wider margins and a buffer
-  at every far AXI input) was started on the second round's database.
-  After the top's layout, `make signoff-top eco-signoff-top
-  SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, then
-  `make release`, run both revisions again (the shards' runs of closure-8
-  stand in `build/signoff`).
+  320.5 ps). The second form (commit 2b634da, wider margins and a buffer
+  at every far AXI input) and the fourth round of swaps (commit 4942737)
+  were running in run closure-9, whose build folder also holds both
+  shards' sign-off runs. After the top's layout, `make signoff-top
+  eco-signoff-top SIGNOFF_FLAGS=--record` with `make checks eco-checks
+  eco-count`, then `make release`, run both revisions again.
+- Every round of the top's timing ECO that adds cells routes every signal
+  net again (about 80 to 115 minutes on twelve threads). The router run
+  on a routed database with only the changed nets unrouted made markers
+  between untouched wires; on the routed shard with no edit at all it
+  assigned tracks to every net as on an unrouted block, read 126 markers
+  by 30% of its first pass and stopped with DRT-1231 at a pin whose net
+  kept its wires (run closure-9), so no faster form of the route is in
+  use.
 - The shard's `rtl` check failed once in run closure-8 (322 RTL registers
   without a partner, 4,707 next states reported different), in a run of
   3 h 36 min beside the top's layout with memory nearly exhausted, and
