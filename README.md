@@ -75,8 +75,9 @@ AXI input whose loads all lie beyond 20 um, a delay buffer at an endpoint
 under 15 ps of hold at FF on a path from an input port and under 6 ps on
 others) and routes every net again, and on a database that needs none it
 changes nothing; the fourth makes the second's swaps again on the third's
-routed extraction, for what its full reroute moved. The run records in runs/ give each run that decided something, closure-7,
-closure-6 and eco-functional-4 the latest.
+routed extraction, for what its full reroute moved. The run records in
+runs/ give each run that decided something, closure-9, closure-8 and
+closure-7 the latest.
 
 ## RTL freeze
 
