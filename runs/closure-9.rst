@@ -116,3 +116,17 @@ footprint and wire, so the round needs no route, and its own extraction
 and timing sessions give its figures. ``make top`` started before that commit was stopped once
 the third round had written its database, and started again to run the
 fourth round and the stages after it.
+
+Result of the third and fourth rounds
+-------------------------------------
+
+The third round's full reroute ended at 0 markers (25,686, 5,856, 4,639,
+234, 14, 1, 0) and the stage at 12:01. From its own extraction
+(``reports/eco3.rpt``): setup at SS +45.2 to +47.3 ps, hold at SS +32.1
+ps, hold at FF +10.9 ps in ``func`` (from -2.4) and +10.9 ps in
+``shift`` (from +3.1), and no pin over the slew limit (from 8). The
+fourth round (``reports/eco4.rpt``) swapped 3 clock leaf drivers one
+flavour slower and left every figure as it was; ``make top`` then wrote
+the final database, GDS and views (rc 0 at 12:12). ``make
+eco-signoff-shard``: SIGNOFF PASS frd_shard-eco, 30 passed. The top's
+sign-off in both revisions is the next run.

@@ -51,3 +51,4 @@ closure-8,frd_top,eco round 3 (first form),46.8,0,-2.5,0,0,,,1695d68: 8 slew and
 closure-9,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,new machine: make shard from an empty build folder at 1e9f205 (eight threads) in 73 min (detailed route 48 min 53 s); timing ECO without edit; make signoff-shard SIGNOFF_JOBS=3 beside the top: SIGNOFF PASS (29 passed; rtl 6 of 6 in 3010 s); closure-8's figures; not recorded again
 closure-9,frd_top,eco round 2,45.2,0,-2.4,0,0,,,make top TOP_THREADS=12 from the same empty folder: placement; tree and route as closure-8 (24876/5666/4889/179/7/2/2/0 markers in 1 h 12 min); round 1: 3895 added; 38042 nets routed again in 4861 s; round 2 on the script of 4942737: the same 4 swaps; round 3 (second form: 85 slew and 85 hold edits) routing at the record
 closure-9,frd_shard,probe (router),,,,,,,,session-form detailed route on the routed shard with no edit (two threads): tracks assigned to every net as on an unrouted block; 126 markers by 30% of the first pass; stopped with DRT-1231 at a pin whose net kept its wires after 18 min 34 s
+closure-9,frd_top,eco round 4,47.3,0,10.9,0,0,,,round 3 second form (2b634da): every net routed again to 0 markers; SS setup +47.3 ps; FF hold +10.9 ps in func and shift; 0 slew pins; round 4: 3 clock leaf drivers slower; final; GDS and views written; not yet signed off
