@@ -223,17 +223,17 @@ Resets
 Both resets are asynchronous at the pins and are synchronized to their own
 clock by two registers. Each must be held low for at least 16 ``clk``
 cycles with the clocks running (*Easel-FRD plan*, section Minimum reset
-length). The parsers and the workers share the core reset. Edge A is the
-first rising edge of the reset's clock that samples the pin high
-(*Easel-FRD interface*, section Resets).
+length). The parsers and the workers share the core reset. Edges R and A
+are the first rising edges of the reset's clock that sample the pin low
+and high (*Easel-FRD interface*, section Resets).
 
 =====  ===============  ==========  ===========  ==============================  ======================
 Reset  Pin              Clock       Minimum      Outputs quiet                   Inputs taken
 =====  ===============  ==========  ===========  ==============================  ======================
-core   ``rst_n``,       ``clk``     16 ``clk``   from the fourth ``clk`` edge    from edge A+2
-       west, M6                     cycles       after the pin is sampled low
-AXI    ``aresetn``,     ``aclk``    16 ``clk``   from the fourth ``aclk`` edge   from ``aclk`` edge A+2
-       north                        cycles       after the pin is sampled low
+core   ``rst_n``,       ``clk``     16 ``clk``   ``ingN_ready`` from edge R+3,   from edge A+2
+       west, M6                     cycles       the others from edge R+4
+AXI    ``aresetn``,     ``aclk``    16 ``clk``   from ``aclk`` edge R+3          from ``aclk`` edge A+2
+       north                        cycles
 =====  ===============  ==========  ===========  ==============================  ======================
 
 In ``func`` ``rst_n`` reaches only the first stages of its two

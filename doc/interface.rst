@@ -310,31 +310,39 @@ block on clock edges. Each must be held low for at least 16 ``clk``
 cycles, with the clocks running. The plan derives this length.
 
 Let R be the first rising edge of ``clk`` that samples ``rst_n`` low, and
-A the first that samples it high. The top's own registers are in reset
-from edge R+2 up to and including edge A+1, and the shards, which register
-the reset once more, from R+3 up to and including A+2. Every pin input
-passes a top register first, so inputs sampled at edge A+2 or later are
-taken: a credit or completion sampled at A+1 or earlier is ignored, and
-``ingN_ready`` rises after edge A+2, so a port can take its first request
-at edge A+3. For ``aresetn`` the same holds
-on ``aclk`` edges, counted from the first ``aclk`` edge that samples it
-low or high. Outputs are quiet (no ready, no valid) from the fourth edge
-of their clock after the reset pin is sampled low, with one exception:
-with ``test_mode`` low, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low
-from the fall of ``aresetn`` for as long as it is low, as AXI requires.
-``dspN_req`` is unknown until the port's first dispatch. With ``test_mode`` high the
-synchronizers are bypassed, so each domain is in reset at every edge of its
-clock that samples its reset pin low.
+A the first that samples it high. The core reset is asserted one edge
+after its synchronizer sees it and released with it, so the top's own
+registers are in reset from edge R+3 up to and including edge A+1, and
+the shards, which register the reset once more, from R+4 up to and
+including A+2. ``ingN_ready`` is low at every edge from R+3 until it
+rises after edge A+2, so a port takes no request from R+3 and can take its
+first one at edge A+3. A request taken at R+2 or earlier that is still in
+the port's buffer at R+3 is dropped. Every pin input passes a top register
+first, so inputs sampled at edge A+2 or later are taken: a credit or
+completion sampled at A+1 or earlier is ignored. The other outputs of the
+core domain are quiet (no valid) from edge R+4.
+
+For ``aresetn``, counted in ``aclk`` edges from the first ``aclk`` edge
+that samples it low (R) or high (A), the slave's registers are in reset
+from R+2 up to and including A+1, and its outputs other than the response
+valids are quiet from R+3. With ``test_mode`` low, ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low from the fall of ``aresetn`` for as long as it is
+low, as AXI requires. ``dspN_req`` is unknown until the port's first
+dispatch. With ``test_mode`` high the synchronizers are bypassed, so each
+domain is in reset at every edge of its clock that samples its reset pin
+low.
 
 The AXI slave sees the core reset through a synchronizer of its own, whose
 first register runs on ``clk`` and second on ``aclk``, so it learns of the
 reset at the first ``aclk`` edge after R. A ready that it raised before
-then is withdrawn, and it raises none until the core is out of reset. A
-transfer can therefore still be taken at edge R+2 when that edge is an
-``aclk`` edge, because its ready was raised at R, and no transfer is taken
-from edge R+3 until the core is out of reset. The first transfer after the
-reset can be taken at the third ``aclk`` edge after A. This synchronizer
-is not bypassed in test mode.
+then is withdrawn, and it raises none until the core is out of reset.
+``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are therefore
+low at every ``aclk`` edge from ``clk`` edge R+3 until the core is out of
+reset. A transfer can still be taken at edge R+2 when that edge is an
+``aclk`` edge, one edge before the core's registers enter reset, and it
+ends as during a core reset. The first transfer after the reset can be
+taken at the third ``aclk`` edge after A. This synchronizer is not
+bypassed in test mode.
 
 ================================  ===============================================
 Event                             Outcome

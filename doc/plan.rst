@@ -469,7 +469,11 @@ Resets
 ``rst_n`` resets the core domain and ``aresetn`` the AXI domain. Each
 passes through a two-register synchronizer (``frd_reset_sync``) in its own
 clock. Both assertion and release are therefore synchronous inside the
-block. The AXI slave's view of ``rst_n`` has its own synchronizer
+block. The core reset is asserted one ``clk`` edge after its synchronizer
+sees it and released with it. That edge lets the AXI slave, which learns
+of the core reset only on ``aclk``, withdraw its readies before the
+configuration block enters reset, and lets each ingress port clear its
+registered ready from the synchronizer output one edge ahead of the reset. The AXI slave's view of ``rst_n`` has its own synchronizer
 (``frd_sync2_related``, second register on ``aclk``) without the
 test-mode bypass, because the slave's readies are gated with it and
 ``rst_n`` would otherwise reach them as a path from pin to pin. The slave's
@@ -519,11 +523,12 @@ Step                                               ``rst_n``     ``aresetn``
 =================================================  ============  ===========
 phase until a sampling edge                        1             2
 two synchronizer registers                         2             4
+core reset asserted one edge later                 1
 edge that resets the top's registers               1             2
 shard's own reset register (beside the next step)  (1)
 other domain sees the cleared level                2 and 120 ps  1
 core sees the slave's request low                  1
-worst case, whole cycles                           8             9
+worst case, whole cycles                           9             9
 =================================================  ============  ===========
 
 For a core reset the slave's own synchronizer sees the reset at the

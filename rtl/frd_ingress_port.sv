@@ -5,12 +5,13 @@
 // numbers in arrival order. The allocator may take either of the two oldest
 // entries, the second only when it goes to another shard than the first, so the
 // order towards one shard is kept. ready comes from a register and is high
-// whenever a slot is free for the next cycle.
+// whenever a slot is free for the next cycle, and falls one edge ahead of the reset.
 module frd_ingress_port
   import frd_pkg::*;
 (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  rst_ahead,
   input  logic                  scan_en,
 
   input  logic                  ing_valid,
@@ -135,7 +136,7 @@ module frd_ingress_port
     end else begin
       count <= next_count;
       slot_busy <= (slot_busy & ~slot_release) | slot_write;
-      ready_q <= (next_count != 3'(DEPTH));
+      ready_q <= (next_count != 3'(DEPTH)) & !rst_ahead;
       first_valid_q <= (next_count != 3'd0);
       second_valid_q <= (next_count[2] | next_count[1]) & (next_order_shard[1] != next_order_shard[0]);
       accepted_q <= take;

@@ -84,21 +84,29 @@ module frd_top
 
   // Resets
   logic core_rst;
+  logic core_rst_ahead;
   logic axi_rst;
   logic shard_rst_n;
 
-  frd_reset_sync u_core_reset (
+  // The core reset is asserted one clk edge after its synchronizer sees it. That edge gives the
+  // AXI slave, which sees the reset on aclk, and the ingress readies time to fall before the logic
+  // behind them enters reset.
+  frd_reset_sync #(
+    .LATE(1'b1)
+  ) u_core_reset (
     .clk        (clk),
     .rst_n_async(rst_n),
     .test_mode  (test_mode),
-    .rst        (core_rst)
+    .rst        (core_rst),
+    .rst_ahead  (core_rst_ahead)
   );
 
   frd_reset_sync u_axi_reset (
     .clk        (aclk),
     .rst_n_async(aresetn),
     .test_mode  (test_mode),
-    .rst        (axi_rst)
+    .rst        (axi_rst),
+    .rst_ahead  ()
   );
 
   assign shard_rst_n = ~core_rst;
@@ -140,6 +148,7 @@ module frd_top
   frd_ingress_port u_ingress0 (
     .clk          (clk),
     .rst          (core_rst),
+    .rst_ahead    (core_rst_ahead),
     .scan_en      (scan_en),
     .ing_valid    (ing_valid[0]),
     .ing_ready    (ing_ready[0]),
@@ -158,6 +167,7 @@ module frd_top
   frd_ingress_port u_ingress1 (
     .clk          (clk),
     .rst          (core_rst),
+    .rst_ahead    (core_rst_ahead),
     .scan_en      (scan_en),
     .ing_valid    (ing_valid[1]),
     .ing_ready    (ing_ready[1]),
@@ -176,6 +186,7 @@ module frd_top
   frd_ingress_port u_ingress2 (
     .clk          (clk),
     .rst          (core_rst),
+    .rst_ahead    (core_rst_ahead),
     .scan_en      (scan_en),
     .ing_valid    (ing_valid[2]),
     .ing_ready    (ing_ready[2]),
@@ -194,6 +205,7 @@ module frd_top
   frd_ingress_port u_ingress3 (
     .clk          (clk),
     .rst          (core_rst),
+    .rst_ahead    (core_rst_ahead),
     .scan_en      (scan_en),
     .ing_valid    (ing_valid[3]),
     .ing_ready    (ing_ready[3]),
