@@ -230,7 +230,7 @@ and high (*Easel-FRD interface*, section Resets).
 =====  ===============  ==========  ===========  ==============================  ======================
 Reset  Pin              Clock       Minimum      Outputs quiet                   Inputs taken
 =====  ===============  ==========  ===========  ==============================  ======================
-core   ``rst_n``,       ``clk``     16 ``clk``   ``ingN_ready`` from edge R+3,   from edge A+2
+core   ``rst_n``,       ``clk``     16 ``clk``   ``ingN_ready`` from edge R+2,   from edge A+2
        west, M6                     cycles       the others from edge R+4
 AXI    ``aresetn``,     ``aclk``    16 ``clk``   from ``aclk`` edge R+3          from ``aclk`` edge A+2
        north                        cycles

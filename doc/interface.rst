@@ -160,8 +160,9 @@ Port               Dir   Width  Function
 =================  ====  =====  ===============================================
 
 A request is taken at a rising edge of ``clk`` where ``ingN_valid`` and
-``ingN_ready`` are both high. ``ingN_ready`` comes from a register and
-does not depend on ``ingN_valid`` in the same cycle. Each port buffers up
+``ingN_ready`` are both high. ``ingN_ready`` comes from registers (the
+port's own and the core reset synchronizer's) and does not depend on
+``ingN_valid`` in the same cycle. Each port buffers up
 to four requests. ``ingN_valid`` may fall without a handshake.
 
 A shard takes no request while its input FIFO is full. The FIFO fills
@@ -314,10 +315,11 @@ A the first that samples it high. The core reset is asserted one edge
 after its synchronizer sees it and released with it, so the top's own
 registers are in reset from edge R+3 up to and including edge A+1, and
 the shards, which register the reset once more, from R+4 up to and
-including A+2. ``ingN_ready`` is low at every edge from R+3 until it
-rises after edge A+2, so a port takes no request from R+3 and can take its
-first one at edge A+3. A request taken at R+2 or earlier that is still in
-the port's buffer at R+3 is dropped. Every pin input passes a top register
+including A+2. ``ingN_ready`` falls with the synchronizer output and is
+low at every edge from R+2 until it rises after edge A+2, so a port takes
+no request from R+2 and can take its first one at edge A+3. A request
+taken at R+1 or earlier that is still in the port's buffer at R+3 is
+dropped. Every pin input passes a top register
 first, so inputs sampled at edge A+2 or later are taken: a credit or
 completion sampled at A+1 or earlier is ignored. The other outputs of the
 core domain are quiet (no valid) from edge R+4.

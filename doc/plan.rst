@@ -302,7 +302,7 @@ Ingress
 ~~~~~~~
 
 Each ingress port has a 4-entry buffer, and ``ingN_ready`` comes from a
-flop. The node hash is computed as a request is taken and stored with it.
+flop, gated only with the core reset synchronizer's output. The node hash is computed as a request is taken and stored with it.
 Each port may offer either of its two oldest requests to the allocator,
 but the second only when the two go to different shards. Because requests
 of one node always go to one shard, this keeps the order within a node
@@ -472,8 +472,8 @@ clock. Both assertion and release are therefore synchronous inside the
 block. The core reset is asserted one ``clk`` edge after its synchronizer
 sees it and released with it. That edge lets the AXI slave, which learns
 of the core reset only on ``aclk``, withdraw its readies before the
-configuration block enters reset, and lets each ingress port clear its
-registered ready from the synchronizer output one edge ahead of the reset. The AXI slave's view of ``rst_n`` has its own synchronizer
+configuration block enters reset. The ingress readies fall with the
+synchronizer output, one edge before the ports' buffers enter reset. The AXI slave's view of ``rst_n`` has its own synchronizer
 (``frd_sync2_related``, second register on ``aclk``) without the
 test-mode bypass, because the slave's readies are gated with it and
 ``rst_n`` would otherwise reach them as a path from pin to pin. The slave's

@@ -5,7 +5,7 @@
 // numbers in arrival order. The allocator may take either of the two oldest
 // entries, the second only when it goes to another shard than the first, so the
 // order towards one shard is kept. ready comes from a register and is high
-// whenever a slot is free for the next cycle, and falls one edge ahead of the reset.
+// whenever a slot is free for the next cycle.
 module frd_ingress_port
   import frd_pkg::*;
 (
@@ -53,7 +53,7 @@ module frd_ingress_port
   logic                             removing;
   logic [SHARD_BITS-1:0]            arrival_shard;
 
-  assign take = ing_valid & ready_q;
+  assign take = ing_valid & ing_ready;
   assign removing = take_first | take_second;
   assign arrival_shard = node_shard(desc_node(ing_desc));
 
@@ -136,14 +136,15 @@ module frd_ingress_port
     end else begin
       count <= next_count;
       slot_busy <= (slot_busy & ~slot_release) | slot_write;
-      ready_q <= (next_count != 3'(DEPTH)) & !rst_ahead;
+      ready_q <= (next_count != 3'(DEPTH));
       first_valid_q <= (next_count != 3'd0);
       second_valid_q <= (next_count[2] | next_count[1]) & (next_order_shard[1] != next_order_shard[0]);
       accepted_q <= take;
     end
   end
 
-  assign ing_ready = ready_q;
+  // No request is taken once the synchronizer has seen the reset, an edge before the buffer enters it
+  assign ing_ready = ready_q & !rst_ahead;
   assign accepted = accepted_q;
   assign holds_request = (count != 3'd0);
 

@@ -2,7 +2,8 @@
 //
 // With LATE set, the reset is asserted one edge after the synchronizer has seen it and released
 // with it. rst_ahead is high from the edge before the first one at which rst is, so that a port can
-// drop its registered ready before the logic behind it enters reset. It has no test-mode bypass.
+// drop its ready before the logic behind it enters reset. It has no test-mode bypass, which would
+// make a path from the reset pin to the ready.
 module frd_reset_sync #(
   parameter bit LATE = 1'b0
 ) (
