@@ -64,7 +64,7 @@
       "+test=registers",
       "+test=core_reset,slave_core_reset",
       "+test=axi_reset,axi_reset_responses",
-      "+test=both_resets",
+      "+test=both_resets,reset_handshakes",
       "+test=stamp_wrap",
       "+test=model_traces"
     ]

@@ -332,7 +332,10 @@ valids are quiet from R+3. With ``test_mode`` low, ``s_axi_bvalid`` and
 low, as AXI requires. ``dspN_req`` is unknown until the port's first
 dispatch. With ``test_mode`` high the synchronizers are bypassed, so each
 domain is in reset at every edge of its clock that samples its reset pin
-low.
+low. ``ingN_ready`` still falls with the synchronizer output, because a
+path from ``rst_n`` to it would run from pin to pin, so in that mode it is
+low from edge R+1 up to and including A+1, and a request taken at R is
+dropped.
 
 The AXI slave sees the core reset through a synchronizer of its own, whose
 first register runs on ``clk`` and second on ``aclk``, so it learns of the

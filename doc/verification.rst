@@ -101,9 +101,9 @@ completed once the sources stop, within
 a bound
 ``ingN_ready`` does not change between    Ingress ports
 the falling and the rising edge
-no ingress ready and no dispatch from     Resets
-the fourth edge after ``rst_n`` is
-sampled low up to edge A+2
+no ingress ready from edge R+2 and no    Resets
+dispatch from edge R+4 of a core reset,
+each up to edge A+2
 AXI handshakes: one transfer at a time,   AXI4-Lite slave
 the next taken after the last response,
 ``awready`` equal to ``wready``,
@@ -118,9 +118,10 @@ edge R+3 of a core reset up to the third
 ``s_axi_rvalid`` and ``s_axi_bvalid``     Resets
 low 5 ps after ``aresetn`` falls and at
 every ``aclk`` edge that samples it low
-with ``test_mode`` high, both quiet       Top-level ports (``test_mode``)
-windows above start two edges earlier
-and end at edge A
+with ``test_mode`` high, the quiet       Top-level ports (``test_mode``),
+windows above start two edges earlier    Resets
+and end at edge A, the ingress readies'
+from R+1 to A+1
 ========================================  ===================================
 
 With ``test_mode`` high the reset pins bypass the two synchronizer
@@ -371,9 +372,10 @@ Run                       What it checks
                           read and of a write of shard 3 ``CTRL``, and the
                           access offered in each of 12 cycles of the reset.
                           An access taken before the reset ends, whose answer
-                          8 cycles after the handshake would come at or after
-                          the fourth edge after ``rst_n`` is sampled low, must
-                          end with SLVERR and zero data. One answered before
+                          8 cycles after the handshake would come at edge R+3
+                          or earlier, must keep its answer, at R+4 it may end
+                          either way, and from R+5 it must end with SLVERR
+                          and zero data. One answered before
                           the edge that samples ``rst_n`` low reads the value
                           from before the reset, one taken after the reset
                           answers OKAY with the reset value, and ``CTRL`` then
@@ -420,6 +422,18 @@ Run                       What it checks
                           read in flight; then both resets at each of 24
                           ``clk`` cycles of an AXI transfer, so on both
                           ``clk`` phases of the ``aclk`` period (L4, B8).
+``reset_handshakes``      After ``both_resets`` in its run. Every ingress
+                          port offers in every cycle and holds its valid
+                          through a core reset, eight times, with R on both
+                          ``aclk`` phases at skews of 0, 60 and 120 ps: no
+                          handshake from edge R+2 up to A+2, every ready high
+                          at A+3. A read and a write of ``ID`` and of shard 3
+                          ``CTRL`` first offered at each ``clk`` edge from R-8
+                          to R+8 at the same skews (204 transfers): none taken
+                          from R+3 until the third ``aclk`` edge after A, each
+                          answered by the edge at which its response was due
+                          as in ``core_reset``, and one offered during the
+                          reset taken at that third edge.
 ``stamp_wrap``            One worker holds a WRITE while 1,100 other requests
                           arrive at its shard, at least 1,024 of which must
                           issue, and an overlapping READ must wait for it;
@@ -497,8 +511,8 @@ replaced by a behavioural latch and AND gate, because the kit's model is
 built from primitives. ``signoff run signoff/frd_top.toml --only
 design,bench`` runs the same runs with the kit's own cells.
 
-All twelve runs together simulate about 119,000 ``clk`` cycles and take
-about 12 s on the RTL.
+All twelve runs together simulate about 131,000 ``clk`` cycles and take
+about 8 s on the RTL.
 
 Checking the checks
 -------------------
@@ -525,6 +539,9 @@ AXI slave of commit 4c225da, which took         ``slave_core_reset``,
 transfers up to edge R+5 and kept its response  ``core_reset``,
 valids high for two ``aclk`` edges into an AXI  ``axi_reset_responses``,
 reset                                           ``axi_reset``, ``both_resets``
+top of commits 09ed396 and 8a2ca8b, whose       ``reset_handshakes``,
+ingress ports took a request at edge R+2 of a   ``both_resets``
+core reset
 ==============================================  ===============================
 
 The two credit faults also trip assertions in the RTL, so their runs were

@@ -172,6 +172,13 @@ module frd_tb;
   longint axi_release_edge;
   bit reset_probe;
 
+  // First edge of a core reset, counted from R, at which the top's registers are in reset
+  localparam int CORE_RESET_LAG = 3;
+
+  // Ingress readies low from R + INGRESS_CLOSED_FROM up to A + INGRESS_CLOSED_UNTIL
+  localparam int INGRESS_CLOSED_FROM = 2;
+  localparam int INGRESS_CLOSED_UNTIL = 2;
+
   // test_mode takes the two synchronizer edges out of every reset
   function automatic int reset_lag(int edges);
     return test_mode ? edges - 2 : edges;
@@ -189,6 +196,14 @@ module frd_tb;
   function automatic string transfer_kind(bit write);
     if (write) return "write";
     return "read";
+  endfunction
+
+  // Edge of a core reset at which no ingress port may be ready
+  // With test_mode high the readies still follow the synchronizer, and the registered ready that
+  // the reset at R clears is low from R+1.
+  function automatic bit ingress_closed(longint at);
+    if (test_mode) return at >= core_fall_edge + 1 && at <= core_release_edge + 1;
+    return at >= core_fall_edge + INGRESS_CLOSED_FROM && at <= core_release_edge + INGRESS_CLOSED_UNTIL;
   endfunction
 
   // An edge named from a reference edge, such as R-2 or A+3
@@ -522,7 +537,9 @@ module frd_tb;
     for (int port = 0; port < PORTS; port++) begin
       if (checks_on && ing_ready[port] != ready_at_drive[port])
         model.fail($sformatf("ing%0d_ready changed in the cycle its valid was driven", port));
-      if (ing_ready[port] && quiet) model.fail($sformatf("ing%0d_ready high while the core is in reset", port));
+      if (ing_ready[port] && ingress_closed(cycle))
+        model.fail($sformatf("ing%0d_ready high at edge %s of a core reset", port,
+                             (cycle > core_release_edge) ? edge_from("A", cycle - core_release_edge) : edge_from("R", cycle - core_fall_edge)));
       if (ing_valid[port] && ing_ready[port] && taking && !quiet) begin
         int id = model.accept(port, ing_desc[port]);
         id_of_tag[int'(desc_tag(ing_desc[port]))] = id;
@@ -581,7 +598,7 @@ module frd_tb;
       if (s_axi_arready || s_axi_awready || s_axi_wready || s_axi_rvalid || s_axi_bvalid)
         model.fail("AXI slave active while in reset");
     end
-    if (cycle >= core_fall_edge + 3 && cycle < third_aclk_edge_after(core_release_edge)) begin
+    if (cycle >= core_fall_edge + CORE_RESET_LAG && cycle < third_aclk_edge_after(core_release_edge)) begin
       if ((s_axi_arready && s_axi_arvalid) || (s_axi_awready && s_axi_awvalid))
         model.fail($sformatf("AXI slave took a transfer at edge %s of a core reset",
                              (core_release_edge < NEVER) ? edge_from("A", cycle - core_release_edge) : edge_from("R", cycle - core_fall_edge)));
@@ -2054,9 +2071,9 @@ module frd_tb;
   endtask
 
   // CE6: a core reset in one cycle of an access to shard 3 CTRL, at a delay from the access offered,
-  // or the access offered that many cycles into the reset when the delay is negative. The core is
-  // surely in reset from the fourth edge after rst_n is sampled low, so an access whose answer
-  // would come 8 cycles after its handshake, at that edge or later, must end with SLVERR.
+  // or the access offered that many cycles into the reset when the delay is negative. An access
+  // whose answer would come 8 cycles after its handshake keeps it up to R+3, may get either at R+4
+  // and must end with SLVERR from R+5.
   task automatic access_across_core_reset(bit write, int delay);
     real offset = 0.001 * random_below(250);
     logic [31:0] data;
@@ -2093,13 +2110,13 @@ module frd_tb;
       if (response != 0 || data != (write ? 32'h0 : 32'h1))
         model.fail($sformatf("%s taken after the reset gave %h response %0d", what, data, response));
     end
-    else if (answer >= core_fall_edge + 4) begin
+    else if (answer >= core_fall_edge + 5) begin
       if (response != 2 || data != 0)
         model.fail($sformatf("%s taken %0d cycles from the edge sampling rst_n low gave %h response %0d, not SLVERR", what, taken - core_fall_edge, data, response));
     end
-    else if (answer < core_fall_edge) begin
+    else if (answer <= core_fall_edge + 3) begin
       if (response != 0 || data != 0)
-        model.fail($sformatf("%s answered before the reset gave %h response %0d", what, data, response));
+        model.fail($sformatf("%s answered at %s gave %h response %0d, not its answer", what, edge_from("R", answer - core_fall_edge), data, response));
     end
     else if (data != 0 || (response != 0 && response != 2))
       model.fail($sformatf("%s gave %h response %0d", what, data, response));
@@ -2500,6 +2517,186 @@ module frd_tb;
       transfer_with_reset(delay[0], 1, 1, delay, shard_register(7, 0), 32'h1, 32'h1);
     end
     burst(100);
+    audit(1);
+  endtask
+
+  // Handshakes around a core reset
+  bit watch_reset_ports;
+
+  // Ports at the edge just sampled, through a core reset
+  function automatic void check_ports_in_core_reset();
+    string at = (cycle > core_release_edge) ? edge_from("A", cycle - core_release_edge) : edge_from("R", cycle - core_fall_edge);
+    longint reopen = core_release_edge + reset_lag(INGRESS_CLOSED_UNTIL) + 1;
+    for (int port = 0; port < PORTS; port++) begin
+      if (ingress_closed(cycle) && ing_valid[port] && ing_ready[port])
+        model.fail($sformatf("ing%0d took a request at edge %s of a core reset", port, at));
+      if (cycle == reopen && !ing_ready[port])
+        model.fail($sformatf("ing%0d_ready low at edge %s of a core reset", port, at));
+    end
+    if (cycle[0] && cycle >= core_fall_edge + CORE_RESET_LAG && cycle < third_aclk_edge_after(core_release_edge)) begin
+      if (s_axi_arready || s_axi_awready || s_axi_wready)
+        model.fail($sformatf("AXI ready high at the aclk edge after %s of a core reset", at));
+      if ((s_axi_arvalid && s_axi_arready) || (s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready))
+        model.fail($sformatf("AXI transfer taken at the aclk edge after %s of a core reset", at));
+    end
+  endfunction
+
+  // Every ingress port offers a request at every edge from before the fall of rst_n until the ports
+  // open again
+  task automatic ingress_across_core_reset(bit fall_phase);
+    real phase = 0.001 * random_below(250);
+    use_pool_of_shards(0, SHARDS - 1, 8);
+    metadata_percent = 10;
+    page_count = 64;
+    length_limit = 16384;
+    source_limit = -1;
+    set_sources(1);
+    wait_cycles(6 + random_below(20));
+    while (cycle[0] != fall_phase) @(cycle_done);
+    reset_probe = 1;
+    fork
+      begin
+        change_resets(1, 0, 0, phase);
+        wait_cycles(15);
+        change_resets(1, 0, 1, phase);
+      end
+      do begin
+        @(cycle_done);
+        for (int port = 0; port < PORTS; port++) begin
+          if (!ing_valid[port]) model.fail($sformatf("bench: ing%0d_valid low at edge %0d of an ingress round", port, cycle));
+        end
+      end while (cycle <= core_release_edge + INGRESS_CLOSED_UNTIL);
+    join
+    reset_probe = 0;
+    drain(500);
+  endtask
+
+  // An AXI transfer whose valid the slave first samples at edge R + offset. R is an aclk edge when
+  // the offset is even. Returns the handshake edge and the edge at which the response was due,
+  // both counted from R.
+  task automatic axi_across_core_reset(bit write, bit shard, int offset, int latency, output int taken_from_fall,
+                                       output int due_from_fall, output bit kept);
+    logic [11:0] address = shard ? shard_register(3, 0) : (write ? 12'h020 : 12'h000);
+    logic [31:0] expected = shard ? 32'h1 : 32'h4652_4401;
+    real phase = 0.001 * random_below(250);
+    string what = $sformatf("%s of %h offered at %s with skew %0d ps", transfer_kind(write), address,
+                            edge_from("R", offset), int'(aclk_skew_ns * 1000.0));
+    longint offered;
+    longint fall;
+    longint taken;
+    longint due;
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+
+    wait_cycles(4);
+    offered = cycle + 8 + ((offset > 0) ? offset : 0);
+    if (!offered[0]) offered++;
+    fall = offered - offset;
+    transfer_edge = -1;
+    fork
+      begin
+        while (cycle < offered - 2) @(cycle_done);
+        if (write) start_write(address, 32'h0, 4'hF);
+        else start_read(address);
+      end
+      begin
+        while (cycle < fall - 2) @(cycle_done);
+        change_resets(1, 0, 0, phase);
+        wait_cycles(15);
+        change_resets(1, 0, 1, phase);
+      end
+    join
+    if (write) finish_write(response, aborted);
+    else finish_read(data, response, aborted);
+    if (write) data = 32'h0;
+    taken = transfer_edge;
+    due = taken + latency;
+    taken_from_fall = int'(taken - core_fall_edge);
+    due_from_fall = int'(due - core_fall_edge);
+    kept = response == 0;
+    if (write) expected = 32'h0;
+
+    // Outcome by the edge at which the response was due
+    if (aborted || taken < 0) model.fail($sformatf("%s not answered", what));
+    else if (taken >= third_aclk_edge_after(core_release_edge)) begin
+      if (taken != third_aclk_edge_after(core_release_edge))
+        model.fail($sformatf("%s taken at %s, not at the third aclk edge after A", what, edge_from("A", taken - core_release_edge)));
+      if (response != 0 || data != expected)
+        model.fail($sformatf("%s taken at %s gave %h response %0d", what, edge_from("A", taken - core_release_edge), data, response));
+    end
+    else if (taken >= core_fall_edge + CORE_RESET_LAG) begin
+      model.fail($sformatf("%s taken at %s", what, edge_from("R", taken_from_fall)));
+    end
+    else if (due <= core_fall_edge + 3) begin
+      if (response != 0 || data != expected)
+        model.fail($sformatf("%s taken at %s, due at %s, gave %h response %0d, not its answer", what,
+                             edge_from("R", taken_from_fall), edge_from("R", due_from_fall), data, response));
+    end
+    else if (due >= core_fall_edge + 5) begin
+      if (response != 2 || data != 0)
+        model.fail($sformatf("%s taken at %s, due at %s, gave %h response %0d, not SLVERR", what,
+                             edge_from("R", taken_from_fall), edge_from("R", due_from_fall), data, response));
+    end
+    else if (!(response == 0 && data == expected) && !(response == 2 && data == 0))
+      model.fail($sformatf("%s taken at %s, due at R+4, gave %h response %0d", what, edge_from("R", taken_from_fall), data, response));
+
+    // A write of 0 to shard 3 CTRL must not outlive the reset
+    wait_out_of_reset();
+    if (shard) begin
+      check_read(address, (write && taken > core_release_edge) ? 32'h0 : 32'h1);
+      set_control(3, 1);
+    end
+  endtask
+
+  task automatic test_reset_handshakes();
+    real skews [3] = '{0.0, 0.06, 0.12};
+    string target [2] = '{"top", "shard"};
+    int ingress_falls [2] = '{0, 0};
+    make_nodes(128);
+    watch_reset_ports = 1;
+    fork
+      while (watch_reset_ports) begin
+        @(cycle_done);
+        check_ports_in_core_reset();
+      end
+    join_none
+
+    // Ingress, with R on both aclk phases
+    for (int round = 0; round < 8; round++) begin
+      aclk_skew_ns = skews[round % 3];
+      ingress_across_core_reset(round[0]);
+      ingress_falls[core_fall_edge[0]]++;
+    end
+    if (ingress_falls[0] == 0 || ingress_falls[1] == 0) model.fail("bench: ingress rounds not on both aclk phases");
+    audit(1);
+
+    // AXI read and write of a top and a shard register, offered at every edge from R-8 to R+8
+    foreach (skews[index]) begin
+      int latency [4];
+      string line [4];
+      aclk_skew_ns = skews[index];
+      for (int kind = 0; kind < 4; kind++) begin
+        if (kind[0]) check_write(kind[1] ? shard_register(3, 0) : 12'h020, kind[1] ? 32'h1 : 32'h0);
+        else check_read(kind[1] ? shard_register(3, 0) : 12'h000, kind[1] ? 32'h1 : 32'h4652_4401);
+        latency[kind] = int'(answer_edge - transfer_edge);
+        line[kind] = $sformatf("- skew %0d ps, %s %s, latency %0d, taken/due/response from R-8:", int'(skews[index] * 1000.0),
+                               target[kind[1]], transfer_kind(kind[0]), latency[kind]);
+      end
+      for (int offset = -8; offset <= 8; offset++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          int taken;
+          int due;
+          bit kept;
+          axi_across_core_reset(kind[0], kind[1], offset, latency[kind], taken, due, kept);
+          line[kind] = {line[kind], $sformatf(" %0d/%0d/%s", taken, due, kept ? "ok" : "err")};
+        end
+      end
+      foreach (line[kind]) $display("%s", line[kind]);
+    end
+    aclk_skew_ns = 0.06;
+    watch_reset_ports = 0;
+    burst(60);
     audit(1);
   endtask
 
@@ -2993,6 +3190,7 @@ module frd_tb;
       "slave_core_reset": fork test_slave_core_reset(); join
       "axi_reset": fork test_axi_reset(); join
       "axi_reset_responses": fork test_axi_reset_responses(); join
+      "reset_handshakes": fork test_reset_handshakes(); join
       "both_resets": fork test_both_resets(); join
       "stamp_wrap": fork test_stamp_wrap(); join
       "model_traces": fork test_model_traces(); join
