@@ -11,19 +11,14 @@ configuration bus.
 ![the top of run closure-7 with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-7-top.png)
 
 The head of main is not signed off. Since release 1.0 the AXI4-Lite
-slave has changed (commit acee301, section RTL freeze), so the top must be
-laid out and signed off again in both revisions. In run closure-8 both
-shards on the new build folder passed sign-off whole (`frd_shard` 28
-passed, `frd_shard-eco` 29 passed, the figures of release 1.0), and the new
-top was routed and taken through its timing ECO, whose result still
-missed hold at FF by 2.5 ps and had two pins over the slew limit; the
-ECO's third round has been changed for that, and a fourth round of Vt
-swaps now follows it. Run closure-9 built every level again on a new
-machine: the shard and both ECO rounds before the third repeated
-closure-8's figures exactly, and the shard passed sign-off again (29
-passed); the top's third round in its new form was routing at the end of
-that record, and the top's layout and sign-off in both revisions are the
-next work (section Open). The figures below are those of release 1.0.
+slave and the core reset have changed (commits acee301, 8a2ca8b and
+cbb28dc, section RTL freeze): no port now takes a transfer at an edge at
+which the logic behind it is in reset. The top must therefore be laid out
+and signed off again in both revisions. In run closure-10 the shard passed
+sign-off on the new bench (`frd_shard` 28 passed, the figures of release
+1.0) and the new top was laid out from synthesis; its timing ECO and
+sign-off follow in that record. The figures below are those of release
+1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -76,8 +71,8 @@ under 15 ps of hold at FF on a path from an input port and under 6 ps on
 others) and routes every net again, and on a database that needs none it
 changes nothing; the fourth makes the second's swaps again on the third's
 routed extraction, for what its full reroute moved. The run records in
-runs/ give each run that decided something, closure-9, closure-8 and
-closure-7 the latest.
+runs/ give each run that decided something, closure-10, closure-9 and
+closure-8 the latest.
 
 ## RTL freeze
 
@@ -90,13 +85,22 @@ review or a failing test, stated in its commit.
 
 One change followed release 1.0 (commit acee301): the AXI slave took
 transfers up to `clk` edge R+5 of a core reset (R is the first edge that
-samples ``rst_n`` low, and the core is in reset from R+2), and held
+samples `rst_n` low, and the core was then in reset from R+2), and held
 `s_axi_rvalid` and `s_axi_bvalid` high for two `aclk` edges into an AXI
 reset. It now sees the core reset through a synchronizer of its own whose
 second register runs on `aclk`, and gates its readies with it, and it
 gates both response valids with the `aresetn` pin. The bench's
 `slave_core_reset` and `axi_reset_responses` fail on the old slave and pass
 on the new (run closure-8).
+
+Two more followed (commits 8a2ca8b and cbb28dc). The ingress ports took a
+request at edge R+2, the first edge of the core reset, into a buffer that
+the same edge reset, and the slave could still take a transfer at R+2
+when that edge is an `aclk` edge. The core reset is now asserted one edge
+after its synchronizer sees it and released with it (in reset from R+3 to
+A+1), and each ingress ready is gated with the synchronizer's output, so
+it is low from R+2. The bench's `reset_handshakes` fails on the tops of
+commits 09ed396 and 8a2ca8b and passes on the new one (run closure-10).
 
 ## Targets and results
 
@@ -135,16 +139,11 @@ buffers add about 4,600 cells to the shard after placement.
 
 Nothing is on the pending list. What is left and the known weaknesses:
 
-- The top on the new RTL is not signed off in either revision. In run
-  closure-8 its timing ECO's third round, in its first form, left hold
-  at FF at -2.5 ps (`u_axi_slave/request_addr[10]`, moved by its full
-  reroute from +31.1 ps) and two pins over the slew limit at SS (326.4 and
-  320.5 ps). The second form (commit 2b634da, wider margins and a buffer
-  at every far AXI input) and the fourth round of swaps (commit 4942737)
-  were running in run closure-9, whose build folder also holds both
-  shards' sign-off runs. After the top's layout, `make signoff-top
-  eco-signoff-top SIGNOFF_FLAGS=--record` with `make checks eco-checks
-  eco-count`, then `make release`, run both revisions again.
+- The top on the new RTL is not signed off in either revision. Run
+  closure-10 lays it out again from synthesis of commit cbb28dc. After the
+  top's layout, `make signoff-top eco-signoff-top SIGNOFF_FLAGS=--record`
+  with `make checks eco-checks eco-count`, then `make release`, run both
+  revisions again.
 - Every round of the top's timing ECO that adds cells routes every signal
   net again (about 80 to 115 minutes on twelve threads). The router run
   on a routed database with only the changed nets unrouted made markers
@@ -158,13 +157,6 @@ Nothing is on the pending list. What is left and the known weaknesses:
   3 h 36 min beside the top's layout with memory nearly exhausted, and
   passed on the same build alone and in the whole run after it; the
   command gave no time-out or other reason for that failure.
-- The AXI slave can still take a transfer at `clk` edge R+2 of a core
-  reset, the first edge at which the top's registers are in reset, when
-  that edge is also an `aclk` edge. Its ready for that edge is launched at
-  edge R, where only the first synchronizer register has sampled `rst_n`,
-  and a later signal would need a path of one `clk` cycle into an output
-  whose budget is 1,180 ps. Such a transfer ends with SLVERR and zero read
-  data (*Easel-FRD interface*, section Resets).
 - CI is near its aim of 20 minutes with coverage and the ECO revision's
   function checks. The CI run after commit f16d0fe passed in 1,175 s;
   `.ci/run` on a clean clone passed at commit 9b9cb39 in 46 min 36 s and
