@@ -64,3 +64,54 @@ setup and +5.1 ps of hold on estimates (closure-9: +71.9 and +5.4), the
 clock tree +24.6 and +4.8 ps (+14.7 and +5.0). The detailed route read
 24,500, 5,289, 4,456, 167, 24, 4, 4 and 0 markers in 1 h 2 min (peak
 19.6 GB), 914,521 um of wire.
+
+The timing ECO
+--------------
+
+The routed extraction read +0.1 ps of setup at SS, hold at FF of -12.5
+ps (``func``) and -83.7 ps (``shift``), and 54 pins over the slew limit
+(closure-9: +18.7, -11.4 and -67.3 ps). Each round from its own report:
+
+==============================  =======  =======  =======  =======  =======
+slack (ps), extracted           routed   round 1  round 2  round 3  round 4
+==============================  =======  =======  =======  =======  =======
+setup, SS, func                     0.1     20.8     20.8     28.3     28.3
+hold, SS, func                     24.0     25.6     15.5     22.9     22.9
+hold, FF, func                    -12.5     -5.3     -3.6     11.6     11.6
+hold, FF, shift                   -83.7     -4.9     -3.2     11.6     11.6
+pins over the slew limit, SS         54       12       10        3        1
+==============================  =======  =======  =======  =======  =======
+
+Round 1 added 4,672 cells (75 clock delay buffers, 4 clock driver
+copies), swapped 16 to SLVT and resized 48; 38,464 nets were routed again
+to 0 markers in 4,428 s (24,622, 5,200, 4,174, 186, 4, 1, 0). Round 2
+made 20 swaps, 10 of them clock leaf drivers one flavour slower (455 s).
+Round 3 added 69 slew buffers (57 of them at AXI inputs), 361 hold
+buffers in ``func`` and 35 in ``shift``, and sized 26 drivers; every
+signal net (46,390) was routed again to 0 markers (24,930, 5,224, 4,115,
+163, 2, 0) in 4,441 s. Round 4 made 3 swaps. ``make top`` wrote the final
+database, GDS and views at 20:18; the whole layout took 4 h 20 min from
+synthesis.
+
+The pin left over the slew limit
+--------------------------------
+
+Timing of the fourth round's database and extraction at SS (probe,
+``report_check_types -max_slew -violators``)::
+
+    Pin                                    Limit    Slew   Slack
+    eco3_slew_49/A                        320.00  353.12  -33.12 (VIOLATED)
+
+``eco3_slew_49`` is round 3's buffer for ``s_axi_wdata[23]``. Round 3
+puts such a buffer at the port, but the AXI ports stand on the north
+edge in the 9.94 um channel between shards 1 and 2, where there are no
+rows, so the buffer is legalized at the spine's upper edge (y = 161.7 um),
+114 um from the port (y = 275.9 um). The port net therefore keeps its
+whole length: 28.9 fF, 243.5 ps at the port from the SDC's driving cell
+and 353.1 ps at the buffer. The other AXI input nets through the channel
+read 22 to 27 fF, just under the limit, so their slews depend on how the
+full reroute fills the channel; in closure-9 every one stayed under it.
+The buffer at the port cannot shorten such a net. The nets need a
+shorter or less resistive path from the port to the first cell: rows for
+the first buffer at the channel's north end, or a route for these nets
+on the upper layers.
