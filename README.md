@@ -13,12 +13,13 @@ configuration bus.
 The head of main is not signed off. Since release 1.0 the AXI4-Lite
 slave and the core reset have changed (commits acee301, 8a2ca8b and
 cbb28dc, section RTL freeze): no port now takes a transfer at an edge at
-which the logic behind it is in reset. The top must therefore be laid out
-and signed off again in both revisions. In run closure-10 the shard passed
-sign-off on the new bench (`frd_shard` 28 passed, the figures of release
-1.0) and the new top was laid out from synthesis; its timing ECO and
-sign-off follow in that record. The figures below are those of release
-1.0.
+which the logic behind it is in reset. In run closure-10 both shards
+passed sign-off on the new bench (`frd_shard` 28 passed, `frd_shard-eco`
+29 passed, the figures of release 1.0), and the new top was laid out
+from synthesis. Its sign-off fails on one pin over the slew limit at SS
+(353.1 ps against 320 ps, the first buffer of `s_axi_wdata[23]`, which
+stands 114 um from its port) and on nothing else that has run (section
+Open). The figures below are those of release 1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -137,13 +138,22 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-Nothing is on the pending list. What is left and the known weaknesses:
+One item is on the pending list, the slew of one pin of the top (below). What is left and the known weaknesses:
 
-- The top on the new RTL is not signed off in either revision. Run
-  closure-10 lays it out again from synthesis of commit cbb28dc. After the
-  top's layout, `make signoff-top eco-signoff-top SIGNOFF_FLAGS=--record`
-  with `make checks eco-checks eco-count`, then `make release`, run both
-  revisions again.
+- The top on the new RTL is not signed off in either revision
+  (signoff/pending).
+  In run closure-10 its timing ECO reached setup +28.3 ps at SS and hold
+  +11.6 ps at FF in both modes, and `signoff run` on it failed only the
+  slew of one pin at SS: `eco3_slew_49/A`, 353.1 ps against 320 ps. The
+  AXI4-Lite ports stand on the north edge in the 9.94 um channel between
+  shards 1 and 2, which has no rows, so the first cell of every AXI input
+  is legalized at the spine, about 110 um down the channel. Those port
+  nets carry 10 to 29 fF, and the heaviest, which runs 107 um on M3,
+  exceeds the limit from the driving cell that the SDC assumes. The ECO's buffer at the port
+  cannot shorten them. The next layout needs rows for these first cells at
+  the channel's north end, or a route of these nets on the upper layers;
+  then `make signoff-top eco-signoff-top SIGNOFF_FLAGS=--record` with
+  `make checks eco-checks eco-count`, then `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
   net again (about 80 to 115 minutes on twelve threads). The router run
   on a routed database with only the changed nets unrouted made markers
