@@ -115,3 +115,37 @@ The buffer at the port cannot shorten such a net. The nets need a
 shorter or less resistive path from the port to the first cell: rows for
 the first buffer at the channel's north end, or a route for these nets
 on the upper layers.
+
+Sign-off
+--------
+
+``make eco-signoff-shard SIGNOFF_FLAGS=--record SIGNOFF_JOBS=3`` (the
+ECO shard's functional stage ran again, since its input stamp follows the
+base shard's synthesis, on three threads): SIGNOFF PASS frd_shard-eco, 29
+passed (not applicable: antenna, rebuilt, levels, faults, record), with
+the recorded figures unchanged.
+
+``signoff run -j 7 signoff/frd_top.toml --out build/signoff/frd_top_c10``
+on the top of this run, without ``--record``, 20:19 to 21:13 (its
+``drc`` check 3,004 s)::
+
+    FAIL  electrical   11 of 13 items passed, 322 s
+            fail slew/func/SS: 1 pins over; worst eco3_slew_49/A 0.3531 ns (at most 0.32)
+            fail slew/shift/SS: 1 pins over; worst eco3_slew_49/A 0.3531 ns (at most 0.32)
+    FAIL  record       17 of 19 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_core_reset_response_kept_to, bench_core_reset_response_slverr_from
+            fail excepted_endpoints: 14, recorded as 8 (within 0.02)
+    SIGNOFF FAIL frd_top (not signed off): 28 passed; failed: electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed, DRC and LVS among them: setup +17.1 ps at SS,
+hold +11.6 ps at FF, 207.22 mW, 29,681 synthesized cells, 920,390 um of
+wire. The ``record`` items compare with release 1.0's record: the two
+reset-response figures are new to the top's record, and the six more
+excepted endpoints are those of commit acee301 (the slave's own
+synchronizer and the two response valids gated with ``aresetn``, in both
+modes), so a run with ``--record`` writes them. The slew pin stands in
+signoff/pending. The ECO top was not signed off, since it shares this
+layout and its pin.
+
+``.ci/run`` on a clean clone of commit 3e07c67, with an empty home, beside
+the top's sign-off: passed in 1,441 s.

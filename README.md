@@ -18,8 +18,8 @@ passed sign-off on the new bench (`frd_shard` 28 passed, `frd_shard-eco`
 29 passed, the figures of release 1.0), and the new top was laid out
 from synthesis. Its sign-off fails on one pin over the slew limit at SS
 (353.1 ps against 320 ps, the first buffer of `s_axi_wdata[23]`, which
-stands 114 um from its port) and on nothing else that has run (section
-Open). The figures below are those of release 1.0.
+stands 114 um from its port) and on nothing else, DRC and LVS included
+(section Open). The figures below are those of release 1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -143,8 +143,10 @@ One item is on the pending list, the slew of one pin of the top (below). What is
 - The top on the new RTL is not signed off in either revision
   (signoff/pending).
   In run closure-10 its timing ECO reached setup +28.3 ps at SS and hold
-  +11.6 ps at FF in both modes, and `signoff run` on it failed only the
-  slew of one pin at SS: `eco3_slew_49/A`, 353.1 ps against 320 ps. The
+  +11.6 ps at FF in both modes, and `signoff run` on it (setup +17.1 ps,
+  hold +11.6 ps) failed only the slew of one pin at SS, `eco3_slew_49/A`
+  at 353.1 ps against 320 ps, and the comparison with release 1.0's
+  record that `--record` renews. The
   AXI4-Lite ports stand on the north edge in the 9.94 um channel between
   shards 1 and 2, which has no rows, so the first cell of every AXI input
   is legalized at the spine, about 110 um down the channel. Those port
@@ -168,7 +170,8 @@ One item is on the pending list, the slew of one pin of the top (below). What is
   passed on the same build alone and in the whole run after it; the
   command gave no time-out or other reason for that failure.
 - CI is near its aim of 20 minutes with coverage and the ECO revision's
-  function checks. The CI run after commit f16d0fe passed in 1,175 s;
+  function checks. `.ci/run` on a clean clone of commit 3e07c67 passed in
+  1,441 s beside the top's sign-off (run closure-10). The CI run after commit f16d0fe passed in 1,175 s;
   `.ci/run` on a clean clone passed at commit 9b9cb39 in 46 min 36 s and
   at commits 1695d68 and 2b634da in 38 and 45 min, each beside the top's
   layout on twelve
