@@ -72,8 +72,8 @@ under 15 ps of hold at FF on a path from an input port and under 6 ps on
 others) and routes every net again, and on a database that needs none it
 changes nothing; the fourth makes the second's swaps again on the third's
 routed extraction, for what its full reroute moved. The run records in
-runs/ give each run that decided something, closure-10, closure-9 and
-closure-8 the latest.
+runs/ give each run that decided something, closure-11, closure-10 and
+closure-9 the latest.
 
 ## RTL freeze
 
@@ -152,10 +152,13 @@ One item is on the pending list, the slew of one pin of the top (below). What is
   is legalized at the spine, about 110 um down the channel. Those port
   nets carry 10 to 29 fF, and the heaviest, which runs 107 um on M3,
   exceeds the limit from the driving cell that the SDC assumes. The ECO's buffer at the port
-  cannot shorten them. The next layout needs rows for these first cells at
-  the channel's north end, or a route of these nets on the upper layers;
-  then `make signoff-top eco-signoff-top SIGNOFF_FLAGS=--record` with
-  `make checks eco-checks eco-count`, then `make release`.
+  cannot shorten them. Run closure-11 lays the top out again with the
+  inputs on the channel's M5 tracks, which have a little over half of
+  M3's resistance (commit 98ac0c2); whether that outweighs their closer
+  spacing is what the run measures. If it does not, the first cells need
+  rows at the channel's north end. Then `make signoff-top eco-signoff-top
+  SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, then
+  `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
   net again (about 80 to 115 minutes on twelve threads). The router run
   on a routed database with only the changed nets unrouted made markers
