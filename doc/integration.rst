@@ -47,11 +47,10 @@ The west and east pins stand on the horizontal layers within the spine,
 from 1 um above the lower shard row to 1 um below the upper row (y 108.46
 to 167.48 um), at least two tracks apart, in the pin placer's order. The
 north and south pins stand over the channel between columns 1 and 2 (x
-266.976 to 276.912 um), which has no shard below it. Inputs take the M5
-tracks and outputs the M3 tracks of that channel that are clear of the top
-grid's M5 straps, keeping 0.3 um from either shard, each spread evenly in
-the placer's order, with ``clk`` in the middle of the inputs near the
-die's centre line at x = 272 um.
+266.976 to 276.912 um), which has no shard below it. They take the M3 and
+M5 tracks of that channel that are clear of the top grid's M5 straps,
+keeping 0.3 um from either shard, and are spread evenly in the placer's
+order with ``clk`` in the middle, near the die's centre line at x = 272 um.
 The chip reaches them from outside the outline on the same layers.
 
 ==========================================  =====  ======  ======================  =======
@@ -60,15 +59,14 @@ Ports                                       Edge   Layers  Span                 
 ``rst_n``, ``ing0_*`` to ``ing3_*``         west   M4, M6  the spine               649
 ``dsp0_*`` to ``dsp3_*``, ``cpl0_*`` to     east   M4, M6  the spine               780
 ``cpl3_*``
-``clk``, ``aclk``, ``aresetn``,             north  M5 in,  the channel between     115
-``s_axi_*``                                        M3 out  columns 1 and 2
-``scan_en``, ``test_mode``, ``scan_in``,    south  M5 in,  the same channel        76
-``scan_out``                                       M3 out
+``clk``, ``aclk``, ``aresetn``,             north  M3, M5  the channel between     115
+``s_axi_*``                                                columns 1 and 2
+``scan_en``, ``test_mode``, ``scan_in``,    south  M3, M5  the same channel        76
+``scan_out``
 ``VDD``, ``VSS``                            top    M9      the whole outline       25 + 25
 ==========================================  =====  ======  ======================  =======
 
-The pins above are placed as in run closure-11. From closure-2 to
-closure-10 inputs and outputs shared both layers of the channel, and runs up to
+The pins above are those of the routed top of run closure-2. Runs up to
 top-route-2 had the north and south pins on M7 tracks over shards 1 and 2,
 whose wires ran along the die edge and down a side channel, which is why
 they moved.

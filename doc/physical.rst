@@ -135,14 +135,9 @@ routing found almost no M7 capacity over the shards, so their wires ran along
 the die edge to the channel between the first two columns and down it on M3,
 with up to 1.1 ns of slew at SS (run ``top-route-2``). The north and south
 pins therefore stand over the channel between the middle two columns, which
-has no rows and no shard below it, on the tracks clear of the grid's M5
-straps, in the placer's order with ``clk`` in the middle. Each wire drops
-straight down the channel on its own layer into the spine, so an input's
-first cell stands over 100 um from its pin. Inputs therefore take M5, which
-has a little over half of M3's resistance, and outputs, driven from the
-spine by the top's own cells, take M3: with both kinds on both layers, an
-input on M3 reached 353 ps of slew at its first buffer (run closure-10),
-and run closure-11 places them so. The top's
+has no rows and no shard below it, on the M3 and M5 tracks clear of the
+grid's M5 straps, in the placer's order with ``clk`` in the middle. Each wire
+drops straight down the channel on its own layer into the spine. The top's
 cells fill 13.0% of the spine at synthesis, so the spine's height is set by
 its wiring, as the plan says, and not by its cells.
 
@@ -152,10 +147,10 @@ Ports                                       Edge    Layers      Span
 ``rst_n``, ``ing0_`` to ``ing3_``           west    M4, M6      the spine
 ``dsp0_`` to ``dsp3_``, ``cpl0_`` to        east    M4, M6      the spine
 ``cpl3_``
-``clk``, ``aclk``, ``aresetn``, ``s_axi_``  north   M5 inputs,  the channel between columns 1 and
-                                                    M3 outputs  2, ``clk`` in the middle
-``scan_en``, ``test_mode``, ``scan_in``,    south   M5 inputs,  the channel between columns 1 and 2
-``scan_out``                                        M3 outputs
+``clk``, ``aclk``, ``aresetn``, ``s_axi_``  north   M3, M5      the channel between columns 1 and
+                                                                2, ``clk`` in the middle
+``scan_en``, ``test_mode``, ``scan_in``,    south   M3, M5      the channel between columns 1 and 2
+``scan_out``
 ==========================================  ======  ==========  ===================================
 
 The top's grid repeats the shard's M1, M2, M5 and M6 in the spine and the

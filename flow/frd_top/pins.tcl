@@ -22,11 +22,8 @@ proc place_top_pins {} {
     # the first two columns and down it on M3, up to 1.1 ns of slew at SS (runs top-route-2 and the
     # trial before closure-1). Over the channel between the middle columns, which has no rows and no
     # shard, each wire drops straight down on its own layer into the spine. The pins are spread evenly,
-    # in the placer's order, over the tracks of the channel clear of the grid's M5 straps and their via
-    # stacks: inputs on M5, outputs on M3. An input's first cell stands at the spine, over 100 um down,
-    # and an input on M3 reached 353 ps of slew there from the SDC's driving cell (run closure-10),
-    # while M5 has a little over half of M3's resistance. Outputs are driven from the spine by our own
-    # cells.
+    # in the placer's order, over the M3 and M5 tracks of the channel clear of the grid's M5 straps and
+    # their via stacks.
     set margin 0.3
     set blocked {}
     foreach net [$block getNets] {
@@ -38,7 +35,7 @@ proc place_top_pins {} {
             }
         }
     }
-    set tracks [dict create M3 {} M5 {}]
+    set tracks {}
     foreach {layer offset pitch} {M3 0.009 0.036 M5 0.012 0.048} {
         for {set x [expr {$offset + ceil(($channel_x0 + $margin - $offset) / $pitch) * $pitch}]} {$x <= $channel_x1 - $margin} {set x [expr {$x + $pitch}]} {
             set free 1
@@ -49,9 +46,10 @@ proc place_top_pins {} {
                     break
                 }
             }
-            if {$free} { dict lappend tracks $layer $x }
+            if {$free} { lappend tracks [list $x $layer] }
         }
     }
+    set tracks [lsort -real -index 0 $tracks]
 
     # clk takes the middle of the channel, over the middle of the spine, so that its tree starts
     # halfway between the ingress registers at the west end and the dispatch registers at the east end.
@@ -59,30 +57,25 @@ proc place_top_pins {} {
     set pin_width [dict create M3 0.018 M5 0.024]
     set pin_height 0.07
     foreach {side patterns} {north {clk aclk aresetn s_axi_*} south {scan_en test_mode scan_in* scan_out*}} {
-        set pins [dict create M3 {} M5 {}]
+        set pins {}
         set clock_pin {}
         foreach port [get_ports $patterns] {
             set bterm [$block findBTerm [get_full_name $port]]
             set pin [list [[$bterm getBBox] xMin] [$bterm getName]]
-            set layer [expr {[$bterm getIoType] eq "INPUT" ? "M5" : "M3"}]
-            if {[$bterm getName] eq "clk"} { set clock_pin $pin } else { dict lappend pins $layer $pin }
+            if {[$bterm getName] eq "clk"} { set clock_pin $pin } else { lappend pins $pin }
         }
-        foreach layer {M3 M5} {
-            set list [lsort -integer -index 0 [dict get $pins $layer]]
-            if {$layer eq "M5" && [llength $clock_pin]} {
-                set list [linsert $list [expr {[llength $list] / 2}] $clock_pin]
-            }
-            if {![llength $list]} continue
-            set layer_tracks [dict get $tracks $layer]
-            set step [expr {double([llength $layer_tracks]) / [llength $list]}]
-            if {$step < 2.0} { error "pins: [llength $list] $side pins on [llength $layer_tracks] $layer channel tracks" }
-            set index 0
-            foreach pin $list {
-                set x [lindex $layer_tracks [expr {int(($index + 0.5) * $step)}]]
-                set y [expr {$side eq "north" ? $die_top - $pin_height / 2.0 : $pin_height / 2.0}]
-                place_pin -pin_name [lindex $pin 1] -layer $layer -location "$x $y" -pin_size "[dict get $pin_width $layer] $pin_height" -force_to_die_boundary
-                incr index
-            }
+        set pins [lsort -integer -index 0 $pins]
+        if {[llength $clock_pin]} {
+            set pins [linsert $pins [expr {[llength $pins] / 2}] $clock_pin]
+        }
+        set step [expr {double([llength $tracks]) / [llength $pins]}]
+        if {$step < 3.0} { error "pins: [llength $pins] $side pins on [llength $tracks] channel tracks" }
+        set index 0
+        foreach pin $pins {
+            lassign [lindex $tracks [expr {int(($index + 0.5) * $step)}]] x layer
+            set y [expr {$side eq "north" ? $die_top - $pin_height / 2.0 : $pin_height / 2.0}]
+            place_pin -pin_name [lindex $pin 1] -layer $layer -location "$x $y" -pin_size "[dict get $pin_width $layer] $pin_height" -force_to_die_boundary
+            incr index
         }
     }
 }
