@@ -1,5 +1,5 @@
-closure-11: the north and south inputs on M5
-============================================
+closure-11: the north and south inputs on M5, stopped at global route
+=====================================================================
 
 Run closure-10 left one pin over the slew limit at SS: the first buffer of
 ``s_axi_wdata[23]`` at 353.1 ps against 320 ps. The AXI4-Lite and test
@@ -27,3 +27,31 @@ ECO, against closure-10's at the same stage (probe on ``route.odb`` and
 
 ``make top TOP_THREADS=12`` started from the floorplan at 21:15 on the
 build folder of closure-10, whose top folder was copied aside first.
+
+Result at global route
+----------------------
+
+Global routing had no overflow, and repair took setup from -155.6 to
++15.2 ps and hold to +4.5 ps (closure-10: -75.4 to +27.8 and +5.0 ps).
+The AXI inputs were compared on the stage's own database for each run
+(``global_route.odb``, routed again globally in a probe on one thread,
+``estimate_parasitics -global_routing``, slew at each input's loads at
+SS):
+
+=============================  ================  ===============
+worst input slew at SS (ps)    closure-10        closure-11
+=============================  ================  ===============
+AXI inputs on M3               193.3 (40 pins)   none
+AXI inputs on M5               189.2 (31 pins)   221.1 (71 pins)
+``scan_in``, worst             281.9             282.6
+=============================  ================  ===============
+
+The estimate leaves out coupling and reads well under the routed
+extraction (closure-10's worst AXI input after the route was 313.7 ps),
+but it does take each layer's resistance, and it shows no gain: the new
+placement put the first loads where they fell, and the layer alone does
+not shorten the wire from the port to them. The run was stopped in its
+detailed route, commit e0f36cb puts the pins back on both layers, and
+closure-10's top folder went back into the build folder, where every
+stage is again up to date. The first cell of each input needs a place
+near its port.

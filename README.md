@@ -152,13 +152,11 @@ One item is on the pending list, the slew of one pin of the top (below). What is
   is legalized at the spine, about 110 um down the channel. Those port
   nets carry 10 to 29 fF, and the heaviest, which runs 107 um on M3,
   exceeds the limit from the driving cell that the SDC assumes. The ECO's buffer at the port
-  cannot shorten them. Run closure-11 lays the top out again with the
-  inputs on the channel's M5 tracks, which have a little over half of
-  M3's resistance (commit 98ac0c2); whether that outweighs their closer
-  spacing is what the run measures. If it does not, the first cells need
-  rows at the channel's north end. Then `make signoff-top eco-signoff-top
-  SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, then
-  `make release`.
+  cannot shorten them, and inputs on M5 alone showed no gain at global
+  route (run closure-11, stopped). The first cells need a place near the
+  ports, such as rows at the channel's north end. Then `make signoff-top
+  eco-signoff-top SIGNOFF_FLAGS=--record` with `make checks eco-checks
+  eco-count`, then `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
   net again (about 80 to 115 minutes on twelve threads). The router run
   on a routed database with only the changed nets unrouted made markers
