@@ -149,3 +149,18 @@ layout and its pin.
 
 ``.ci/run`` on a clean clone of commit 3e07c67, with an empty home, beside
 the top's sign-off: passed in 1,441 s.
+
+The project's own checks
+------------------------
+
+``make -k -j 3 checks`` on this build, after the sign-off (21:52 to
+22:10): flat timing of the whole hierarchy (``func`` at SS setup +17.1 ps
+and hold +22.9 ps, at FF hold +11.3 ps; ``shift`` setup +1,411.6 ps at SS,
+hold +22.9 and +11.3 ps; 0 endpoints untimed in each), port register
+clocks (top 28.0 ps at SS and 25.2 ps at FF, shard 29.6 and 20.6 ps,
+against 30 ps), scan shift through every chain, four-state reset, level
+figures (SLVT 0.8% of the top's 45,344 cells, 16.8% of the shard's
+36,191), IR feed points and bumps: PASS. ``ir-sum`` first failed because
+it reads the top's sign-off from ``build/signoff/frd_top`` and this run
+wrote to ``build/signoff/frd_top_c10``; with a link from the first to the
+second it passed (VDD 1.75%, VSS 2.16% of both levels added, against 3%).
