@@ -141,22 +141,22 @@ buffers add about 4,600 cells to the shard after placement.
 One item is on the pending list, the slew of one pin of the top (below). What is left and the known weaknesses:
 
 - The top on the new RTL is not signed off in either revision
-  (signoff/pending).
-  In run closure-10 its timing ECO reached setup +28.3 ps at SS and hold
-  +11.6 ps at FF in both modes, and `signoff run` on it (setup +17.1 ps,
-  hold +11.6 ps) failed only the slew of one pin at SS, `eco3_slew_49/A`
-  at 353.1 ps against 320 ps, and the comparison with release 1.0's
-  record that `--record` renews. The
-  AXI4-Lite ports stand on the north edge in the 9.94 um channel between
-  shards 1 and 2, which has no rows, so the first cell of every AXI input
-  is legalized at the spine, about 110 um down the channel. Those port
-  nets carry 10 to 29 fF, and the heaviest, which runs 107 um on M3,
-  exceeds the limit from the driving cell that the SDC assumes. The ECO's buffer at the port
-  cannot shorten them, and inputs on M5 alone showed no gain at global
-  route (run closure-11, stopped). The first cells need a place near the
-  ports, such as rows at the channel's north end. Then `make signoff-top
-  eco-signoff-top SIGNOFF_FLAGS=--record` with `make checks eco-checks
-  eco-count`, then `make release`.
+  (signoff/pending). In run closure-10 its timing ECO reached setup
+  +28.3 ps at SS and hold +11.6 ps at FF in both modes. `signoff run` on
+  it (setup +17.1 ps, hold +11.6 ps) failed only the slew of one pin at
+  SS, `eco3_slew_49/A` at 353.1 ps against 320 ps, and the comparison
+  with release 1.0's record that `--record` renews; the project's own
+  checks passed on it. The AXI4-Lite ports stand on the north edge in the
+  9.94 um channel between shards 1 and 2, which has no rows, so the first
+  cell of every AXI input is legalized at the spine, about 110 um down the
+  channel. Those port nets carry 10 to 29 fF, and the heaviest, which runs
+  107 um on M3, exceeds the limit from the driving cell that the SDC
+  assumes. The ECO's buffer at the port cannot shorten them, and inputs on
+  M5 alone showed no gain at global route (run closure-11, stopped). The
+  first cells need a place near the ports, such as rows at the channel's
+  north end. Then `make signoff-top eco-signoff-top
+  SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, then
+  `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
   net again (about 80 to 115 minutes on twelve threads). The router run
   on a routed database with only the changed nets unrouted made markers
