@@ -52,15 +52,46 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
 }
 
-# Rows only in the spine
+# Rows in the spine and in two port bands
 # The top's cells stay in the spine, so that the wires of the north and south pins drop straight
 # down on M7 over the shards and turn only in the spine, where the horizontal layers are free.
-# The channels beside the shards keep their wires and lose their rows.
+# The channels beside the shards keep their wires and lose their rows, but for a band of rows at
+# each end of the channel between the middle columns, under the north and south pins, inside the
+# taps' halo of 2 um around the shards. The bands hold the first cell of each north and south input
+# (flow/frd_top/global_place.tcl): with no rows there, that cell stood in the spine,
+# 110 um from its port, and the heaviest AXI4-Lite port net (28.9 fF, 107.5 um on M3) exceeded the
+# slew limit at SS from the driving cell that the SDC gives the port (run closure-10).
+set band_rows 16
+set left [[$block findInst u_shard1] getBBox]
+set right [[$block findInst u_shard2] getBBox]
+set halo [ord::microns_to_dbu 2.0]
+set spine_dbu0 [ord::microns_to_dbu $spine_y0]
+set spine_dbu1 [ord::microns_to_dbu $spine_y1]
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {list [[$row getBBox] yMin] $row}]]
+set band_rows_made 0
+foreach {side band} [list south [lrange $rows 0 [expr {$band_rows - 1}]] north [lrange $rows end-[expr {$band_rows - 1}] end]] {
+    foreach entry $band {
+        set row [lindex $entry 1]
+        set site [$row getSite]
+        set site_width [$site getWidth]
+        set origin [lindex [$row getOrigin] 0]
+        set x0 [expr {$origin + int(ceil(double([$left xMax] + $halo - $origin) / $site_width)) * $site_width}]
+        set sites [expr {([$right xMin] - $halo - $x0) / $site_width}]
+        odb::dbRow_create $block "port_band_${side}_$band_rows_made" $site $x0 [lindex $entry 0] \
+            [$row getOrient] HORIZONTAL $sites $site_width
+        incr band_rows_made
+    }
+}
 foreach row [$block getRows] {
+    if {[string match port_band_* [$row getName]]} continue
     set box [$row getBBox]
-    if {[$box yMin] < [ord::microns_to_dbu $spine_y0] || [$box yMax] > [ord::microns_to_dbu $spine_y1]} {
+    if {[$box yMin] < $spine_dbu0 || [$box yMax] > $spine_dbu1} {
         odb::dbRow_destroy $row
     }
+}
+foreach {side box} [port_bands] {
+    lassign $box bx0 by0 bx1 by1
+    puts [format "floorplan: %s port band %.3f x %.3f um at (%.3f, %.3f)" $side [um [expr {$bx1 - $bx0}]] [um [expr {$by1 - $by0}]] [um $bx0] [um $by0]]
 }
 
 # Fabric bus tracks

@@ -79,3 +79,19 @@ proc place_top_pins {} {
         }
     }
 }
+
+# The two port bands, {side {x0 y0 x1 y1}} in database units, from their rows (flow/frd_top/floorplan.tcl)
+proc port_bands {} {
+    set bands {}
+    foreach side {north south} {
+        set boxes [lmap row [[ord::get_db_block] getRows] {
+            if {![string match port_band_${side}_* [$row getName]]} continue
+            set box [$row getBBox]
+            list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        if {![llength $boxes]} { error "pins: no rows in the $side port band" }
+        dict set bands $side [list [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]] [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] \
+            [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
+    }
+    return $bands
+}

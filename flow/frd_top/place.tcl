@@ -7,11 +7,13 @@ estimate_parasitics -placement
 
 # Electrical repair
 # Both modes hold scan_en constant, which hides its net of several thousand pins from repair_design. It is
-# freed for this step only, with the shift budget of half a period.
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk 588 [get_ports scan_en]
+# freed for this step only, with the shift budget of half a period. test_mode, also held in both modes,
+# is freed with it: from its buffer in the south port band its net runs 110 um up the channel and along
+# the spine to the reset multiplexers, 415 ps of slew at SS at a trial's global route.
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay -clock clk 588 [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # A buffer that repair puts at a north or south pin starts over a shard, where there are no
 # rows, and the spine can be 100 um away

@@ -44,11 +44,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Hold buffers put in front of far loads left their drivers on long wires, 144 pins over the slew
 # limit at SS (run top-route-1), so the electrical repair runs again after them. scan_en is freed for
 # it, as at placement: held constant by case analysis, its net is hidden from repair_design, and the
-# clock gates' SE pins read up to 649 ps of slew at global route (trial before run closure-1).
-unset_case_analysis [get_ports scan_en]
-set_input_delay -clock clk 588 [get_ports scan_en]
+# clock gates' SE pins read up to 649 ps of slew at global route (trial before run closure-1). test_mode
+# is freed with it for the same reason (flow/frd_top/place.tcl).
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_input_delay -clock clk 588 [get_ports {scan_en test_mode}]
 repair_design -slew_margin 5 -cap_margin 5
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 detailed_placement -max_displacement {3000 600}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $out/reports/route.incremental.rpt
