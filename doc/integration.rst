@@ -36,7 +36,12 @@ lower shard row            ``u_shard4`` to ``u_shard7``, MX, y 0.540 to
                            107.460 um
 shard columns              shard *c* and *c* + 4 at x = 0.432 + 138.240 *c* um,
                            128.304 um wide
-channels between columns   9.936 um, without rows or cells
+channels between columns   9.936 um, without rows or cells but for the
+                           port bands
+port bands                 16 rows each, x 269.028 to 274.860 um, y 0.540 to
+                           4.860 um (south) and 271.080 to 275.400 um
+                           (north): the first cell of each north and south
+                           input but the clocks
 spine                      y 107.460 to 168.480 um, over the whole width
 =========================  ====================================================
 

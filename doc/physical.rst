@@ -135,9 +135,28 @@ routing found almost no M7 capacity over the shards, so their wires ran along
 the die edge to the channel between the first two columns and down it on M3,
 with up to 1.1 ns of slew at SS (run ``top-route-2``). The north and south
 pins therefore stand over the channel between the middle two columns, which
-has no rows and no shard below it, on the M3 and M5 tracks clear of the
+has no shard below it, on the M3 and M5 tracks clear of the
 grid's M5 straps, in the placer's order with ``clk`` in the middle. Each wire
-drops straight down the channel on its own layer into the spine. The top's
+drops straight down the channel on its own layer into the spine.
+
+With no rows in that channel the first cell of each input still stood in
+the spine, so every AXI4-Lite and scan input port drove about 110 um of
+wire, and in run ``closure-10`` the heaviest (``s_axi_wdata[23]``, 28.9 fF,
+107.5 um on M3) exceeded the slew limit at SS from the driving cell that
+the SDC gives its port. The channel now keeps a port band at each end: 16
+rows of 5.832 um, inside the taps' 2 um halo around the shards, 4.32 um
+deep under the north and under the south pins, with their own taps and
+rails. The global placer does not see the bands, which otherwise drew the
+AXI4-Lite slave's logic into the north one. After it, with every cell
+legalized in the spine, each north and south input but the clocks gets its
+first cell under its pin: the lone buffer that the placer's repair or the
+scan stitch put on the port, or else a new buffer that takes every load.
+The port net is then kept from repair, so that hold buffers go to the far
+end of the channel. The cell then drives the long wire down the channel and
+the port sees a few microns. A trial with the shard's views from its clock
+tree stage read at global route 28 ps or less at SS at the first cell of
+every AXI4-Lite input and +71.3 ps of setup, against +45.5 ps with the
+channel bare (run ``closure-12``). The top's
 cells fill 13.0% of the spine at synthesis, so the spine's height is set by
 its wiring, as the plan says, and not by its cells.
 
