@@ -164,3 +164,9 @@ figures (SLVT 0.8% of the top's 45,344 cells, 16.8% of the shard's
 it reads the top's sign-off from ``build/signoff/frd_top`` and this run
 wrote to ``build/signoff/frd_top_c10``; with a link from the first to the
 second it passed (VDD 1.75%, VSS 2.16% of both levels added, against 3%).
+
+``make -k eco-count eco-checks`` on the same build: the ECO's cell count
+(1.28% of the shard's cells), and the ECO revision's flat timing, port
+register clocks, scan shift, four-state reset and level figures passed.
+Its IR sum failed, because it reads the ECO top's sign-off, which did not
+run on this layout.
