@@ -13,13 +13,15 @@ configuration bus.
 The head of main is not signed off. Since release 1.0 the AXI4-Lite
 slave and the core reset have changed (commits acee301, 8a2ca8b and
 cbb28dc, section RTL freeze): no port now takes a transfer at an edge at
-which the logic behind it is in reset. In run closure-10 both shards
-passed sign-off on the new bench (`frd_shard` 28 passed, `frd_shard-eco`
-29 passed, the figures of release 1.0), and the new top was laid out
-from synthesis. Its sign-off fails on one pin over the slew limit at SS
-(353.1 ps against 320 ps, the first buffer of `s_axi_wdata[23]`, which
-stands 114 um from its port) and on nothing else, DRC and LVS included
-(section Open). The figures below are those of release 1.0.
+which the logic behind it is in reset. Both shards pass sign-off on the
+new bench (`frd_shard` 29 passed in run closure-12, rebuilt from an empty
+build folder with release 1.0's figures; `frd_shard-eco` 29 passed in run
+closure-10). The new top's sign-off in run closure-10 failed on one pin
+over the slew limit at SS, the first cell of an AXI4-Lite input 114 um
+from its port, and on nothing else. The floorplan now gives the first
+cell of every north and south input rows under its pin (commit 0aa54ec),
+and run closure-12 lays the top out again on it (section Open). The
+figures below are those of release 1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -72,8 +74,8 @@ under 15 ps of hold at FF on a path from an input port and under 6 ps on
 others) and routes every net again, and on a database that needs none it
 changes nothing; the fourth makes the second's swaps again on the third's
 routed extraction, for what its full reroute moved. The run records in
-runs/ give each run that decided something, closure-11, closure-10 and
-closure-9 the latest.
+runs/ give each run that decided something, closure-12, closure-11 and
+closure-10 the latest.
 
 ## RTL freeze
 
@@ -141,20 +143,20 @@ buffers add about 4,600 cells to the shard after placement.
 One item is on the pending list, the slew of one pin of the top (below). What is left and the known weaknesses:
 
 - The top on the new RTL is not signed off in either revision
-  (signoff/pending). In run closure-10 its timing ECO reached setup
-  +28.3 ps at SS and hold +11.6 ps at FF in both modes. `signoff run` on
-  it (setup +17.1 ps, hold +11.6 ps) failed only the slew of one pin at
-  SS, `eco3_slew_49/A` at 353.1 ps against 320 ps, and the comparison
-  with release 1.0's record that `--record` renews; the project's own
-  checks passed on it. The AXI4-Lite ports stand on the north edge in the
-  9.94 um channel between shards 1 and 2, which has no rows, so the first
-  cell of every AXI input is legalized at the spine, about 110 um down the
-  channel. Those port nets carry 10 to 29 fF, and the heaviest, which runs
-  107 um on M3, exceeds the limit from the driving cell that the SDC
-  assumes. The ECO's buffer at the port cannot shorten them, and inputs on
-  M5 alone showed no gain at global route (run closure-11, stopped). The
-  first cells need a place near the ports, such as rows at the channel's
-  north end. Then `make signoff-top eco-signoff-top
+  (signoff/pending). In run closure-10 its sign-off (setup +17.1 ps, hold
+  +11.6 ps) failed only the slew of one pin at SS, `eco3_slew_49/A` at
+  353.1 ps against 320 ps, and the comparison with release 1.0's record
+  that `--record` renews; the project's own checks passed on it. The
+  AXI4-Lite and scan pins stand over the 9.94 um channel between shards 1
+  and 2, which had no rows, so the first cell of every such input stood
+  at the spine and its port drove about 110 um of wire; the heaviest,
+  107 um on M3, exceeded the limit from the driving cell that the SDC
+  gives the port. Inputs on M5 alone showed no gain (run closure-11). The
+  floorplan now keeps a band of 16 rows at each end of that channel for
+  these first cells (*Easel-FRD physical design*, section Top floorplan),
+  which on a trial brought every AXI input's first wire to 28 ps or less
+  at global route, and run closure-12 lays the top out on it from
+  synthesis. Once its layout is done: `make signoff-top eco-signoff-top
   SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, then
   `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
