@@ -106,6 +106,93 @@ ingress allocator, from ``u_ingress0/first_shard[0]``). Global routing
 had no overflow (1,009,660 um); its repair took setup from -48.3 to +15.6
 ps and hold from -23.3 to -0.6 ps before the detailed route.
 
+The second build
+----------------
+
+The machine was replaced before the top's timing ECO had finished, and
+the build folder was empty again. ``make shard`` on eight threads rebuilt
+the shard from synthesis (14:45 to 15:43; route 44 minutes of it), and its
+timing ECO report read the same figures as the first build (setup +12.4
+ps at SS, hold +10.1 ps at FF in ``func`` and +11.3 ps in ``shift``, no
+edit). ``make top TOP_THREADS=12`` from 15:58, beside ``make eco-gds-shard
+eco-views-shard`` on three threads, repeated the first build's figures
+stage by stage: placement +107.6 and +5.2 ps, the clock tree +8.0 and
++5.0 ps, global routing -48.3 and -23.3 ps before its repair and +15.6 ps
+of setup after it. The detailed route read 25,083, 5,393, 4,326, 210 and
+0 markers in 58 minutes (peak 19.8 GB), 925,394 um of wire.
+
+Beside the top's timing ECO, on three jobs each: ``make signoff-shard
+SIGNOFF_JOBS=3`` (18:10 to 19:04), SIGNOFF PASS frd_shard, 29 passed,
+every recorded figure unchanged (``record`` 20 of 20); ``make
+eco-signoff-shard SIGNOFF_JOBS=3`` (to 19:44), SIGNOFF PASS
+frd_shard-eco, 30 passed (setup +14.2 ps, hold +11.0 ps, 23.286 mW, 3.139
+requests per cycle with the READ pass).
+
+The top's timing ECO
+--------------------
+
+Each round from its own report (``reports/eco*.rpt`` of the top):
+
+==============================  =======  =======  =======  =======  =======
+slack (ps), extracted           routed   round 1  round 2  round 3  round 4
+==============================  =======  =======  =======  =======  =======
+setup, SS, func                    -1.6     10.4     13.5      5.7     31.1
+hold, SS, func                     19.2     27.4     25.5     25.8     25.8
+hold, FF, func                    -46.1     -2.2     -2.2      8.1      8.1
+hold, FF, shift                   -98.1    -26.4    -26.4    -11.2    -11.2
+pins over the slew limit, SS         40       14       10        6        5
+==============================  =======  =======  =======  =======  =======
+
+Round 1 added 7,902 cells (88 clock delay buffers, 12 clock driver
+copies), swapped 58 to SLVT and resized 50; 38,250 nets were routed again
+to 0 markers in 4,245 s. Round 2 made 60 swaps, 20 of them clock leaf
+drivers one flavour slower (337 s).
+
+The routed extraction's hold at FF (-46.1 ps in ``func``, -98.1 ps in
+``shift``, closure-10: -12.5 and -83.7) is worse than before, and after
+the second round the worst endpoints are all AXI4-Lite write data
+registers of the slave: ``s_axi_wdata[4]`` into
+``u_axi_slave/request_wdata[4]`` at -2.2 ps (``func``) and -26.4 ps
+(``shift``), then ``s_axi_wdata[22]`` at -6.6 ps in ``shift``. The
+path's first cell now stands in the north band at the pin, and the
+capture register's ``aclk`` arrives at 422.5 ps at FF against 265.2 ps
+(``func``) and 240.9 ps (``shift``) for the input's reference, so the
+path needs some 180 ps of delay from the pin: its input buffer and nine
+hold buffers give 164.6 ps (``shift``, FF). The third round put a delay
+buffer at each AXI endpoint under its 15 ps margin (1 in ``func``, 6 in
+``shift``).
+
+Round 3 added 3 slew buffers and the 7 hold buffers and sized 26
+drivers; every signal net (50,110) was routed again to 0 markers in
+3,703 s. Round 4 made 3 swaps. ``make top`` wrote the final database,
+GDS and views at 20:03; the layout took 4 h 5 min from the floorplan.
+
+The layout misses two limits on the timing ECO's own extraction:
+
+- Hold at FF in ``shift``, -11.2 ps at ``u_axi_slave/request_wdata[2]``
+  from ``s_axi_wdata[2]`` (then -1.1 ps at ``request_wdata[26]``). These
+  are other bits than the ones that round 3 buffered: its full reroute
+  moved the AXI write data paths, chains of ten buffers from the north
+  band to the slave, by more than the 15 ps that round 3 keeps on paths
+  from an input port.
+- Slew at SS, 5 pins over 320 ps, each the input of a repeater in the
+  spine on a scan input's net from the south band (``scan_in[32]``,
+  ``[35]``, ``[30]``, ``[18]`` and ``[6]``; worst ``wire16591/A`` at
+  416.2 ps, round 4's session ``after_slow_func``). The repeaters that the
+  placement and route repairs put along these nets were legalized to the
+  nearest rows, so each net's chain of repeaters stands within 4 um of its
+  port in the south band, and its last BUFx16f drives the whole rowless
+  channel (about 105 um) and then up to 170 um along the spine to the
+  first load. Round 3 sizes the driver of such a pin, and here the driver
+  is already the largest buffer, so it changes nothing.
+
+The slew misses come from the port bands: without them the first cells
+stood at the spine, where a repeater can stand anywhere along the net.
+The cure is in the ECO's slew step, a buffer at the channel's spine end
+for a net that runs from a band across the channel. The hold miss needs a
+margin on the AXI write data paths that covers what a full reroute moves
+them. Neither change ran in this run.
+
 CI
 --
 

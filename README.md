@@ -14,14 +14,13 @@ The head of main is not signed off. Since release 1.0 the AXI4-Lite
 slave and the core reset have changed (commits acee301, 8a2ca8b and
 cbb28dc, section RTL freeze): no port now takes a transfer at an edge at
 which the logic behind it is in reset. Both shards pass sign-off on the
-new bench (`frd_shard` 29 passed in run closure-12, rebuilt from an empty
-build folder with release 1.0's figures; `frd_shard-eco` 29 passed in run
-closure-10). The new top's sign-off in run closure-10 failed on one pin
-over the slew limit at SS, the first cell of an AXI4-Lite input 114 um
-from its port, and on nothing else. The floorplan now gives the first
-cell of every north and south input rows under its pin (commit 0aa54ec),
-and run closure-12 lays the top out again on it (section Open). The
-figures below are those of release 1.0.
+new bench (`frd_shard` 29 passed and `frd_shard-eco` 30 passed in run
+closure-12, rebuilt from an empty build folder with release 1.0's
+figures). The top does not yet: in run closure-10 one pin stood over the
+slew limit, and in run closure-12, on a floorplan with rows under the
+north and south pins (commit 0aa54ec), the timing ECO ended with hold at
+FF in `shift` of -11.2 ps and five pins over the slew limit (section
+Open). The figures below are those of release 1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -140,25 +139,31 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-One item is on the pending list, the slew of one pin of the top (below). What is left and the known weaknesses:
+Two items are on the pending list, the top's hold at FF in `shift` and
+its slew at SS (below). What is left and the known weaknesses:
 
 - The top on the new RTL is not signed off in either revision
   (signoff/pending). In run closure-10 its sign-off (setup +17.1 ps, hold
-  +11.6 ps) failed only the slew of one pin at SS, `eco3_slew_49/A` at
-  353.1 ps against 320 ps, and the comparison with release 1.0's record
-  that `--record` renews; the project's own checks passed on it. The
-  AXI4-Lite and scan pins stand over the 9.94 um channel between shards 1
-  and 2, which had no rows, so the first cell of every such input stood
-  at the spine and its port drove about 110 um of wire; the heaviest,
-  107 um on M3, exceeded the limit from the driving cell that the SDC
-  gives the port. Inputs on M5 alone showed no gain (run closure-11). The
-  floorplan now keeps a band of 16 rows at each end of that channel for
-  these first cells (*Easel-FRD physical design*, section Top floorplan),
-  which on a trial brought every AXI input's first wire to 28 ps or less
-  at global route, and run closure-12 lays the top out on it from
-  synthesis. Once its layout is done: `make signoff-top eco-signoff-top
-  SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, then
-  `make release`.
+  +11.6 ps) failed only the slew of one pin at SS, the first cell of an
+  AXI4-Lite input that stood at the spine, 114 um from its port, since
+  the 9.94 um channel between shards 1 and 2, over which the north and
+  south pins stand, had no rows. The floorplan now keeps a band of 16 rows
+  at each end of that channel for these first cells (*Easel-FRD physical
+  design*, section Top floorplan). Run closure-12 laid the top out on it:
+  the AXI inputs' first wires are short, but its timing ECO ended with
+  two misses on its own extraction. Five scan inputs from the south band
+  have a pin over the slew limit at SS (worst 416.2 ps): the repairs'
+  repeaters on these nets were legalized into the band beside the port,
+  so the last of them drives the whole rowless channel and then up to
+  170 um along the spine, and round 3 can only size a driver that is
+  already the largest buffer. Hold at FF in `shift` is -11.2 ps at an
+  AXI write data register, whose path from the north band is a chain of
+  ten buffers that the third round's full reroute moved by more than its
+  15 ps margin. What comes next: a buffer at the channel's spine end for
+  each net that crosses the channel from a band, in the ECO's slew step,
+  and a wider hold margin on those AXI paths; then `make signoff-top
+  eco-signoff-top SIGNOFF_FLAGS=--record` with `make checks eco-checks
+  eco-count`, and `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
   net again (about 80 to 115 minutes on twelve threads). The router run
   on a routed database with only the changed nets unrouted made markers
