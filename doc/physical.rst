@@ -324,9 +324,12 @@ eco3 (top)                third round of the timing ECO (``flow/eco_round3.tcl``
                           each net with a pin over 290 ps at SS a BUFx4f beside its driver when
                           that is a scan flop (for the loads farther than 20 um) or beside its
                           port (for every load), or the driver's next drive strength when it is
-                          another logic cell; a BUFx4f beside every AXI input whose loads all
-                          lie farther than 20 um; and a delay buffer at each endpoint under
-                          15 ps (paths from an input port) or 6 ps (other paths) of hold at FF
+                          another logic cell, or, where that cell has its largest drive, a
+                          BUFx12f at the turn of the route toward its nearest far load (for a
+                          net that crosses the rowless channel from a port band); a BUFx4f
+                          beside every AXI input whose loads all lie farther than 20 um; and a
+                          delay buffer at each endpoint under 30 ps (paths from an AXI input),
+                          15 ps (from another input port) or 6 ps (other paths) of hold at FF
                           in either mode that keeps 35 ps of setup at SS; only the new and
                           resized cells placed, and every signal net routed again from its
                           guides, as in the first round (routed among the others' wires, 21

@@ -17,8 +17,13 @@
 # - slew: each net with a pin over the limit less its margin whose driver is a scan flop gets a
 #   buffer beside the flop that takes the loads farther than the reach; one driven by a port gets
 #   a buffer beside the port that takes every load; one driven by another logic cell gets the
-#   cell's next drive strength; and every AXI input whose loads all lie beyond the reach gets the
-#   port's buffer too (below);
+#   cell's next drive strength, or, where the cell has its largest drive already, a BUFx12f at
+#   the turn of the route toward its nearest far load (the driver's x, that load's y) that takes
+#   every load beyond the reach; and every AXI input whose loads all lie beyond the reach gets
+#   the port's buffer too (below). The turn buffer is for the nets that cross the rowless channel
+#   from a port band: on run closure-12's top the repairs' repeaters of five scan inputs were
+#   legalized into the south band beside their ports, so the last BUFx16f drove the channel
+#   (about 105 um) and up to 170 um along the spine, 416.2 ps at its load at SS;
 # - hold: each endpoint under the margin at FF, in either mode, gets a delay buffer beside it if
 #   its setup slack at SS can give the buffer's delay, as in the first round's hold step.
 # With no edit the round writes the second round's database as it is.
@@ -29,9 +34,12 @@
 # -2.5 ps (round 1, with 13 ps, had moved request_wdata[11] by about 15 ps), and took the scan_in[35] port's first buffer from under 310 ps to 320.5 ps and the
 # driver of cfg_wdata[8] (an INVx6 across the die to the eight shards) to 326.4 ps
 # (reports/eco3.rpt of that run). The paths from the AXI inputs are chains of hold buffers from
-# the die's edge to the slave, whose wires the reroute moves the most, so they keep 15 ps of hold,
-# and every other path 6 ps: 15 ps everywhere took 1,130 endpoints in func, nearly all scan inputs
-# that the first round had left at 13 to 15 ps and that the reroute kept. Slew keeps 30 ps.
+# the die's edge to the slave, whose wires the reroute moves the most, so they keep 30 ps of hold
+# (15 ps left s_axi_wdata[2] from 15 ps or more before the reroute at -11.2 ps after it on run
+# closure-12's top, where these chains start at the north port band), the other paths from an
+# input port 15 ps, and every other path 6 ps: 15 ps everywhere took 1,130 endpoints in func,
+# nearly all scan inputs that the first round had left at 13 to 15 ps and that the reroute kept.
+# Slew keeps 30 ps.
 set ::env(FRD_ECO_STEP) library
 source flow/eco.tcl
 unset ::env(FRD_ECO_STEP)
@@ -40,9 +48,9 @@ set ::eco_clear_pins {}
 
 if {$level ne "frd_top"} { error "eco3: the third round is the top's" }
 
-# Slew limit less 30 ps, reach from the driver in um, hold margins on paths from an input port and
-# on others, and the setup that a hold buffer needs (a BUFx2 is about 30 ps at SS) in ps
-set margins [dict create slew 290.0 reach 20.0 hold_input 15.0 hold 6.0 spare 35.0]
+# Slew limit less 30 ps, reach from the driver in um, hold margins on paths from an AXI input,
+# from another input port and on others, and the setup that a hold buffer needs (a BUFx2 is about 30 ps at SS) in ps
+set margins [dict create slew 290.0 reach 20.0 hold_axi 30.0 hold_input 15.0 hold 6.0 spare 35.0]
 
 # The next drive strength of a logic cell's master, or ""
 proc next_drive {master_name} {
@@ -58,6 +66,8 @@ proc next_drive {master_name} {
     return ""
 }
 set slew_buffer BUFx4f_ASAP7_75t_R
+# At the turn of a net from a port band, which goes on up to 170 um along the spine
+set turn_buffer BUFx12f_ASAP7_75t_R
 set hold_buffer BUFx2_ASAP7_75t_R
 set round3 [file normalize $out/eco3]
 set from $out/eco2.odb
@@ -74,6 +84,7 @@ if {$step3 ne ""} {
             set reach [ord::microns_to_dbu [dict get $margins reach]]
             set count 0
             set sized 0
+            set turned 0
             set done {}
             dict for {name net} [slew_violators] {
                 if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [lsearch -exact $done [$net getName]] >= 0} continue
@@ -95,7 +106,30 @@ if {$step3 ne ""} {
                     if {![string match SDFH* [[$inst getMaster] getName]]} {
                         if {[on_clock $inst]} continue
                         set larger [next_drive [[$inst getMaster] getName]]
-                        if {$larger eq ""} continue
+                        if {$larger eq ""} {
+                            # A driver at its largest drive: a buffer where the route from the
+                            # driver turns toward its nearest far load takes every far load
+                            lassign [$driver getAvgXY] - x y
+                            set loads {}
+                            set corner ""
+                            foreach iterm [$net getITerms] {
+                                if {![$iterm isInputSignal]} continue
+                                lassign [$iterm getAvgXY] - lx ly
+                                set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+                                if {$distance <= $reach} continue
+                                lappend loads $iterm
+                                if {$corner eq "" || $distance < [lindex $corner 0]} { set corner [list $distance $ly] }
+                            }
+                            if {![llength $loads] || [lsearch -exact [lmap iterm $loads {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} continue
+                            eco_insert_buffer eco3_slew_$count eco3_slew_net_$count $turn_buffer [lmap iterm $loads {pin_of $iterm}] \
+                                $x [lindex $corner 1]
+                            puts [format "eco3: slew at %s, net %s, driver %s at its largest drive, %d loads behind eco3_slew_%d at the turn" \
+                                $name [$net getName] [$inst getName] [llength $loads] $count]
+                            lappend done [$net getName]
+                            incr count
+                            incr turned
+                            continue
+                        }
                         puts [format "eco3: slew at %s, net %s, driver %s from %s to %s" $name [$net getName] [$inst getName] \
                             [[$inst getMaster] getName] $larger]
                         eco_swap [$inst getName] $larger
@@ -145,7 +179,7 @@ if {$step3 ne ""} {
             }
             close $::eco_record
             set ::eco_record ""
-            puts "eco3: $count slew buffers ($ported at AXI inputs with no other need), $sized drivers sized"
+            puts "eco3: $count slew buffers ($ported at AXI inputs with no other need, $turned at a turn), $sized drivers sized"
             # Setup slack at SS of each endpoint near its margin, for the hold step
             set spare [dict create]
             foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 200.0] {
@@ -162,13 +196,14 @@ if {$step3 ne ""} {
             source $round3/spare.tcl
             set ::eco_record [open $round3/hold_$mode.tcl w]
             set count 0
-            foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [dict get $margins hold_input]] {
+            foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [dict get $margins hold_axi]] {
                 set pin [get_property $path_end endpoint]
                 set iterm [db_pin $pin]
                 set name [pin_name $pin]
                 set slack [get_property $path_end slack]
                 set from_port [expr {[db_pin [get_property $path_end startpoint]] eq "NULL"}]
-                if {$slack >= [dict get $margins [expr {$from_port ? "hold_input" : "hold"}]]} continue
+                set margin [expr {!$from_port ? "hold" : [string match s_axi_* [pin_name [get_property $path_end startpoint]]] ? "hold_axi" : "hold_input"}]
+                if {$slack >= [dict get $margins $margin]} continue
                 set room [expr {[dict exists $spare $name] ? [dict get $spare $name] : 1e9}]
                 if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
                     puts [format "eco3: hold left at %s, %.1f ps: no cell pin" $name $slack]

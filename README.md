@@ -67,10 +67,11 @@ routed extraction and makes only Vt swaps, which keep every footprint and
 wire: clock leaf drivers of early port registers one flavour slower, then
 setup, slew and hold; the third adds the cells that no swap gives (a
 buffer beside a scan flop or a port whose net still has a pin over 290 ps
-at SS, a larger driver where another cell drives it, a buffer beside each
+at SS, a larger driver where another cell drives it, or a buffer at the
+route's turn where that cell has its largest drive, a buffer beside each
 AXI input whose loads all lie beyond 20 um, a delay buffer at an endpoint
-under 15 ps of hold at FF on a path from an input port and under 6 ps on
-others) and routes every net again, and on a database that needs none it
+under 30 ps of hold at FF on a path from an AXI input, under 15 ps from
+another input port and under 6 ps on others) and routes every net again, and on a database that needs none it
 changes nothing; the fourth makes the second's swaps again on the third's
 routed extraction, for what its full reroute moved. The run records in
 runs/ give each run that decided something, closure-12, closure-11 and
