@@ -167,7 +167,8 @@ drivers; every signal net (50,110) was routed again to 0 markers in
 3,703 s. Round 4 made 3 swaps. ``make top`` wrote the final database,
 GDS and views at 20:03; the layout took 4 h 5 min from the floorplan.
 
-The layout misses two limits on the timing ECO's own extraction:
+The timing ECO's own extraction reads two misses (sign-off, below, finds
+the first but not the second):
 
 - Hold at FF in ``shift``, -11.2 ps at ``u_axi_slave/request_wdata[2]``
   from ``s_axi_wdata[2]`` (then -1.1 ps at ``request_wdata[26]``). These
@@ -192,6 +193,46 @@ The cure is in the ECO's slew step, a buffer at the channel's spine end
 for a net that runs from a band across the channel. The hold miss needs a
 margin on the AXI write data paths that covers what a full reroute moves
 them. Neither change ran in this run.
+
+Sign-off of the top
+-------------------
+
+``make signoff-top SIGNOFF_JOBS=7`` on this layout, without ``--record``,
+20:12 to 21:18 (its ``drc`` check 3,329 s)::
+
+    FAIL  electrical   7 of 13 items passed, 368 s
+            fail slew/func/TT: 4 pins over; worst wire16591/A 0.4137 ns (at most 0.32), wire16586/A 0.4021 ns (at most 0.32)
+            fail slew/func/FF: 4 pins over; worst wire16591/A 0.4148 ns (at most 0.32), wire16586/A 0.4035 ns (at most 0.32)
+            fail slew/func/SS: 5 pins over; worst wire16591/A 0.4162 ns (at most 0.32), wire16586/A 0.4044 ns (at most 0.32)
+            (shift the same)
+    PASS  slack        30 of 30 items passed, 374 s
+    FAIL  clocks       14 of 16 items passed, 854 s
+            fail slew/func/TT: 61.298 ps (at most 60), u_dispatch_alloc/credit_dropped[2]$_SDFF_PP0_/CLK; 2 of 8578 pins over
+            fail slew/shift/TT: 61.298 ps (at most 60), u_dispatch_alloc/credit_dropped[2]$_SDFF_PP0_/CLK; 2 of 8578 pins over
+    PASS  drc          3 of 3 items passed, 3329 s
+    FAIL  record       16 of 19 items passed, 0 s
+            fail listed: 2 figures are not in runs/signoff.csv (--record writes them): bench_core_reset_response_kept_to, bench_core_reset_response_slverr_from
+            fail cell_area_um2: 6964.3, recorded as 6731.2 (within 135)
+            fail excepted_endpoints: 14, recorded as 8 (within 0.02)
+    SIGNOFF FAIL frd_top (not signed off): 27 passed; failed: clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every other check passed, LVS, routing, DRC, IR, gate-level simulation,
+bench, coverage and mutants among them: setup +31.1 ps at SS, hold +8.1
+ps at FF (the worst of both modes), 208.21 mW, 932,970 um of wire. The
+slew pins are the five of the ECO's own report, over the limit at every
+corner. Sign-off's ``slack`` check passed ``shift`` too: the -11.2 ps
+that the ECO's ``shift`` session reads at ``request_wdata[2]`` is not a
+sign-off miss. The ECO times ``shift`` with the constant on the scan
+flops' SE pins, so that registers behind clock gates keep their clock,
+and that moves the mean ``aclk`` arrival at the port registers, which the
+AXI inputs' delays follow; which of the two is nearer the tester's view
+was not studied in this run. Two clock pins at TT are 1.3 ps over the
+clock slew limit, a fault that closure-10's layout did not have; its
+cause was not studied in this run. The ``record`` items are those that
+``--record`` renews (closure-10 read the same two), and the cell area,
+which the port band buffers and round 1's 7,902 cells (closure-10: 4,672)
+raise by 3.5%. The ECO top was not signed off, since it shares this
+layout.
 
 CI
 --

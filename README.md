@@ -18,9 +18,9 @@ new bench (`frd_shard` 29 passed and `frd_shard-eco` 30 passed in run
 closure-12, rebuilt from an empty build folder with release 1.0's
 figures). The top does not yet: in run closure-10 one pin stood over the
 slew limit, and in run closure-12, on a floorplan with rows under the
-north and south pins (commit 0aa54ec), the timing ECO ended with hold at
-FF in `shift` of -11.2 ps and five pins over the slew limit (section
-Open). The figures below are those of release 1.0.
+north and south pins (commit 0aa54ec), sign-off failed on five pins over
+the slew limit and two clock pins 1.3 ps over the clock slew limit
+(section Open). The figures below are those of release 1.0.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -140,31 +140,32 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-Two items are on the pending list, the top's hold at FF in `shift` and
-its slew at SS (below). What is left and the known weaknesses:
+Two items are on the pending list, the top's slew and its clock slew at
+TT (below). What is left and the known weaknesses:
 
 - The top on the new RTL is not signed off in either revision
-  (signoff/pending). In run closure-10 its sign-off (setup +17.1 ps, hold
-  +11.6 ps) failed only the slew of one pin at SS, the first cell of an
-  AXI4-Lite input that stood at the spine, 114 um from its port, since
-  the 9.94 um channel between shards 1 and 2, over which the north and
-  south pins stand, had no rows. The floorplan now keeps a band of 16 rows
-  at each end of that channel for these first cells (*Easel-FRD physical
-  design*, section Top floorplan). Run closure-12 laid the top out on it:
-  the AXI inputs' first wires are short, but its timing ECO ended with
-  two misses on its own extraction. Five scan inputs from the south band
-  have a pin over the slew limit at SS (worst 416.2 ps): the repairs'
-  repeaters on these nets were legalized into the band beside the port,
-  so the last of them drives the whole rowless channel and then up to
-  170 um along the spine, and round 3 can only size a driver that is
-  already the largest buffer. Hold at FF in `shift` is -11.2 ps at an
-  AXI write data register, whose path from the north band is a chain of
-  ten buffers that the third round's full reroute moved by more than its
-  15 ps margin. What comes next: a buffer at the channel's spine end for
-  each net that crosses the channel from a band, in the ECO's slew step,
-  and a wider hold margin on those AXI paths; then `make signoff-top
-  eco-signoff-top SIGNOFF_FLAGS=--record` with `make checks eco-checks
-  eco-count`, and `make release`.
+  (signoff/pending). In run closure-10 its sign-off failed only the slew
+  of one pin, the first cell of an AXI4-Lite input that stood at the
+  spine, 114 um from its port, since the 9.94 um channel between shards
+  1 and 2, over which the north and south pins stand, had no rows. The
+  floorplan now keeps a band of 16 rows at each end of that channel for
+  these first cells (*Easel-FRD physical design*, section Top
+  floorplan). Run closure-12 laid the top out on it, and its sign-off
+  (setup +31.1 ps, hold +8.1 ps, DRC and LVS clean) failed on two items
+  and on the figures that `--record` renews. Five repeaters on scan
+  inputs from the south band are over the slew limit at every corner
+  (worst 416.2 ps at SS): the repairs' repeaters on these nets were
+  legalized into the band beside the port, so the last drives the whole
+  rowless channel and up to 170 um along the spine, and the third round
+  of the timing ECO could only size a driver that already had the
+  largest drive. Two clock pins are 1.3 ps over the clock slew limit at
+  TT, not yet studied. The third round now puts a buffer at the turn of
+  such a net and keeps 30 ps of hold on the AXI write data paths, whose
+  chains from the north band its full reroute moved by up to 26 ps in the
+  ECO's own `shift` view (commit 78bb032); its layout has not been run to
+  sign-off. Then: `make signoff-top eco-signoff-top
+  SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, and
+  `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
   net again (about 80 to 115 minutes on twelve threads). The router run
   on a routed database with only the changed nets unrouted made markers
