@@ -220,13 +220,22 @@ Every other check passed, LVS, routing, DRC, IR, gate-level simulation,
 bench, coverage and mutants among them: setup +31.1 ps at SS, hold +8.1
 ps at FF (the worst of both modes), 208.21 mW, 932,970 um of wire. The
 slew pins are the five of the ECO's own report, over the limit at every
-corner. Sign-off's ``slack`` check passed ``shift`` too: the -11.2 ps
-that the ECO's ``shift`` session reads at ``request_wdata[2]`` is not a
-sign-off miss. The ECO times ``shift`` with the constant on the scan
-flops' SE pins, so that registers behind clock gates keep their clock,
-and that moves the mean ``aclk`` arrival at the port registers, which the
-AXI inputs' delays follow; which of the two is nearer the tester's view
-was not studied in this run. Two clock pins at TT are 1.3 ps over the
+corner. Sign-off's ``slack`` check passed ``shift`` too, on the shard's
+Liberty views. The project's flat timing of the whole hierarchy
+(``scripts/flat_timing.tcl`` at FF, run by hand on this build after the
+sign-off) fails both modes::
+
+    FLAT FAIL: flat func fast: setup WNS 202.3 ps, TNS 0.0 ps, hold WNS -0.3 ps, 0 endpoints untimed, 0 loaded drivers unannotated, 0 partly
+    FLAT FAIL: flat shift fast: setup WNS 2378.8 ps, TNS 0.0 ps, hold WNS -11.2 ps, 0 endpoints untimed, 0 loaded drivers unannotated, 0 partly
+
+In ``shift`` it reads what the ECO's session read, ``s_axi_wdata[2]`` to
+``u_axi_slave/request_wdata[2]`` at -11.2 ps and ``request_wdata[26]`` at
+-1.1 ps, so this miss is real by the project's own check and sign-off's
+reading of ``shift`` does not show it. In ``func`` the one miss is a
+crossing from a shard, ``u_shard2/u_issue/iss_req[138]`` to
+``u_column_fifo2/g_entry[0].entry_q[138]`` at -0.3 ps: flat timing reads
+hold at a shard's pins a few ps worse than the shard's nominal views,
+which the ECO's margin of 6 ps on such paths did not cover here. Two clock pins at TT are 1.3 ps over the
 clock slew limit, a fault that closure-10's layout did not have; its
 cause was not studied in this run. The ``record`` items are those that
 ``--record`` renews (closure-10 read the same two), and the cell area,

@@ -159,11 +159,14 @@ TT (below). What is left and the known weaknesses:
   rowless channel and up to 170 um along the spine, and the third round
   of the timing ECO could only size a driver that already had the
   largest drive. Two clock pins are 1.3 ps over the clock slew limit at
-  TT, not yet studied. The third round now puts a buffer at the turn of
-  such a net and keeps 30 ps of hold on the AXI write data paths, whose
-  chains from the north band its full reroute moved by up to 26 ps in the
-  ECO's own `shift` view (commit 78bb032); its layout has not been run to
-  sign-off. Then: `make signoff-top eco-signoff-top
+  TT, not yet studied. Sign-off's timing passed, but the project's flat
+  timing of the whole hierarchy fails at FF: -11.2 ps in `shift` on that
+  AXI write data path and -0.3 ps in `func` on a crossing from a shard
+  into a column FIFO (run closure-12). The third round now puts a buffer
+  at the turn of such a net and keeps 30 ps of hold on the AXI write data
+  paths, whose chains from the north band its full reroute moved by up
+  to 26 ps (commit 78bb032); its layout has not been run to sign-off, and
+  the margin on crossings from a shard is unchanged. Then: `make signoff-top eco-signoff-top
   SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, and
   `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
