@@ -243,9 +243,42 @@ which the port band buffers and round 1's 7,902 cells (closure-10: 4,672)
 raise by 3.5%. The ECO top was not signed off, since it shares this
 layout.
 
+The third round again, with the turn buffer and the AXI hold margin
+--------------------------------------------------------------------
+
+Commit 78bb032 changes round 3 (a BUFx12f at the turn of the route where
+a slew pin's driver has its largest drive; 30 ps of hold on paths from an
+AXI input). ``make top TOP_THREADS=12`` ran round 3 again on this build's
+round-2 database from 20:44, beside the sign-off: its slew step put 9
+turn buffers (``eco3_slew_0`` at x 272.4, y 109.8 um, at the spine end of
+the channel, for ``wire16591``'s net) and 3 more slew buffers and sized
+26 drivers, its hold step 3 buffers in ``func`` and 36 in ``shift``.
+Every signal net was routed again to 0 markers in 4,280 s. Its own
+extraction (``reports/eco3_after_*.summary.rpt``), against round 3's first
+form:
+
+===========================  ==============  ===========
+slack (ps), extracted        first form      new form
+===========================  ==============  ===========
+setup, SS, func                         5.7         15.2
+hold, FF, func                          8.1          7.9
+hold, FF, shift                       -11.2         -0.2
+pins over the slew limit, SS              6            1
+===========================  ==============  ===========
+
+The stage then stopped while writing ``reports/eco3.rpt`` with the Tcl
+error ``extra characters after close-quote``, after every session had
+finished, so it left no stamp and round 4 did not run; the cause was not
+found in this run. The shift hold and the last slew pin were not read
+further.
+
 CI
 --
 
 ``.ci/run`` on a clean clone of commit ed5befd (the port bands and their
 notes), with an empty home, beside the top's route on twelve threads:
 passed in 1,469 s.
+
+``.ci/run`` on a clean clone of commit ccddcad (the sign-off record of
+this run), with an empty home, beside the top's third round on twelve
+threads: passed in 2,175 s.

@@ -165,8 +165,12 @@ TT (below). What is left and the known weaknesses:
   into a column FIFO (run closure-12). The third round now puts a buffer
   at the turn of such a net and keeps 30 ps of hold on the AXI write data
   paths, whose chains from the north band its full reroute moved by up
-  to 26 ps (commit 78bb032); its layout has not been run to sign-off, and
-  the margin on crossings from a shard is unchanged. Then: `make signoff-top eco-signoff-top
+  to 26 ps (commit 78bb032). Run again on closure-12's round-2 database it
+  read setup +15.2 ps, hold +7.9 ps (`func`) and -0.2 ps (`shift`) at FF
+  and one pin over the slew limit on its own extraction, and then stopped
+  with a Tcl error while writing its report, cause not yet found; its
+  layout has not been run to sign-off, and the margin on crossings from
+  a shard is unchanged. Then: `make signoff-top eco-signoff-top
   SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, and
   `make release`.
 - Every round of the top's timing ECO that adds cells routes every signal
