@@ -59,3 +59,4 @@ closure-11,frd_top,global route,15.2,0,4.5,0,,,,98ac0c2 (north and south inputs 
 closure-12,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,port bands (0aa54ec); shard rebuilt twice from an empty build folder with the same figures; make signoff-shard: SIGNOFF PASS (29 passed) with every recorded figure unchanged; make eco-signoff-shard: SIGNOFF PASS frd_shard-eco (30 passed)
 closure-12,frd_top,eco round 4,31.1,0,-11.2,0,0,,,make top TOP_THREADS=12 from synthesis on the port bands (second build after the machine was replaced; placement +107.6/+5.2 ps and tree +8.0/+5.0 as the first); route 25083/5393/4326/210/0 markers in 58 min; round 1: 7902 added; routed extraction before it -1.6/-46.1/-98.1 ps and 40 slew pins; round 3: 3 slew and 7 hold buffers; every net routed again to 0 markers; round 4: 3 swaps; SS setup +31.1 ps; FF hold +8.1 ps func and -11.2 ps shift (u_axi_slave/request_wdata[2]); 5 slew pins (scan_in nets from the south band; wire16591/A 416.2 ps)
 closure-12,frd_top,signoff (full),31.1,0,8.1,0,0,150080,,make signoff-top SIGNOFF_JOBS=7 without --record (20:12 to 21:18; drc 3329 s): SIGNOFF FAIL 27 passed; failed electrical (5 pins over the slew limit at SS and 4 at TT and FF; wire16591/A 416.2 ps on scan_in[32]'s net from the south band), clocks (2 pins at TT 61.3 ps against 60 ps; u_dispatch_alloc/credit_dropped[2]/CLK) and record (figures --record renews; cell area 6964.3 against 6731.2 um2); slack passed in both modes; DRC and LVS clean; 208.21 mW; frd_top-eco not run (same layout)
+closure-12,frd_top,eco round 3 (second form),15.2,0,-0.2,0,0,,,78bb032 round 3 on closure-12's round-2 database: 9 turn buffers at the channel's spine end and 3 slew buffers; 3 hold buffers in func and 36 in shift (30 ps on AXI input paths); every net routed again to 0 markers in 4280 s; own extraction SS setup +15.2 ps; FF hold +7.9 ps func and -0.2 ps shift; 1 slew pin; stage stopped on a Tcl error writing reports/eco3.rpt (extra characters after close-quote), no stamp, round 4 not run
