@@ -55,8 +55,8 @@ closure-9,frd_top,eco round 4,47.3,0,10.9,0,0,,,round 3 second form (2b634da): e
 closure-10,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,RTL of cbb28dc with bench of 5e2f10e (core reset one edge later; reset_handshakes): shard synthesis ran again to the same netlist and kept every later stage; make signoff-shard SIGNOFF_JOBS=3 beside the top: SIGNOFF PASS (28 passed) with the recorded figures; make eco-signoff-shard: SIGNOFF PASS frd_shard-eco (29 passed)
 closure-10,frd_top,eco round 4,28.3,0,11.6,0,0,,,make top TOP_THREADS=12 from synthesis of cbb28dc (29681 cells): placement +29.9/+5.1 ps; tree +24.6/+4.8; route 24500/5289/4456/167/24/4/4/0 markers in 1 h 2 min; round 1: 4672 added; routed extraction before it +0.1/-12.5/-83.7 ps and 54 slew pins; round 3: 69 slew and 396 hold buffers; every net routed again to 0 markers; round 4: 3 swaps; SS setup +28.3 ps; FF hold +11.6 ps in func and shift; 1 slew pin (eco3_slew_49/A 353.1 ps on the s_axi_wdata[23] port net)
 closure-10,frd_top,signoff (full),17.1,0,11.6,0,0,150080,,signoff run -j 7 without --record on the top of closure-10 (20:19 to 21:13; drc 3004 s): SIGNOFF FAIL 28 passed; failed electrical (eco3_slew_49/A 353.1 ps against 320 ps at SS in func and shift) and record (two new bench figures and 14 excepted endpoints against release 1.0 record of 8); DRC and LVS clean; 207.22 mW; frd_top-eco not run (same layout)
-closure-11,frd_top,global route,15.2,0,4.5,0,,,,98ac0c2 (north and south inputs on M5, outputs on M3): make top from the floorplan; global route without overflow; -155.6 ps before repair; worst AXI input slew at SS on the global-route estimate 221.1 ps against closure-10 193.3 ps; stopped in detailed route; reverted by e0f36cb and closure-10 top folder restored
+closure-11,frd_top,global route,15.2,0,4.5,0,,,,"98ac0c2 (north and south inputs on M5, outputs on M3): make top from the floorplan; global route without overflow; -155.6 ps before repair; worst AXI input slew at SS on the global-route estimate 221.1 ps against closure-10 193.3 ps; stopped in detailed route; reverted by e0f36cb and closure-10 top folder restored"
 closure-12,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,port bands (0aa54ec); shard rebuilt twice from an empty build folder with the same figures; make signoff-shard: SIGNOFF PASS (29 passed) with every recorded figure unchanged; make eco-signoff-shard: SIGNOFF PASS frd_shard-eco (30 passed)
 closure-12,frd_top,eco round 4,31.1,0,-11.2,0,0,,,make top TOP_THREADS=12 from synthesis on the port bands (second build after the machine was replaced; placement +107.6/+5.2 ps and tree +8.0/+5.0 as the first); route 25083/5393/4326/210/0 markers in 58 min; round 1: 7902 added; routed extraction before it -1.6/-46.1/-98.1 ps and 40 slew pins; round 3: 3 slew and 7 hold buffers; every net routed again to 0 markers; round 4: 3 swaps; SS setup +31.1 ps; FF hold +8.1 ps func and -11.2 ps shift (u_axi_slave/request_wdata[2]); 5 slew pins (scan_in nets from the south band; wire16591/A 416.2 ps)
-closure-12,frd_top,signoff (full),31.1,0,8.1,0,0,150080,,make signoff-top SIGNOFF_JOBS=7 without --record (20:12 to 21:18; drc 3329 s): SIGNOFF FAIL 27 passed; failed electrical (5 pins over the slew limit at SS and 4 at TT and FF; wire16591/A 416.2 ps on scan_in[32]'s net from the south band), clocks (2 pins at TT 61.3 ps against 60 ps; u_dispatch_alloc/credit_dropped[2]/CLK) and record (figures --record renews; cell area 6964.3 against 6731.2 um2); slack passed in both modes; DRC and LVS clean; 208.21 mW; frd_top-eco not run (same layout)
-closure-12,frd_top,eco round 3 (second form),15.2,0,-0.2,0,0,,,78bb032 round 3 on closure-12's round-2 database: 9 turn buffers at the channel's spine end and 3 slew buffers; 3 hold buffers in func and 36 in shift (30 ps on AXI input paths); every net routed again to 0 markers in 4280 s; own extraction SS setup +15.2 ps; FF hold +7.9 ps func and -0.2 ps shift; 1 slew pin; stage stopped on a Tcl error writing reports/eco3.rpt (extra characters after close-quote), no stamp, round 4 not run
+closure-12,frd_top,signoff (full),31.1,0,8.1,0,0,150080,,"make signoff-top SIGNOFF_JOBS=7 without --record (20:12 to 21:18; drc 3329 s): SIGNOFF FAIL 27 passed; failed electrical (5 pins over the slew limit at SS and 4 at TT and FF; wire16591/A 416.2 ps on scan_in[32]'s net from the south band), clocks (2 pins at TT 61.3 ps against 60 ps; u_dispatch_alloc/credit_dropped[2]/CLK) and record (figures --record renews; cell area 6964.3 against 6731.2 um2); slack passed in both modes; DRC and LVS clean; 208.21 mW; frd_top-eco not run (same layout)"
+closure-12,frd_top,eco round 3 (second form),15.2,0,-0.2,0,0,,,"78bb032 round 3 on closure-12's round-2 database: 9 turn buffers at the channel's spine end and 3 slew buffers; 3 hold buffers in func and 36 in shift (30 ps on AXI input paths); every net routed again to 0 markers in 4280 s; own extraction SS setup +15.2 ps; FF hold +7.9 ps func and -0.2 ps shift; 1 slew pin; stage stopped on a Tcl error writing reports/eco3.rpt (extra characters after close-quote), no stamp, round 4 not run"
