@@ -12,6 +12,8 @@
 # their own whose build/flow/frd_top/route.odb is the first round's eco.odb and whose route.spef
 # is its extraction, so that they run unchanged.
 set saved_step [expr {[info exists ::env(FRD_ECO_STEP)] ? $::env(FRD_ECO_STEP) : ""}]
+# The swap sessions run this script as the stage runs it (the stage's copy, scripts/run_stage.sh)
+set round2_script [info script]
 set ::env(FRD_ECO_STEP) library
 source flow/eco.tcl
 unset ::env(FRD_ECO_STEP)
@@ -31,7 +33,12 @@ if {$level ne "frd_top"} { error "eco2: the second round is the top's" }
 # so the round makes swaps only. On the closure-5 database the swaps took setup from -3.6 to +13.3
 # ps and hold at FF from -4.5 to -0.7 ps, the -0.7 ps at a scan input fed straight from a flop.
 set ::eco2_mode swaps
-set margins [dict create setup 10.0 hold 8.0 slew 305.0 spare 25.0]
+# Paths from or into a shard's pins keep 10 ps more hold (block_hold): the shard's views leave out
+# its own 5% derates on its clock tree, and flat timing of the whole hierarchy read hold at such a
+# crossing 8.4 ps or more worse than the views did (run closure-12: -0.3 ps flat at
+# u_column_fifo2/g_entry[0].entry_q[138] from u_shard2/u_issue/iss_req[138], where the timing
+# ECO's own extraction read no endpoint under +8.1 ps)
+set margins [dict create setup 10.0 hold 8.0 block_hold 10.0 slew 305.0 spare 25.0]
 
 # The same swaps close the top's timing ECO as its fourth round, on the third round's routed
 # database (eco3.odb to eco4.odb, FRD_ECO_SWAP_FROM=eco3 FRD_ECO_SWAP_NAME=eco4). The third round
@@ -96,6 +103,25 @@ proc mean_of {arrivals} {
 proc pin_slew {pin} {
     set vertex [lindex [$pin vertices] 0]
     return [expr {max([$vertex slew rise max], [$vertex slew fall max]) * 1e12}]
+}
+# Sign-off's clock slew limit at TT, less the margin that this round keeps for the third round's
+# full reroute. The slower clock drivers of the swap step keep each load's slew under the worst
+# clock pin's at SS and at FF, which let a leaf net climb past the limit at TT: two clock pins of
+# u_dispatch_alloc read 61.3 ps against 60 ps at sign-off (run closure-12). A third session at TT
+# undoes each such swap, and takes any other leaf driver over the limit one flavour faster.
+set clock_slew_typical [dict create limit 60.0 margin 4.0]
+# Hold that a path needs: the margin, and block_hold more where it starts or ends at a shard's pin
+proc at_shard {pin} {
+    set iterm [db_pin $pin]
+    if {$iterm eq "NULL"} { return 0 }
+    set master [[$iterm getInst] getMaster]
+    return [expr {$master ne "NULL" && [$master isBlock] && [$master getName] eq "frd_shard"}]
+}
+proc hold_need {path_end margins} {
+    if {[at_shard [get_property $path_end startpoint]] || [at_shard [get_property $path_end endpoint]]} {
+        return [expr {[dict get $margins hold] + [dict get $margins block_hold]}]
+    }
+    return [dict get $margins hold]
 }
 # Clock drivers of the port registers earlier than the band, with their early registers
 proc early_drivers {arrivals mean band} {
@@ -207,6 +233,65 @@ if {[info exists ::env(FRD_ECO2_STEP)]} {
                 close $channel
             }
         }
+        swap_clock_typical {
+            # The clock swaps of the SS and FF sessions at TT: each clock driver whose loads then
+            # slew over the limit less its margin goes back to its master, and any other leaf
+            # driver over it one flavour faster where none of its loads is a port register's clock
+            open_session typical func $swap_db $swap_spef
+            set block [ord::get_db_block]
+            set before [dict create]
+            foreach inst [$block getInsts] {
+                if {[logic_cell $inst]} { dict set before [$inst getName] [[$inst getMaster] getName] }
+            }
+            foreach file $::env(FRD_ECO_EDITS) { source $file }
+            set ::eco_record [open $round2/swap_clock_typical.tcl w]
+            set limit [expr {[dict get $clock_slew_typical limit] - [dict get $clock_slew_typical margin]}]
+            set port_clocks [dict create]
+            foreach pin [port_register_clocks] { dict set port_clocks $pin 1 }
+            set over [dict create]
+            foreach pin [all_registers -clock_pins] {
+                set iterm [db_pin $pin]
+                if {$iterm eq "NULL" || [pin_slew $pin] <= $limit} continue
+                set driver [[$iterm getNet] getFirstOutput]
+                if {$driver eq "NULL"} continue
+                dict lappend over [[$driver getInst] getName] [list [get_full_name $pin] [pin_slew $pin]]
+            }
+            set undone 0
+            set faster 0
+            dict for {driver pins} $over {
+                set inst [$block findInst $driver]
+                set name [[$inst getMaster] getName]
+                set worst [tcl::mathfunc::max {*}[lmap entry $pins {lindex $entry 1}]]
+                if {[dict exists $before $driver] && [dict get $before $driver] ne $name} {
+                    eco_swap $driver [dict get $before $driver]
+                    puts [format "eco2: clock driver %s back to %s, %d loads to %.1f ps at TT as %s" $driver \
+                        [dict get $before $driver] [llength $pins] $worst $name]
+                    incr undone
+                    continue
+                }
+                set ports [llength [lmap entry $pins {
+                    if {![dict exists $port_clocks [lindex $entry 0]]} continue
+                    set entry
+                }]]
+                set quicker [dict create R L L SL]
+                if {$ports || ![dict exists $quicker [flavour $name]] || [with_flavour $name [dict get $quicker [flavour $name]]] eq ""} {
+                    puts [format "eco2: clock driver %s left as %s, %d loads to %.1f ps at TT (%d port registers)" $driver $name \
+                        [llength $pins] $worst $ports]
+                    continue
+                }
+                eco_swap $driver [with_flavour $name [dict get $quicker [flavour $name]]]
+                puts [format "eco2: clock driver %s one flavour faster, %d loads to %.1f ps at TT" $driver [llength $pins] $worst]
+                incr faster
+            }
+            close $::eco_record
+            set ::eco_record ""
+            set worst 0.0
+            foreach pin [all_registers -clock_pins] {
+                if {[db_pin $pin] ne "NULL"} { set worst [expr {max($worst, [pin_slew $pin])}] }
+            }
+            puts [format "eco2: %d clock drivers over %.1f ps at TT, %d swaps undone, %d drivers faster; worst clock pin %.1f ps" \
+                [dict size $over] $limit $undone $faster $worst]
+        }
         swap_slow {
             open_session slow func $swap_db $swap_spef
             foreach file $::env(FRD_ECO_EDITS) { source $file }
@@ -272,7 +357,9 @@ if {[info exists ::env(FRD_ECO2_STEP)]} {
             set count 0
             for {set round 0} {$round < 4} {incr round} {
                 set done 0
-                foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 -slack_max [dict get $margins hold]] {
+                foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                    -slack_max [expr {[dict get $margins hold] + [dict get $margins block_hold]}]] {
+                    if {[get_property $path_end slack] >= [hold_need $path_end $margins]} continue
                     foreach stage [path_stages $path_end] {
                         lassign $stage inst delay
                         set name [[$inst getMaster] getName]
@@ -320,15 +407,16 @@ if {$::eco2_mode eq "swaps"} {
         global times round2
         set begin [clock seconds]
         foreach {key value} $settings { set ::env($key) $value }
-        set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(FRD_THREADS) flow/eco_round2.tcl >& $round2/$name.log} message]
+        set failed [catch {exec openroad -no_init -no_splash -exit -threads $::env(FRD_THREADS) $::round2_script >& $round2/$name.log} message]
         foreach {key value} $settings { unset ::env($key) }
         if {$failed} { error "eco2: session $name failed, log in $round2/$name.log: $message" }
         lappend times $name [expr {[clock seconds] - $begin}]
         puts "eco2: session $name done in [expr {[clock seconds] - $begin}] s"
     }
-    set clock_files [list $round2/swap_clock_slow.tcl $round2/swap_clock_fast.tcl]
+    set clock_files [list $round2/swap_clock_slow.tcl $round2/swap_clock_fast.tcl $round2/swap_clock_typical.tcl]
     swap_session swap_clock_slow [list FRD_ECO2_STEP swap_clock FRD_CORNER slow FRD_ECO_EDITS {}]
     swap_session swap_clock_fast [list FRD_ECO2_STEP swap_clock FRD_CORNER fast FRD_ECO_EDITS [lrange $clock_files 0 0]]
+    swap_session swap_clock_typical [list FRD_ECO2_STEP swap_clock_typical FRD_ECO_EDITS [lrange $clock_files 0 1]]
     swap_session swap_slow [list FRD_ECO2_STEP swap_slow FRD_ECO_EDITS $clock_files]
     swap_session swap_fast_func [list FRD_ECO2_STEP swap_fast FRD_MODE func FRD_ECO_EDITS [concat $clock_files [list $round2/swap_slow.tcl]]]
     swap_session swap_fast_shift [list FRD_ECO2_STEP swap_fast FRD_MODE shift \
@@ -420,13 +508,16 @@ foreach {label key} {"router runs" attempts "added (hold buffers)" added "Vt swa
     puts $report [format "%-34s %8d" $label [dict get $counts $key]]
 }
 if {$::eco2_mode eq "swaps"} {
-    set clock_swaps 0
-    foreach file $clock_files {
-        set channel [open $file]
-        incr clock_swaps [llength [lsearch -all -regexp [split [read $channel] \n] {^eco_swap}]]
-        close $channel
+    foreach {label files} [list "of them, clock drivers slower" [lrange $clock_files 0 1] \
+        "of them, clock drivers at TT" [lrange $clock_files 2 2]] {
+        set clock_swaps 0
+        foreach file $files {
+            set channel [open $file]
+            incr clock_swaps [llength [lsearch -all -regexp [split [read $channel] \n] {^eco_swap}]]
+            close $channel
+        }
+        puts $report [format "%-34s %8d" $label $clock_swaps]
     }
-    puts $report [format "%-34s %8d" "of them, clock drivers slower" $clock_swaps]
 }
 puts $report ""
 puts $report [format "%-34s %8s %8s" "slack (ps), extracted" before after]

@@ -39,7 +39,14 @@
 # closure-12's top, where these chains start at the north port band), the other paths from an
 # input port 15 ps, and every other path 6 ps: 15 ps everywhere took 1,130 endpoints in func,
 # nearly all scan inputs that the first round had left at 13 to 15 ps and that the reroute kept.
-# Slew keeps 30 ps.
+# Paths from or into a shard's pins keep 16 ps (hold_block), the 6 ps of the others and 10 ps for
+# what the shard's views leave out, its own 5% derates on its clock tree: flat timing of the whole
+# hierarchy read hold at such a crossing 8.4 ps or more worse than the views (run closure-12: -0.3
+# ps flat at u_column_fifo2/g_entry[0].entry_q[138] from u_shard2/u_issue/iss_req[138], where this
+# round's own extraction read no endpoint in func under +8.1 ps), as the first round keeps 10 ps
+# more on paths into a shard's pins. Slew keeps 30 ps.
+# The sessions run this script as the stage runs it (the stage's copy, scripts/run_stage.sh)
+set round3_script [info script]
 set ::env(FRD_ECO_STEP) library
 source flow/eco.tcl
 unset ::env(FRD_ECO_STEP)
@@ -49,8 +56,16 @@ set ::eco_clear_pins {}
 if {$level ne "frd_top"} { error "eco3: the third round is the top's" }
 
 # Slew limit less 30 ps, reach from the driver in um, hold margins on paths from an AXI input,
-# from another input port and on others, and the setup that a hold buffer needs (a BUFx2 is about 30 ps at SS) in ps
-set margins [dict create slew 290.0 reach 20.0 hold_axi 30.0 hold_input 15.0 hold 6.0 spare 35.0]
+# from another input port, from or into a shard and on others, and the setup that a hold buffer needs (a BUFx2 is about 30 ps at SS) in ps
+set margins [dict create slew 290.0 reach 20.0 hold_axi 30.0 hold_input 15.0 hold_block 16.0 hold 6.0 spare 35.0]
+
+# Whether a timing pin is a shard's
+proc at_shard {pin} {
+    set iterm [db_pin $pin]
+    if {$iterm eq "NULL"} { return 0 }
+    set master [[$iterm getInst] getMaster]
+    return [expr {$master ne "NULL" && [$master isBlock] && [$master getName] eq "frd_shard"}]
+}
 
 # The next drive strength of a logic cell's master, or ""
 proc next_drive {master_name} {
@@ -202,7 +217,8 @@ if {$step3 ne ""} {
                 set name [pin_name $pin]
                 set slack [get_property $path_end slack]
                 set from_port [expr {[db_pin [get_property $path_end startpoint]] eq "NULL"}]
-                set margin [expr {!$from_port ? "hold" : [string match s_axi_* [pin_name [get_property $path_end startpoint]]] ? "hold_axi" : "hold_input"}]
+                set margin [expr {$from_port ? ([string match s_axi_* [pin_name [get_property $path_end startpoint]]] ? "hold_axi" : "hold_input")
+                    : ([at_shard [get_property $path_end startpoint]] || [at_shard $pin]) ? "hold_block" : "hold"}]
                 if {$slack >= [dict get $margins $margin]} continue
                 set room [expr {[dict exists $spare $name] ? [dict get $spare $name] : 1e9}]
                 if {$iterm eq "NULL" || [[$iterm getInst] getMaster] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} {
@@ -240,9 +256,9 @@ proc round3_session {name script settings} {
     puts "eco3: session $name done in [expr {[clock seconds] - $begin}] s"
 }
 
-round3_session slew flow/eco_round3.tcl [list FRD_ECO3_STEP slew]
-round3_session hold_func flow/eco_round3.tcl [list FRD_ECO3_STEP hold FRD_MODE func FRD_ECO_EDITS [list $round3/slew.tcl]]
-round3_session hold_shift flow/eco_round3.tcl [list FRD_ECO3_STEP hold FRD_MODE shift \
+round3_session slew $round3_script [list FRD_ECO3_STEP slew]
+round3_session hold_func $round3_script [list FRD_ECO3_STEP hold FRD_MODE func FRD_ECO_EDITS [list $round3/slew.tcl]]
+round3_session hold_shift $round3_script [list FRD_ECO3_STEP hold FRD_MODE shift \
     FRD_ECO_EDITS [list $round3/slew.tcl $round3/hold_func.tcl]]
 set edit_files [list $round3/slew.tcl $round3/hold_func.tcl $round3/hold_shift.tcl]
 set edits 0

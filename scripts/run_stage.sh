@@ -25,7 +25,14 @@ export FRD_LEVEL=$level FRD_THREADS=${FRD_THREADS:-6}
 if [[ -n ${FRD_COMMAND:-} ]]; then
     run=($FRD_COMMAND)
 else
-    run=(${FRD_PIN:-} openroad -no_init -no_splash -exit -threads "$FRD_THREADS" "$script")
+    # OpenROAD reads its script a line at a time as it runs it, so an edit of the checkout's copy
+    # during a stage of hours changed the rest of that stage (the top's third ECO round stopped with
+    # "extra characters after close-quote" after its script had gained eight lines). The stage runs
+    # a copy taken when it starts, whose content is what the stamp counts.
+    mkdir -p "$out/scripts"
+    frozen=$out/scripts/$stage.tcl
+    cp "$script" "$frozen"
+    run=(${FRD_PIN:-} openroad -no_init -no_splash -exit -threads "$FRD_THREADS" "$frozen")
 fi
 if ! "${run[@]}" > "$out/$stage.log" 2>&1; then
     tail -n 20 "$out/$stage.log"

@@ -39,15 +39,32 @@ source flow/scan_stitch.tcl
 # buffer moves there; otherwise a new buffer takes every load. Detailed placement legalizes them in
 # the band. The placer's own repair removes and inserts buffers, which is why this follows it. Each
 # port net is then kept from repair (dont_touch), so that hold repair puts its delay buffers at the
-# far end of the channel and not into the band. A fence (an exclusive region) would hold the band
-# for these buffers alone, but the placer diverged in the south band's region, and check_placement
-# stopped with a range error on a database that had one.
+# far end of the channel and not into the band.
+# Each band cell then drives a turn buffer at the channel's spine end, which takes every load, and
+# the channel's net between them is kept from repair too. Without it the repairs buffered the band
+# cell's net along its route and their repeaters were legalized into the band beside the port, so
+# that the last of them drove the whole rowless channel (about 105 um) and up to 170 um along the
+# spine: 416.2 ps of slew at SS on a scan input's net after the route (run closure-12). From the
+# turn buffer the repairs buffer the net inside the spine, where every place has a row.
+# A fence (an exclusive region) would hold the band for these buffers alone, but the placer
+# diverged in the south band's region, and check_placement stopped with a range error on a
+# database that had one.
 detailed_placement -max_displacement {3000 600}
 foreach row $band_rows {
     odb::dbRow_create $block {*}$row
 }
 set bands [port_bands]
 set band_master [$db findMaster BUFx4_ASAP7_75t_R]
+# The spine's rows: the turn buffers stand in the row at each end of the channel
+set spine_rows [lmap row [$block getRows] {
+    if {[string match port_band_* [$row getName]]} continue
+    set row
+}]
+set spine_y0 [tcl::mathfunc::min {*}[lmap row $spine_rows {[$row getBBox] yMin}]]
+set spine_y1 [tcl::mathfunc::max {*}[lmap row $spine_rows {[$row getBBox] yMax}]]
+set row_height [[[lindex $spine_rows 0] getSite] getHeight]
+set turn_y [dict create north [expr {$spine_y1 - $row_height}] south $spine_y0]
+set turned 0
 set unread {}
 foreach {side patterns} {north {aresetn s_axi_*} south {scan_en test_mode scan_in*}} {
     lassign [dict get $bands $side] x0 y0 x1 y1
@@ -64,11 +81,11 @@ foreach {side patterns} {north {aresetn s_axi_*} south {scan_en test_mode scan_i
             continue
         }
         set loads [$source getITerms]
+        set name [string trimright [regsub -all {[][]} [$bterm getName] _] _]
         if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
             set buffer [[lindex $loads 0] getInst]
             incr moved
         } else {
-            set name [string trimright [regsub -all {[][]} [$bterm getName] _] _]
             set buffer [odb::dbInst_create $block $band_master port_band_${side}_$name]
             set net [odb::dbNet_create $block port_band_net_$name]
             foreach iterm $loads {
@@ -83,10 +100,30 @@ foreach {side patterns} {north {aresetn s_axi_*} south {scan_en test_mode scan_i
         $buffer setLocation $x [expr {($y0 + $y1) / 2}]
         $buffer setPlacementStatus PLACED
         $source setDoNotTouch 1
+        # The turn buffer, under the band cell at the channel's spine end
+        set channel_net [[$buffer findITerm Y] getNet]
+        set far [lmap iterm [$channel_net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        if {![llength $far]} { error "global_place: band cell [$buffer getName] of [$bterm getName] drives nothing" }
+        set turn [odb::dbInst_create $block $band_master port_turn_${side}_$name]
+        set turn_net [odb::dbNet_create $block port_turn_net_$name]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $turn_net
+        }
+        [$turn findITerm A] connect $channel_net
+        [$turn findITerm Y] connect $turn_net
+        $turn setLocation $x [dict get $turn_y $side]
+        $turn setPlacementStatus PLACED
+        $channel_net setDoNotTouch 1
+        incr turned
     }
     puts "global_place: $side port band, $added buffers added and $moved moved"
 }
 puts "global_place: inputs without a load, and so without a cell: [lsort $unread]"
+puts "global_place: $turned turn buffers at the channel's spine end"
 
 estimate_parasitics -placement
 report_stage global_place
