@@ -34,9 +34,10 @@
 # -2.5 ps (round 1, with 13 ps, had moved request_wdata[11] by about 15 ps), and took the scan_in[35] port's first buffer from under 310 ps to 320.5 ps and the
 # driver of cfg_wdata[8] (an INVx6 across the die to the eight shards) to 326.4 ps
 # (reports/eco3.rpt of that run). The paths from the AXI inputs are chains of hold buffers from
-# the die's edge to the slave, whose wires the reroute moves the most, so they keep 30 ps of hold
+# the die's edge to the slave, whose wires the reroute moves the most, so they keep 40 ps of hold
 # (15 ps left s_axi_wdata[2] from 15 ps or more before the reroute at -11.2 ps after it on run
-# closure-12's top, where these chains start at the north port band), the other paths from an
+# closure-12's top, where these chains start at the north port band, and 30 ps left one such path
+# at -0.2 ps in shift, a move of 30.2 ps, on the same top's second form of this round), the other paths from an
 # input port 15 ps, and every other path 6 ps: 15 ps everywhere took 1,130 endpoints in func,
 # nearly all scan inputs that the first round had left at 13 to 15 ps and that the reroute kept.
 # Paths from or into a shard's pins keep 16 ps (hold_block), the 6 ps of the others and 10 ps for
@@ -57,7 +58,7 @@ if {$level ne "frd_top"} { error "eco3: the third round is the top's" }
 
 # Slew limit less 30 ps, reach from the driver in um, hold margins on paths from an AXI input,
 # from another input port, from or into a shard and on others, and the setup that a hold buffer needs (a BUFx2 is about 30 ps at SS) in ps
-set margins [dict create slew 290.0 reach 20.0 hold_axi 30.0 hold_input 15.0 hold_block 16.0 hold 6.0 spare 35.0]
+set margins [dict create slew 290.0 reach 20.0 hold_axi 40.0 hold_input 15.0 hold_block 16.0 hold 6.0 spare 35.0]
 
 # Whether a timing pin is a shard's
 proc at_shard {pin} {
