@@ -152,8 +152,13 @@ legalized in the spine, each north and south input but the clocks gets its
 first cell under its pin: the lone buffer that the placer's repair or the
 scan stitch put on the port, or else a new buffer that takes every load.
 The port net is then kept from repair, so that hold buffers go to the far
-end of the channel. The cell then drives the long wire down the channel and
-the port sees a few microns. A trial with the shard's views from its clock
+end of the channel. The cell then drives the long wire down the channel to a
+turn buffer in the spine's end row under it, which takes every load, and
+that channel net is kept from repair too, so that the repairs buffer the
+net only inside the spine; the port sees a few microns. Without the turn
+buffer the repairs' repeaters on a scan input's net were legalized into the
+band beside the port, and the last drove the rowless channel and up to
+170 um of the spine, 416.2 ps at SS after the route (run ``closure-12``). A trial with the shard's views from its clock
 tree stage read at global route 28 ps or less at SS at the first cell of
 every AXI4-Lite input and +71.3 ps of setup, against +45.5 ps with the
 channel bare (run ``closure-12``). The top's
@@ -313,9 +318,12 @@ eco2 (top)                second round of the timing ECO (``flow/eco_round2.tcl`
                           every footprint, place and wire (first the clock leaf drivers of port
                           registers more than 24 ps before their mean one flavour slower, at SS
                           and then at FF, where no load then lies more than 24 ps after it; then
-                          cells of paths under 10 ps of setup
+                          at TT each such swap that takes a clock pin over 56 ps undone, and any
+                          other leaf driver over 56 ps one flavour faster where it clocks no port
+                          register; then cells of paths under 10 ps of setup
                           and drivers of pins over 305 ps to a faster flavour, the longest cell
-                          of each path under 8 ps of hold one flavour slower where every path
+                          of each path under 8 ps of hold (18 ps on paths from or into a shard's
+                          pins) one flavour slower where every path
                           through it keeps 25 ps of setup); its other form, the first round's
                           edits with the changed nets routed among the others' wires, read
                           1,150 router markers after one pass with 107 nets (run closure-5b)
@@ -328,8 +336,9 @@ eco3 (top)                third round of the timing ECO (``flow/eco_round3.tcl``
                           BUFx12f at the turn of the route toward its nearest far load (for a
                           net that crosses the rowless channel from a port band); a BUFx4f
                           beside every AXI input whose loads all lie farther than 20 um; and a
-                          delay buffer at each endpoint under 30 ps (paths from an AXI input),
-                          15 ps (from another input port) or 6 ps (other paths) of hold at FF
+                          delay buffer at each endpoint under 40 ps (paths from an AXI input),
+                          15 ps (from another input port), 16 ps (from or into a shard's pins)
+                          or 6 ps (other paths) of hold at FF
                           in either mode that keeps 35 ps of setup at SS; only the new and
                           resized cells placed, and every signal net routed again from its
                           guides, as in the first round (routed among the others' wires, 21

@@ -1102,11 +1102,15 @@ rests on this model.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0993062. Its last two changes came from runs:
-the tap register beside each shard, with the fifth input FIFO entry that
-keeps the credit loop full (the spine crossing was 266.8 ps short of a cycle
-in the flat timing of run top-route-1, and passes in run top-route-2), and
-the checks in the RTL arming after four cycles of reset (the top's
-gate-level runs stopped from two random starts). From here on, an RTL change
-needs a reason from a report, a review or a failing test, and its commit
-states it.
+The RTL is frozen at commit cbb28dc. It holds the tap register beside each
+shard, with the fifth input FIFO entry that keeps the credit loop full (the
+spine crossing was 266.8 ps short of a cycle in the flat timing of run
+top-route-1, and passes in run top-route-2), the checks in the RTL arming
+after four cycles of reset, and the reset behaviour at the ports that
+*Easel-FRD interface*, section Resets, gives: the core reset is asserted one
+``clk`` edge after its synchronizer sees ``rst_n`` low, each ingress ready is
+gated with the synchronizer's output, and the AXI4-Lite slave gates its
+readies with its own synchronizer of the core reset and its response valids
+with ``aresetn``, so that no port takes a transfer at an edge at which the
+logic behind it is in reset. An RTL change needs a reason from a report, a
+review or a failing test, and its commit states it.

@@ -79,31 +79,18 @@ closure-10 the latest.
 
 ## RTL freeze
 
-The RTL is frozen at commit 0993062. The last changes before it were the
-tap register beside each shard with the fifth input FIFO entry (commit
-1124651, from the spine crossing that flat timing showed 266.8 ps short in
-run top-route-1) and the checks arming after four cycles of reset (from the
-top's gate-level runs). Any later RTL change needs a reason from a report, a
+The RTL is frozen at commit cbb28dc, its last change. In resets no port
+takes a transfer at an edge at which the logic behind it is in reset
+(*Easel-FRD interface*, section Resets; R is the first `clk` edge that
+samples `rst_n` low): the core reset is asserted one `clk` edge after its
+synchronizer sees the pin low, so the core is in reset from R+3; each
+ingress ready is gated with the synchronizer's output and is low from R+2;
+the AXI4-Lite slave sees the core reset through a synchronizer of its own
+whose second register runs on `aclk` and gates its readies with it, and
+gates `s_axi_rvalid` and `s_axi_bvalid` with the `aresetn` pin. The
+bench's `slave_core_reset`, `axi_reset_responses` and `reset_handshakes`
+check these edges. Any later RTL change needs a reason from a report, a
 review or a failing test, stated in its commit.
-
-One change followed release 1.0 (commit acee301): the AXI slave took
-transfers up to `clk` edge R+5 of a core reset (R is the first edge that
-samples `rst_n` low, and the core was then in reset from R+2), and held
-`s_axi_rvalid` and `s_axi_bvalid` high for two `aclk` edges into an AXI
-reset. It now sees the core reset through a synchronizer of its own whose
-second register runs on `aclk`, and gates its readies with it, and it
-gates both response valids with the `aresetn` pin. The bench's
-`slave_core_reset` and `axi_reset_responses` fail on the old slave and pass
-on the new (run closure-8).
-
-Two more followed (commits 8a2ca8b and cbb28dc). The ingress ports took a
-request at edge R+2, the first edge of the core reset, into a buffer that
-the same edge reset, and the slave could still take a transfer at R+2
-when that edge is an `aclk` edge. The core reset is now asserted one edge
-after its synchronizer sees it and released with it (in reset from R+3 to
-A+1), and each ingress ready is gated with the synchronizer's output, so
-it is low from R+2. The bench's `reset_handshakes` fails on the tops of
-commits 09ed396 and 8a2ca8b and passes on the new one (run closure-10).
 
 ## Targets and results
 
