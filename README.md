@@ -10,17 +10,18 @@ configuration bus.
 
 ![the top of run closure-7 with its eight shards merged in: black outlines, grey SRAM macros, cell density in green, the M7 fabric bus channels in light blue](runs/closure-7-top.png)
 
-The head of main is not signed off. Since release 1.0 the AXI4-Lite
-slave and the core reset have changed (commits acee301, 8a2ca8b and
-cbb28dc, section RTL freeze): no port now takes a transfer at an edge at
-which the logic behind it is in reset. Both shards pass sign-off on the
-new bench (`frd_shard` 29 passed and `frd_shard-eco` 30 passed in run
-closure-12, rebuilt from an empty build folder with release 1.0's
-figures). The top does not yet: in run closure-10 one pin stood over the
-slew limit, and in run closure-12, on a floorplan with rows under the
-north and south pins (commit 0aa54ec), sign-off failed on five pins over
-the slew limit and two clock pins 1.3 ps over the clock slew limit
-(section Open). The figures below are those of release 1.0.
+The head of main is not signed off: the top on the current RTL (section
+RTL freeze) has passed sign-off in neither revision, and the design that
+is signed off and handed off is release 1.0, whose RTL lets a port take a
+transfer at an edge at which the logic behind it is in reset. Both shards
+on the current RTL pass sign-off (`frd_shard` 29 passed and
+`frd_shard-eco` 30 passed, run closure-12). The last finished layout of
+the top on the current RTL is run closure-12's, on the floorplan of commit
+0aa54ec: its sign-off failed on five pins over the slew limit and two
+clock pins 1.3 ps over the clock slew limit at TT, and the project's flat
+timing of the whole hierarchy fails hold at FF on it (section Open and
+signoff/pending). The table of targets gives release 1.0's figures, but
+for the flat timing, which the current check has not passed.
 
 Release 1.0 is commit 0463d0d: both levels of both revisions, the base
 revision (RTL frozen at 0993062) and the ECO revision with the READ pass
@@ -45,7 +46,10 @@ closure-6 and closure-7). It gave:
 - SIGNOFF PASS `frd_top-eco` (29 passed): the same top over the ECO
   shards, setup +20.0 ps, hold +3.5 ps, 207.97 mW;
 - and the project's own checks at both levels of both revisions: flat
-  timing of the whole hierarchy in both modes at SS and FF, port register
+  timing of the whole hierarchy in both modes at SS and FF (in the form
+  of that commit, whose `shift` held `scan_en` at 1 and so left every
+  register behind a clock gate untimed; the current form has not run on
+  this layout), port register
   clocks (top 22.7 ps at SS and 25.4 ps at FF against the plan's 30 ps),
   scan shift through every chain, four-state reset, level figures, IR drop
   of both levels added (VDD 1.75%, VSS 2.16%) and the ECO's cell count.
@@ -64,14 +68,16 @@ first keeps margins of 14 ps (setup) and 13 ps (hold) against the moves of
 its full reroute, balances the port registers' clock leaves and splits
 clock leaves and long nets by place; the second measures the first's
 routed extraction and makes only Vt swaps, which keep every footprint and
-wire: clock leaf drivers of early port registers one flavour slower, then
-setup, slew and hold; the third adds the cells that no swap gives (a
+wire: clock leaf drivers of early port registers one flavour slower, each
+such swap undone where it takes a clock pin over 56 ps at TT, then setup,
+slew and hold (10 ps more hold at a shard's pins); the third adds the cells that no swap gives (a
 buffer beside a scan flop or a port whose net still has a pin over 290 ps
 at SS, a larger driver where another cell drives it, or a buffer at the
 route's turn where that cell has its largest drive, a buffer beside each
 AXI input whose loads all lie beyond 20 um, a delay buffer at an endpoint
-under 30 ps of hold at FF on a path from an AXI input, under 15 ps from
-another input port and under 6 ps on others) and routes every net again, and on a database that needs none it
+under 40 ps of hold at FF on a path from an AXI input, under 15 ps from
+another input port, under 16 ps from or into a shard's pins and under 6 ps
+on others) and routes every net again, and on a database that needs none it
 changes nothing; the fourth makes the second's swaps again on the third's
 routed extraction, for what its full reroute moved. The run records in
 runs/ give each run that decided something, closure-12, closure-11 and
@@ -97,27 +103,27 @@ review or a failing test, stated in its commit.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | throughput, bench workload | at least 3.0 requests per cycle | 3.116 (ECO revision with READ pass: 3.139) | closure-7 sign-off bench, 0e6f371 |
-| ingress to dispatch, idle | at most 14 cycles | 13 | closure-7 sign-off bench |
+| ingress to dispatch, idle | at most 14 cycles | 13 | closure-7 sign-off bench, 0e6f371 |
 | setup at SS, 5% OCV, 35 ps, 850 MHz | no violation | shard +12.4 ps; top +20.0 ps; ECO shard +14.2 ps; ECO top +20.0 ps | closure-7 sign-off, 0e6f371 |
-| hold at SS and FF, 8 ps | no violation | shard +10.1 ps; top +3.5 ps (FF, both modes); ECO shard +11.0 ps; ECO top +3.5 ps | closure-7 sign-off |
-| slew at SS | at most 320 ps | no cell pin over at either level | closure-7 sign-off |
-| clock slew at TT | at most 60 ps | shard 46.9 ps; top 45.2 ps | closure-7 sign-off |
-| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 22.7 ps (SS) and 25.4 ps (FF), by `scripts/port_clocks.tcl`; ECO shard 29.2 and 20.4 ps | closure-7 `make signoff` |
-| flat timing, whole hierarchy | no violation | func and shift, SS and FF: setup +20.0 ps, hold +3.5 ps (FF); ECO revision setup +19.5 ps | closure-7 `make signoff` |
-| static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.89%; both levels added 1.75% and 2.16% (ECO revision 1.76% and 2.17%) | closure-7 sign-off and `make ir-sum` |
-| die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-7 sign-off |
-| DRC, LVS, routing | clean | all four levels clean (LVS by tracing, no deck for ASAP7), with every net routed again after each ECO's edits | closure-7 sign-off |
-| gate-level simulation, equivalence | pass | all four levels pass | closure-7 sign-off |
-| functional ECO size | at most 2% of the shard's cells added or moved | 1.28% (462 of 36,194) | closure-7 `make eco-count` |
-| cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis, 36,191 placed | closure-7 sign-off |
-| cells in the top | about 18,000 after its tree | 45,013 placed after the timing ECO (4,819 of them ECO hold, clock and slew buffers), 29,212 after synthesis | closure-7 sign-off |
-| all cells, both levels | about 218,000 | 260,889 | closure-7 sign-off |
-| SRAM macros | 24 | 24 | |
-| SLVT share | at most 25% | shard 16.8%; top 1.0% | closure-7 `make level-figures` |
-| coverage, lines and branches | at least 90% | 100% and 99.3% | closure-7 sign-off |
-| mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | closure-7 sign-off |
-| mutants, shard draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (ECO shard 29 of 30, 20 of 20) | closure-7 sign-off |
-| power, bench workload (TT) | | shard 23.22 mW, 16.3 of it the SRAMs; top with its eight shards 207.47 mW (ECO revision 207.97 mW) | closure-7 sign-off |
+| hold at SS and FF, 8 ps | no violation | shard +10.1 ps; top +3.5 ps (FF, both modes); ECO shard +11.0 ps; ECO top +3.5 ps | closure-7 sign-off, 0e6f371 |
+| slew at SS | at most 320 ps | no cell pin over at either level | closure-7 sign-off, 0e6f371 |
+| clock slew at TT | at most 60 ps | shard 46.9 ps; top 45.2 ps | closure-7 sign-off, 0e6f371 |
+| port register clock | within 30 ps of the mean (plan) | shard 29.6 ps (SS) and 20.6 ps (FF); top 22.7 ps (SS) and 25.4 ps (FF), by `scripts/port_clocks.tcl`; ECO shard 29.2 and 20.4 ps | closure-7 `make signoff`, 0e6f371 |
+| flat timing, whole hierarchy | no violation | **missed** on the last finished top of the current RTL: hold at FF -11.2 ps in `shift` (`s_axi_wdata[2]` to `u_axi_slave/request_wdata[2]`) and -0.3 ps in `func` (a crossing from shard 2 into a column FIFO), setup +202.3 ps at FF; SS not run on it (signoff/pending `flat_timing`). Release 1.0's figure came from the check's earlier form and is not repeated here | closure-12 (floorplan of 0aa54ec), `scripts/flat_timing.tcl` at FF |
+| static IR drop | 3% (0.5% shard, 2.5% top) | shard 0.25% (VDD) and 0.27% (VSS); top 1.50% and 1.89%; both levels added 1.75% and 2.16% (ECO revision 1.76% and 2.17%) | closure-7 sign-off and `make ir-sum`, 0e6f371 |
+| die area | outline goals 13,720 and 150,100 um2 | shard 13,718 um2; top 150,080 um2 (543.888 x 275.940 um) | closure-7 sign-off, 0e6f371 |
+| DRC, LVS, routing | clean | all four levels clean (LVS by tracing, no deck for ASAP7), with every net routed again after each ECO's edits | closure-7 sign-off, 0e6f371 |
+| gate-level simulation, equivalence | pass | all four levels pass | closure-7 sign-off, 0e6f371 |
+| functional ECO size | at most 2% of the shard's cells added or moved | 1.28% (462 of 36,194) | closure-7 `make eco-count`, 0e6f371 |
+| cells per shard | about 25,000 planned, limit 75,000 | 29,293 logic cells (sign-off count), 31,428 after synthesis, 36,191 placed | closure-7 sign-off, 0e6f371 |
+| cells in the top | about 18,000 after its tree | 45,013 placed after the timing ECO (4,819 of them ECO hold, clock and slew buffers), 29,212 after synthesis | closure-7 sign-off, 0e6f371 |
+| all cells, both levels | about 218,000 | 260,889 | closure-7 sign-off, 0e6f371 |
+| SRAM macros | 24 | 24 | closure-7 sign-off, 0e6f371 |
+| SLVT share | at most 25% | shard 16.8%; top 1.0% | closure-7 `make level-figures`, 0e6f371 |
+| coverage, lines and branches | at least 90% | 100% and 99.3% | closure-7 sign-off, 0e6f371 |
+| mutants, top draw | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | closure-7 sign-off, 0e6f371 |
+| mutants, shard draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (ECO shard 29 of 30, 20 of 20) | closure-7 sign-off, 0e6f371 |
+| power, bench workload (TT) | | shard 23.22 mW, 16.3 of it the SRAMs; top with its eight shards 207.47 mW (ECO revision 207.97 mW) | closure-7 sign-off, 0e6f371 |
 
 `WINDOW_DEPTH` stays at 16. At 14 the bench workload reaches only 2.96 to
 3.00 requests per cycle and at 12 only 2.66 to 2.82 (run window-depth-1),
@@ -127,39 +133,38 @@ buffers add about 4,600 cells to the shard after placement.
 
 ## Open
 
-Two items are on the pending list, the top's slew and its clock slew at
-TT (below). What is left and the known weaknesses:
+Three items are on the pending list, the top's slew, its clock slew at TT
+and the flat timing of the whole hierarchy (below). What is left and the
+known weaknesses:
 
-- The top on the new RTL is not signed off in either revision
-  (signoff/pending). In run closure-10 its sign-off failed only the slew
-  of one pin, the first cell of an AXI4-Lite input that stood at the
-  spine, 114 um from its port, since the 9.94 um channel between shards
-  1 and 2, over which the north and south pins stand, had no rows. The
-  floorplan now keeps a band of 16 rows at each end of that channel for
-  these first cells (*Easel-FRD physical design*, section Top
-  floorplan). Run closure-12 laid the top out on it, and its sign-off
-  (setup +31.1 ps, hold +8.1 ps, DRC and LVS clean) failed on two items
-  and on the figures that `--record` renews. Five repeaters on scan
-  inputs from the south band are over the slew limit at every corner
-  (worst 416.2 ps at SS): the repairs' repeaters on these nets were
-  legalized into the band beside the port, so the last drives the whole
-  rowless channel and up to 170 um along the spine, and the third round
-  of the timing ECO could only size a driver that already had the
-  largest drive. Two clock pins are 1.3 ps over the clock slew limit at
-  TT, not yet studied. Sign-off's timing passed, but the project's flat
-  timing of the whole hierarchy fails at FF: -11.2 ps in `shift` on that
-  AXI write data path and -0.3 ps in `func` on a crossing from a shard
-  into a column FIFO (run closure-12). The third round now puts a buffer
-  at the turn of such a net and keeps 30 ps of hold on the AXI write data
-  paths, whose chains from the north band its full reroute moved by up
-  to 26 ps (commit 78bb032). Run again on closure-12's round-2 database it
-  read setup +15.2 ps, hold +7.9 ps (`func`) and -0.2 ps (`shift`) at FF
-  and one pin over the slew limit on its own extraction, and then stopped
-  with a Tcl error while writing its report, cause not yet found; its
-  layout has not been run to sign-off, and the margin on crossings from
-  a shard is unchanged. Then: `make signoff-top eco-signoff-top
-  SIGNOFF_FLAGS=--record` with `make checks eco-checks eco-count`, and
-  `make release`.
+- The top on the current RTL is not signed off in either revision. Its
+  last finished layout, run closure-12 on the floorplan of commit 0aa54ec
+  with rows for the first cell of each north and south input under its
+  pin, passed sign-off's setup (+31.1 ps), hold (+8.1 ps), DRC and LVS but
+  failed on five repeaters over the slew limit (worst 416.2 ps at SS
+  against 320 ps) and two clock pins over the clock slew limit at TT (61.3
+  ps against 60 ps); the project's flat timing fails hold at FF on it
+  (-11.2 ps in `shift` on an AXI write data path, -0.3 ps in `func` on a
+  crossing from a shard). The causes and what the flow now does about
+  them: the repairs' repeaters on a scan input's net were legalized into
+  the south band beside the port, so the last drove the rowless channel
+  and up to 170 um of the spine (the global placement now puts a turn
+  buffer at the channel's spine end under each band cell, commit
+  6512d46); the second round's slower clock drivers took a leaf over the
+  limit at TT (rounds 2 and 4 now undo such a swap, commit 6512d46); the
+  third round's full reroute moved the AXI write data paths' hold by up to
+  30.2 ps, and flat timing reads hold at a shard's pins about 8 ps worse
+  than the shard's views (the third round now keeps 40 ps of hold on paths
+  from an AXI input and 16 ps at a shard's pins, rounds 2 and 4 10 ps more
+  at a shard's pins, commits 6512d46 and 333a903). None of these has yet
+  run through a whole layout of the top. Then: `make signoff-top
+  eco-signoff-top SIGNOFF_FLAGS=--record` with `make checks eco-checks
+  eco-count`, and `make release`.
+- Each stage runs a copy of its script taken when it starts
+  (`scripts/run_stage.sh`): OpenROAD reads a script a line at a time as
+  it runs it, and an edit of the checkout's copy of the third round's
+  script during that stage stopped run closure-12's second form of the
+  round with a Tcl error while it wrote its report.
 - Every round of the top's timing ECO that adds cells routes every signal
   net again (about 80 to 115 minutes on twelve threads). The router run
   on a routed database with only the changed nets unrouted made markers
@@ -194,8 +199,8 @@ TT (below). What is left and the known weaknesses:
   `release/eco`, the shards before the tops) has not run in one piece: the
   release runs of closure-7 ran by its first form and, for the ECO top,
   by hand into the folder that the new form uses.
-- The top's hold slack is thin: +3.5 ps at FF, read the same by sign-off
-  and by flat timing of the whole hierarchy. The shard's port register
+- Release 1.0's top has thin hold slack: +3.5 ps at FF, read the same by
+  sign-off and by the earlier form of the flat timing. The shard's port register
   clocks lie 29.6 ps from their mean at SS, within the plan's 30 ps by
   0.4 ps.
 - The mutants leave survivors that change no output (*Easel-FRD verification*,
@@ -221,6 +226,9 @@ Icarus), `scripts/flat_timing.tcl` (the whole hierarchy in sta),
 `scripts/level_figures.tcl` (SLVT share, utilization, channels, aspect ratio)
 and the two feed-point scripts for the IR analyses. `make checks` runs them
 and `make signoff` runs them after the command at both levels.
+`scripts/layout_image.py` draws a stage's DEF for a run record and is run
+by hand (the north port band picture of run closure-12); no target or CI
+step runs it.
 
 ## Layout of the repository
 
