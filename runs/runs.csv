@@ -60,3 +60,5 @@ closure-12,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,port bands (0aa5
 closure-12,frd_top,eco round 4,31.1,0,-11.2,0,0,,,make top TOP_THREADS=12 from synthesis on the port bands (second build after the machine was replaced; placement +107.6/+5.2 ps and tree +8.0/+5.0 as the first); route 25083/5393/4326/210/0 markers in 58 min; round 1: 7902 added; routed extraction before it -1.6/-46.1/-98.1 ps and 40 slew pins; round 3: 3 slew and 7 hold buffers; every net routed again to 0 markers; round 4: 3 swaps; SS setup +31.1 ps; FF hold +8.1 ps func and -11.2 ps shift (u_axi_slave/request_wdata[2]); 5 slew pins (scan_in nets from the south band; wire16591/A 416.2 ps)
 closure-12,frd_top,signoff (full),31.1,0,8.1,0,0,150080,,"make signoff-top SIGNOFF_JOBS=7 without --record (20:12 to 21:18; drc 3329 s): SIGNOFF FAIL 27 passed; failed electrical (5 pins over the slew limit at SS and 4 at TT and FF; wire16591/A 416.2 ps on scan_in[32]'s net from the south band), clocks (2 pins at TT 61.3 ps against 60 ps; u_dispatch_alloc/credit_dropped[2]/CLK) and record (figures --record renews; cell area 6964.3 against 6731.2 um2); slack passed in both modes; DRC and LVS clean; 208.21 mW; frd_top-eco not run (same layout)"
 closure-12,frd_top,eco round 3 (second form),15.2,0,-0.2,0,0,,,"78bb032 round 3 on closure-12's round-2 database: 9 turn buffers at the channel's spine end and 3 slew buffers; 3 hold buffers in func and 36 in shift (30 ps on AXI input paths); every net routed again to 0 markers in 4280 s; own extraction SS setup +15.2 ps; FF hold +7.9 ps func and -0.2 ps shift; 1 slew pin; stage stopped on a Tcl error writing reports/eco3.rpt (extra characters after close-quote), no stamp, round 4 not run"
+closure-13,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,"6512d46 and 333a903 on an empty build folder: make shard FLOW_THREADS=8 06:58 to 09:13 (detailed route 103 min, 2.5 times closure-12's on this machine); ECO report +12.4/+10.1/+11.3 ps and no edit as closure-12; make signoff-shard SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record: SIGNOFF PASS frd_shard (28 passed), every recorded figure unchanged"
+closure-13,frd_top,route,-16.2,,-77.5,0,0,,,"turn buffers (6512d46): 101 at the channel's spine end; placement +107.6/+5.1 ps; tree +8.0/+5.0 ps; global route 1009782 um without overflow, -49.5/-38.0 ps before repair and +15.7/-2.7 ps after; detailed route 24661/5403/4135/124/9/1/1/0 markers in 2 h 17 min; routed extraction SS setup -16.2 ps, FF hold -20.2 ps func and -77.5 ps shift (aresetn into u_axi_reset/u_sync/first_stage), 49 slew pins (logic outputs in the spine, none on a band net)"
