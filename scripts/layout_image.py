@@ -1,4 +1,7 @@
-"""Layout picture of a stage's DEF for the run records: python layout_image.py DEF PNG [LEF...]"""
+"""Layout picture of a stage's DEF for the run records: python layout_image.py DEF PNG [LEF...]
+
+With FRD_IMAGE_BOX="x0 y0 x1 y1" (um) the picture shows that window of the layout only.
+"""
 import os
 import sys
 
@@ -35,5 +38,10 @@ while not node.at_end():
     node.next()
 
 box = view.cellview(0).layout().top_cell().dbbox()
-view.zoom_fit()
+window = os.environ.get("FRD_IMAGE_BOX")
+if window:
+    box = db.DBox(*[float(value) for value in window.split()])
+    view.zoom_box(box)
+else:
+    view.zoom_fit()
 view.save_image(picture, 900, int(900 * box.height() / box.width()))
