@@ -105,3 +105,15 @@ on ``route.def`` with ``FRD_IMAGE_BOX="250 0 295 115"``, M5 and above
 with the cell outlines): the south port band at the bottom, the channel
 with its M5 wires, and the turn buffers in the spine's lowest rows at the
 top.
+
+The timing ECO's first round
+----------------------------
+
+The round's sessions (``eco/*.log`` of the top) put 92 clock buffers in
+front of early port registers (3,449 port register clocks, mean 526.6 ps
+at SS), 16 copies of the drivers of 9 clock nets over 50 ps at TT, 37
+cells to SLVT for setup, sized or split 57 drivers for slew (7 pins over
+305 ps left for the third round), and put 4,698 hold buffers in ``func``
+and 806 in ``shift`` (28 endpoints left in each for their setup slack or
+at a port). Placement of the new cells took 609 s; every signal net
+(38,191) was then routed again from 12:30.
