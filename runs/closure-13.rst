@@ -117,3 +117,17 @@ cells to SLVT for setup, sized or split 57 drivers for slew (7 pins over
 and 806 in ``shift`` (28 endpoints left in each for their setup slack or
 at a port). Placement of the new cells took 609 s; every signal net
 (38,191) was then routed again from 12:30.
+
+Where the run stood at the end of this record (13:47): the first round's
+reroute had read 24,761 markers after its first pass (37 minutes) and was
+in its second; rounds 2 to 4, the final database, GDS and views had not
+run, nor the top's sign-off in either revision, the flat timing or the
+project's other checks. The ECO revision's shard, on three threads
+beside it, was in its functional ECO's reroute, so ``frd_shard-eco`` was
+not signed off on this build.
+
+On this machine a layout of the top from an empty build folder (the
+shard 2 h 15 min, the top about 7 to 8 h with the route and the two full
+reroutes of the timing ECO, then sign-off) does not fit in one session.
+The stages are stamped by the content of their inputs, so a later session
+on this build folder goes on from the last finished stage.
