@@ -342,8 +342,16 @@ Run                       What it checks
                           raising every counter to 15 and beyond, with and
                           without dispatches in the same cycles, read in
                           ``DSP_CREDITN`` and ``ERR_CREDITN`` and cleared
-                          (L5, L2, B6). Random traffic after each group shows
-                          that the block still works.
+                          (L5, L2, B6); then, with every ``ERR_CREDITN`` above
+                          zero, writes with no strobe set to ``ERR_CREDIT0``
+                          and ``ERR_CREDIT3`` and writes to ``ID``,
+                          ``ACCEPTED``, an unmapped top address and shard 2's
+                          ``CTRL`` must clear none of them, and each
+                          ``ERR_CREDITN`` written in turn with one strobe set
+                          must clear itself alone and count the two credits
+                          dropped after its clear, before any other access.
+                          Random traffic after each group shows that the
+                          block still works.
 ``registers``             Reset values of every register, address bits 1:0
                           ignored, unmapped reads and writes (SLVERR, zero
                           data), each shard's ``CTRL`` written alone and read
@@ -599,6 +607,33 @@ held check                                         given the free entry
 window entry 15 kept linked when CAM entry 2, 3,   held node sweep, GETATTR of
 6 or 7 is taken for another node, and unlinked     a new node not dispatched
 when entry 0, 1, 4 or 5 is                         (``ordering``)
+=================================================  ============================
+
+The credit-counter clear checks of ``errors`` (the group after the
+credit counters are cleared) were seen to fail on a fault in the
+configuration block's clear, ``error_clear[n]`` written as ``execute_q &
+write_q | strobe_q & top_space & (addr_q[7:2] == 8 + n)``, which the
+other runs pass, and on three faults that each keep one of its effects,
+each on a copy of the RTL built outside the tree with the bench's
+Verilator build and run with ``+test=errors``.
+
+=================================================  ============================
+Fault                                              Failing check (``errors``)
+=================================================  ============================
+the fault above: every executed write clears all   24 mismatches: all four
+four counters, and a counter stays cleared after   ``ERR_CREDITN`` 0 after the
+a write with a strobe set to it, at the least      writes elsewhere, and the
+until the next access                              credits dropped after each
+                                                   clear not counted
+a write with no strobe set to a counter clears it  5 mismatches: ``ERR_CREDIT0``
+                                                   and ``ERR_CREDIT3`` 0 after
+                                                   the writes with no strobe
+a write with a strobe set to any register clears   19 mismatches: all four
+all four counters                                  ``ERR_CREDITN`` 0 after the
+                                                   writes elsewhere
+a counter stays cleared from its write until the   14 mismatches: the two
+next access                                        credits dropped after each
+                                                   clear not counted
 =================================================  ============================
 
 What is not checked

@@ -1942,6 +1942,34 @@ module frd_tb;
       model.credit_errors[port] = 0;
     end
     audit(0);
+
+    // A credit counter clears at a write with a strobe set to its own address alone: not at a
+    // write with no strobe set to it or to another counter, nor at a write to another top or
+    // shard register or to an unmapped address. It counts again from the cycles after its
+    // clear, with no other access between.
+    for (int port = 0; port < PORTS; port++) owed_credits[port] += 3 + port;
+    wait_cycles(12);
+    for (int port = 0; port < PORTS; port++) begin
+      if (owed_credits[port] != 0 || model.credit_errors[port] == 0)
+        model.fail($sformatf("bench: credit error counter %0d not raised before the clear test", port));
+    end
+    audit(0);
+    check_write(12'h020, 32'hFFFF_FFFF, 2'd0, 4'h0);
+    check_write(12'h02C, 32'h0, 2'd0, 4'h0);
+    check_write(12'h000, 32'hFFFF_FFFF);
+    check_write(12'h030, 32'hFFFF_FFFF);
+    check_write(12'h038, 32'hFFFF_FFFF, 2'd2);
+    set_control(2, 1);
+    audit(0);
+    for (int port = 0; port < PORTS; port++) begin
+      check_write(12'h020 + 12'(4 * port), 32'h0, 2'd0, 4'h8);
+      model.credit_errors[port] = 0;
+      owed_credits[port] += 2;
+      wait_cycles(12);
+      if (owed_credits[port] != 0 || model.credit_errors[port] != 2)
+        model.fail($sformatf("bench: credit error counter %0d not raised to 2 after its clear", port));
+      audit(0);
+    end
     burst(60);
     audit(1);
   endtask
