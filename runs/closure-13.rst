@@ -100,7 +100,7 @@ none on a port band's or turn buffer's net; the round's slew step sized
 or split 57 drivers for them.
 
 ``runs/closure-13-south-channel.png`` shows the routed top from y 0 to 115
-um around the channel between shards 1 and 2 (``scripts/layout_image.py``
+um around the channel between shards 5 and 6 (``scripts/layout_image.py``
 on ``route.def`` with ``FRD_IMAGE_BOX="250 0 295 115"``, M5 and above
 with the cell outlines): the south port band at the bottom, the channel
 with its M5 wires, and the turn buffers in the spine's lowest rows at the

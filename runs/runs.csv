@@ -62,3 +62,5 @@ closure-12,frd_top,signoff (full),31.1,0,8.1,0,0,150080,,"make signoff-top SIGNO
 closure-12,frd_top,eco round 3 (second form),15.2,0,-0.2,0,0,,,"78bb032 round 3 on closure-12's round-2 database: 9 turn buffers at the channel's spine end and 3 slew buffers; 3 hold buffers in func and 36 in shift (30 ps on AXI input paths); every net routed again to 0 markers in 4280 s; own extraction SS setup +15.2 ps; FF hold +7.9 ps func and -0.2 ps shift; 1 slew pin; stage stopped on a Tcl error writing reports/eco3.rpt (extra characters after close-quote), no stamp, round 4 not run"
 closure-13,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,"6512d46 and 333a903 on an empty build folder: make shard FLOW_THREADS=8 06:58 to 09:13 (detailed route 103 min, 2.5 times closure-12's on this machine); ECO report +12.4/+10.1/+11.3 ps and no edit as closure-12; make signoff-shard SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record: SIGNOFF PASS frd_shard (28 passed), every recorded figure unchanged"
 closure-13,frd_top,route,-16.2,,-77.5,0,0,,,"turn buffers (6512d46): 101 at the channel's spine end; placement +107.6/+5.1 ps; tree +8.0/+5.0 ps; global route 1009782 um without overflow, -49.5/-38.0 ps before repair and +15.7/-2.7 ps after; detailed route 24661/5403/4135/124/9/1/1/0 markers in 2 h 17 min; routed extraction SS setup -16.2 ps, FF hold -20.2 ps func and -77.5 ps shift (aresetn into u_axi_reset/u_sync/first_stage), 49 slew pins (logic outputs in the spine, none on a band net)"
+closure-14,frd_shard,signoff (full),12.4,0,10.1,0,0,13718,36191,"closure-13's inputs (checkout c1d113b) on a build folder without flow results: make shard FLOW_THREADS=8 02:11 to 03:52 (detailed route 77 min); ECO report +12.4/+10.1/+11.3 ps and no edit; make signoff-shard SIGNOFF_JOBS=2 SIGNOFF_FLAGS=--record 03:52 to 05:38: SIGNOFF PASS frd_shard (28 passed), runs/signoff.csv unchanged"
+closure-14,frd_top,route,-16.2,,-77.5,0,0,,,"make top TOP_THREADS=12 from 03:52: every stage as closure-13 (101 turn buffers; placement +107.6/+5.1 ps; tree +8.0/+5.0 ps; global route 1009782 um without overflow, +15.7/-2.7 ps after repair); detailed route 24661/5403/4135/124/9/1/1/0 markers in 1 h 38 min, 925991 um; routed extraction SS setup -16.2 ps, FF hold -20.2 ps func and -77.5 ps shift, 49 slew pins; ECO round 1 placed its cells in 465 s and rerouted every signal net from 06:10"

@@ -80,8 +80,8 @@ another input port, under 16 ps from or into a shard's pins and under 6 ps
 on others) and routes every net again, and on a database that needs none it
 changes nothing; the fourth makes the second's swaps again on the third's
 routed extraction, for what its full reroute moved. The run records in
-runs/ give each run that decided something, closure-12, closure-11 and
-closure-10 the latest.
+runs/ give each run that decided something, closure-14, closure-13 and
+closure-12 the latest.
 
 ## RTL freeze
 
@@ -156,14 +156,14 @@ known weaknesses:
   30.2 ps, and flat timing reads hold at a shard's pins about 8 ps worse
   than the shard's views (the third round now keeps 40 ps of hold on paths
   from an AXI input and 16 ps at a shard's pins, rounds 2 and 4 10 ps more
-  at a shard's pins, commits 6512d46 and 333a903). Run closure-13 lays
-  the design out again with them from an empty build folder: the shard
-  passes sign-off again with every recorded figure unchanged, and the top
-  has its 101 turn buffers and is routed without a marker, but on this
-  machine the detailed router runs about 2.5 times slower than before
-  (the top's route 2 h 17 min), and the top's timing ECO had not
-  finished at the time of this record, so none of the mends has yet run
-  through a whole layout of the top. Then: `make signoff-top
+  at a shard's pins, commits 6512d46 and 333a903). Runs closure-13 and
+  closure-14 lay the design out again with them, each from a build
+  folder without flow results: the shard passes sign-off again with every
+  recorded figure unchanged, and the top has its 101 turn buffers and is
+  routed without a marker (the detailed route took 2 h 17 min and 1 h 38
+  min on this machine, against 58 min in closure-12), but the top's timing
+  ECO had not finished at the time of either record, so none of the mends
+  has yet run through a whole layout of the top. Then: `make signoff-top
   eco-signoff-top SIGNOFF_FLAGS=--record` with `make checks eco-checks
   eco-count`, and `make release`.
 - Each stage runs a copy of its script taken when it starts
